@@ -262,8 +262,10 @@ A bank conflict is two gathers among the oldest ``LANES`` waiting that read
 one bank at two different lines. Each value of a FOR column is one gather,
 reading the word that holds its first bit and, when the field crosses into
 the next word, that word too. Each BSS value is two gathers of two bytes
-each (bytes 0 and 1, then bytes 2 and 3), and a pair whose bytes lie in one
-bank at different lines is split into two gathers of one byte.
+each (bytes 0 and 1, then bytes 2 and 3). When the two bytes of any such pair
+among the present positions of one selection beat lie in one bank at
+different lines, every value of that beat is instead four gathers of one
+byte, and each of these values counts as meeting a bank conflict.
 
 4.5 Back-pressure
 -----------------

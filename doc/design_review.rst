@@ -1,0 +1,188 @@
+.. ===========================================================================
+.. design_review.rst: review findings and their covering tests
+.. ===========================================================================
+
+===============================
+Tamarack-SGE design review
+===============================
+
+1 Plan review
+=============
+
+The plan was reviewed before any design work, against the requirements
+alone. Each finding was worked through a concrete case, the plan was
+corrected for it, and the Tamarack-SGE specification follows the corrected
+plan. Tests named ``+test=NAME`` are runs of the top-level testbench. A case
+is closed when its covering test or run passes, and the results are kept in
+the run records.
+
+The findings of the plan review are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 14 34 7 28 13
+
+   * - id
+     - finding
+     - failing case
+     - severity
+     - fix or reason for none
+     - covering test or run
+   * - R1
+     - BSS half-gathers
+     - BSS job with N = 1024, value 0. Bytes 0 and 1 lie in bank 0 at lines 0
+       and 16, a gather that reads one bank at two lines is never granted, and
+       the slice hangs. With N = 1000 the second byte lies outside a two-word
+       window and the value is wrong.
+     - high
+     - Each half-gather reads two bytes, each word from any bank. A group
+       whose half-gathers would read one bank at two lines is split into byte
+       gathers, stream by stream. First halves of a group are queued ahead of
+       second halves, and the value's lane reassembles it.
+     - ``+test=bss``
+   * - R2
+     - Grant rule reduced to a span test
+     - Gathers at word 3 of line 0 and words 12 and 14 of line 1 read no bank
+       at two lines, but a span of at most eight words grants only the first.
+       The span test loses about 0.07 values per lane and delays
+       conflict-free positions past 15 cycles.
+     - high
+     - The rule is applied pairwise over the window's reads, with one-hot
+       bank masks and line-equality flags held in flops. No span test is used.
+     - ``+test=grant_rule``, ``+test=workload``
+   * - R3
+     - Header table overrun
+     - FOR job, ``BLOCK`` 128, width 3, so every line carries a header. With
+       the memory stream 20 lines ahead of the selection link, headers 16 to
+       19 overwrite entries 0 to 3, and position 5 decodes with block 16's
+       base and width.
+     - high
+     - Ingest also stalls while the header table is full.
+     - ``+test=header_stall``
+   * - R4
+     - Throughput measured at line rate
+     - At 10% of 12-bit values a line brings at most 4.27 values (4.10 with
+       block headers), so no scheduler could show more than 0.53 values per
+       cycle per lane at line rate.
+     - high
+     - The workload run loads each job's lines first and offers positions at
+       full rate. Line rate is checked in a run of its own.
+     - ``+test=workload``, ``+test=line_rate``
+   * - R5
+     - Latency budget without a spare cycle
+     - The stages summed to exactly 15 cycles. At ``LANES`` 6 a conflict-free
+       FOR beat needs two grant cycles and its last values arrive in cycle 16.
+       A BSS beat at ``LANES`` 8 needs two grant cycles too.
+     - high
+     - The mapper takes two cycles and the queue is bypassed when empty, which
+       leaves one spare cycle.
+     - ``+test=latency``
+   * - R6
+     - Choice of ``LANES``
+     - The unit estimates summed to 35,500 cells at 8 lanes, so the value
+       nearest 38,000 cells was 10 lanes, where the grant rule gives 0.54
+       values per cycle per lane.
+     - medium
+     - ``LANES`` is chosen nearest 38,000 cells only among values that meet
+       the gather rate, line rate and latency. Otherwise the planned size is
+       corrected in the documents.
+     - First synthesis run record, ``+test=workload``
+   * - R7
+     - Slice clock insertion delay not budgeted
+     - With the slice's flops 85 ps after the top's, hold at FF from a
+       register slice to a slice input register needs about 65 ps of
+       padding, about five buffers on each of some 690 bits per slice, as
+       many cells as the whole top.
+     - high
+     - The top's tree drives each slice's clock pin early by the slice's
+       insertion delay at each corner. The remaining 10 ps either way is
+       budgeted as the slice's minimum port delays.
+     - Flat timing run (hold at FF, top to every slice) and the skew script.
+       Not yet run.
+   * - R8
+     - Top size and strip height
+     - The result stream carries 578 bits, not 515. Two ungated entries on
+       16 streams need about 45,000 cells, over the top's size bar, and fill
+       10 um strips to 90%.
+     - medium
+     - Each skid entry is clock-gated and only valid and control flops are
+       reset. The top is recounted at about 32,000 cells, the strips are 12
+       and 13 um, and the die about 650 x 215 um.
+     - First top synthesis (cells by unit) and the utilization script on the
+       placed top
+
+The review of limits and mode changes stopped at five findings, so resets of
+one domain alone, the clock-domain crossings and the mode change were not
+reviewed. The specification and the testbench cover them.
+
+2 Cases found in the specification
+==================================
+
+Five more cases were found when the corrected plan was worked into the
+specification. They are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 14 34 7 28 13
+
+   * - id
+     - finding
+     - failing case
+     - severity
+     - fix or reason for none
+     - covering test or run
+   * - S1
+     - A wide beat hangs the slice
+     - FOR job, ``BLOCK`` 128, a beat whose first position lies in block 0
+       and whose last lies in block 20. If the mapper holds the whole beat
+       until all its headers are present, it waits for block 20's header,
+       which cannot enter the full table while the beat still holds blocks 0
+       to 15. A beat spanning more than the 128-line window hangs alike.
+     - high
+     - The mapper passes the leading positions whose headers are present and
+       holds only the rest.
+     - ``+test=window_edge``
+   * - S2
+     - Header entry reused too early
+     - A header entry freed once the mapper has passed its block is refilled
+       by a later block while a gather of the old block still waits for its
+       grant. A lane that reads the base from the table at the add then uses
+       the later block's base.
+     - high
+     - The base and the width travel with the gather from the mapper to the
+       lane.
+     - ``+test=window_edge``
+   * - S3
+     - Top IR drop without the slices' power
+     - An IR check at the top that counts only the top's own cells and the
+       banks at 3 mW leaves out the slices' logic current through the M8 and
+       M9 mesh and the M6 and M7 stacks, and passes a grid that is too weak.
+     - medium
+     - None in the design. The sign-off counts each hardened block with its
+       own run's power by default, and the top's configuration sets no macro
+       power for the slice. To be confirmed at the top's first sign-off run.
+     - Top sign-off, IR drop check. Not yet run.
+   * - S4
+     - Back-to-back BSS beats
+     - BSS job at ``LANES`` 8 with beats of eight values accepted in
+       consecutive cycles. Each beat needs two grant cycles, so each waits
+       one cycle longer than the one before, and the second beat already
+       takes 16 cycles with no bank conflict.
+     - high
+     - The top holds ``sel<i>_ready`` low for one cycle after each accepted
+       BSS beat.
+     - ``+test=latency``
+   * - S5
+     - Top port budgets ignore the port registers' insertion delay
+     - Port budgets taken from the clock port leave each port path shorter
+       or longer by the clock tree's insertion delay to the port registers,
+       by a different amount at each corner.
+     - medium
+     - Port delays are counted from the mean clock arrival at the port
+       registers. This is an integration condition, since the outside
+       interface's clock must arrive with that mean latency at each corner.
+     - The sign-off's clocks and SDC checks at the top. Not yet run.
+
+The kit's simulation model of the register-file macro is single-ported and
+does not match its 1R1W LEF and Liberty. No change of plan follows, but the
+bank wrapper carries its own model, and every testbench run uses it.
