@@ -1,0 +1,30 @@
+// ============================================================================
+// sge_reset_sync.sv: reset synchronizer with test bypass
+// ============================================================================
+
+module sge_reset_sync (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic test_mode,
+  output logic rst_sync_n
+);
+
+  logic stage_1;
+  logic stage_2;
+
+  // These are the design's only flops with an asynchronous clear, and they
+  // stay out of the scan chains.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_1 <= 1'b0;
+      stage_2 <= 1'b0;
+    end else begin
+      stage_1 <= 1'b1;
+      stage_2 <= stage_1;
+    end
+  end
+
+  // The raw reset is passed in test mode, so the tester controls it.
+  assign rst_sync_n = test_mode ? rst_n : stage_2;
+
+endmodule
