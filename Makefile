@@ -1,0 +1,111 @@
+# ============================================================================
+# Makefile: Tamarack-SGE build from RTL to layout
+# ============================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+include tools/tools.mk
+
+BUILD       := build
+RTL_PKG     := rtl/sge_pkg.sv
+RTL         := $(RTL_PKG) $(filter-out $(RTL_PKG),$(sort $(wildcard rtl/*.sv)))
+
+# ============================================================================
+# Content stamps
+# ============================================================================
+# A stage runs again only when the content of its inputs changes. Each stamp
+# holds the digest of the input files and settings, and is rewritten only
+# when that digest changes, so its date moves only then.
+define stamp
+	@mkdir -p $(@D)
+	@{ md5sum $(1) | cut -d' ' -f1 && echo '$(2)'; } | md5sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $@ changed"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# ============================================================================
+# Slice
+# ============================================================================
+SLICE       := sge_slice
+SLICE_DIR   := $(BUILD)/$(SLICE)
+SLICE_SDC   ?= constraints/sge_slice.func.sdc
+SLICE_FLOW  := flow/kit.tcl flow/slice/config.tcl
+SLICE_ENV    = BUILD_DIR=$(abspath $(SLICE_DIR)) SLICE_SDC=$(abspath $(SLICE_SDC))
+
+.PHONY: synth-slice floorplan-slice place-slice
+
+synth-slice:     $(SLICE_DIR)/synth/$(SLICE).v
+floorplan-slice: $(SLICE_DIR)/2_3_pdn.odb
+place-slice:     $(SLICE_DIR)/3_place.odb
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+$(SLICE_DIR)/synth.md5: FORCE
+	$(call stamp,$(RTL) $(SLICE_SDC) tools/synth.tcl flow/kit.tcl,$(SYNTH_EFFORT))
+
+$(SLICE_DIR)/synth/$(SLICE).v: $(SLICE_DIR)/synth.md5
+	@mkdir -p $(SLICE_DIR)/logs
+	SYNTH_TOP=$(SLICE) SYNTH_SOURCES="$(RTL)" SYNTH_SDC=$(SLICE_SDC) \
+	SYNTH_OUT=$(SLICE_DIR)/synth SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	    $(SYNTH) 2>&1 | tee $(SLICE_DIR)/logs/1_synth.log
+
+# ----------------------------------------------------------------------------
+# Floorplan, scan swap and power grid
+# ----------------------------------------------------------------------------
+$(SLICE_DIR)/floorplan.md5: $(SLICE_DIR)/synth/$(SLICE).v FORCE
+	$(call stamp,$< $(SLICE_SDC) $(SLICE_FLOW) flow/slice/floorplan.tcl)
+
+$(SLICE_DIR)/2_1_floorplan.odb: $(SLICE_DIR)/floorplan.md5
+	$(SLICE_ENV) $(PNR) flow/slice/floorplan.tcl 2>&1 | tee $(SLICE_DIR)/logs/2_1_floorplan.log
+
+$(SLICE_DIR)/scan.md5: $(SLICE_DIR)/2_1_floorplan.odb FORCE
+	$(call stamp,$< $(SLICE_FLOW) flow/slice/scan_swap.tcl)
+
+$(SLICE_DIR)/2_2_scan.odb: $(SLICE_DIR)/scan.md5
+	$(SLICE_ENV) $(PNR) flow/slice/scan_swap.tcl 2>&1 | tee $(SLICE_DIR)/logs/2_2_scan.log
+
+$(SLICE_DIR)/pdn.md5: $(SLICE_DIR)/2_2_scan.odb FORCE
+	$(call stamp,$< $(SLICE_FLOW) flow/slice/pdn.tcl)
+
+$(SLICE_DIR)/2_3_pdn.odb: $(SLICE_DIR)/pdn.md5
+	$(SLICE_ENV) $(PNR) flow/slice/pdn.tcl 2>&1 | tee $(SLICE_DIR)/logs/2_3_pdn.log
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+$(SLICE_DIR)/place.md5: $(SLICE_DIR)/2_3_pdn.odb FORCE
+	$(call stamp,$< $(SLICE_SDC) $(SLICE_FLOW) flow/slice/place.tcl flow/slice/scan_stitch.tcl)
+
+$(SLICE_DIR)/3_place.odb: $(SLICE_DIR)/place.md5
+	$(SLICE_ENV) $(PNR) flow/slice/place.tcl 2>&1 | tee $(SLICE_DIR)/logs/3_place.log
+
+# ============================================================================
+# Top
+# ============================================================================
+-include flow/top.mk
+
+# ============================================================================
+# Lint and simulation
+# ============================================================================
+LINT_TOPS   ?= sge_top sge_slice
+LINT_MODELS ?= $(wildcard tb/models/*.sv)
+SIM_LIST    ?= tb/sge_tb.f
+SIM_TOP     ?= sge_tb
+
+.PHONY: lint sim
+
+lint:
+	$(LINT) $(foreach top,$(LINT_TOPS),--top $(top)) $(LINT_OURS) $(RTL)
+
+sim:
+	@mkdir -p $(BUILD)/sim
+	$(SIM) -f $(SIM_LIST) --top $(SIM_TOP) $(SIM_FLAGS) 2>&1 | tee $(BUILD)/sim/sim.log
+
+.PHONY: clean-slice
+clean-slice:
+	rm -rf $(SLICE_DIR)

@@ -1,0 +1,67 @@
+# ============================================================================
+# place.tcl: placement, scan chains and timing repair at SS
+# ============================================================================
+
+source [file join [file dirname [info script]] config.tcl]
+set_thread_count $threads
+
+read_db $build_dir/2_3_pdn.odb
+read_views SS
+read_sdc $sdc_file
+
+# ============================================================================
+# Timing setup
+# ============================================================================
+# Wire values are the kit's correlated ones, read in place. Clock wires are
+# taken as M5, which the tree will use, rather than the kit's estimate.
+source $kit_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+set_timing_derate -late  $derate_late
+set_timing_derate -early $derate_early
+set_dont_use $kit_dont_use
+
+# ============================================================================
+# Global placement and scan chains
+# ============================================================================
+global_placement -timing_driven -routability_driven -density $place_density
+
+source [file join [file dirname [info script]] scan_stitch.tcl]
+
+# ============================================================================
+# Repair
+# ============================================================================
+estimate_parasitics -placement
+buffer_ports -inputs -outputs
+repair_design
+repair_tie_fanout -separation 1.0 [lindex $kit_tie_low 0]/[lindex $kit_tie_low 1]
+repair_tie_fanout -separation 1.0 [lindex $kit_tie_high 0]/[lindex $kit_tie_high 1]
+
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin -sequence "unbuffer,sizeup,swap,buffer"
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# ============================================================================
+# Reports
+# ============================================================================
+estimate_parasitics -placement
+set report_dir $build_dir/reports
+file mkdir $report_dir
+
+report_design_area
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_checks -path_delay max -group_path_count $report_paths -format end > $report_dir/3_place_ends.rpt
+report_checks -path_delay max -group_path_count $report_paths -fields {fanout cap slew} -digits 1 \
+    > $report_dir/3_place_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/3_place_checks.rpt
+
+set scan_enable_net   [[[ord::get_db_block] findBTerm $scan_enable_port] getNet]
+set scan_enable_loads [llength [$scan_enable_net getITerms]]
+puts "place: $scan_enable_port drives $scan_enable_loads pins after repair"
+
+write_db  $build_dir/3_place.odb
+write_def $build_dir/3_place.def

@@ -1,0 +1,80 @@
+# ============================================================================
+# top.mk: top synthesis, floorplan and placement
+# ============================================================================
+
+TOP          := sge_top
+TOP_DIR      := $(BUILD)/$(TOP)
+TOP_SDC      ?= constraints/sge_top.func.sdc
+TOP_FLOW     := flow/kit.tcl flow/top/config.tcl
+SLICE_LEF    ?= $(SLICE_DIR)/$(SLICE).lef
+SLICE_LIB_SS ?= $(wildcard $(SLICE_DIR)/$(SLICE)_SS.lib)
+TOP_ENV       = BUILD_DIR=$(abspath $(TOP_DIR)) TOP_SDC=$(abspath $(TOP_SDC)) \
+                TOP_NETLIST=$(abspath $(TOP_DIR)/synth/$(TOP).v) \
+                SLICE_LEF=$(abspath $(SLICE_LEF)) SLICE_LIB_SS=$(abspath $(SLICE_LIB_SS))
+
+.PHONY: synth-top floorplan-top place-top check-floorplan-top check-floorplan-selftest
+
+synth-top:     $(TOP_DIR)/synth/$(TOP).v
+floorplan-top: $(TOP_DIR)/pdn.odb
+place-top:     $(TOP_DIR)/placed.odb
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+# The slice is a black box here. Its timing comes from its own views.
+$(TOP_DIR)/synth.md5: FORCE
+	$(call stamp,$(RTL) $(TOP_SDC) tools/synth.tcl flow/kit.tcl,$(SYNTH_EFFORT))
+
+$(TOP_DIR)/synth/$(TOP).v: $(TOP_DIR)/synth.md5
+	@mkdir -p $(TOP_DIR)/logs
+	SYNTH_TOP=$(TOP) SYNTH_SOURCES="$(RTL)" SYNTH_SDC=$(TOP_SDC) SYNTH_BLACKBOX=$(SLICE) \
+	SYNTH_OUT=$(TOP_DIR)/synth SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	    $(SYNTH) 2>&1 | tee $(TOP_DIR)/logs/1_synth.log
+
+# ----------------------------------------------------------------------------
+# Floorplan with scan swap, then power grid
+# ----------------------------------------------------------------------------
+$(TOP_DIR)/floorplan.md5: $(TOP_DIR)/synth/$(TOP).v FORCE
+	$(call stamp,$< $(TOP_SDC) $(SLICE_LEF) $(TOP_FLOW) flow/top/floorplan.tcl)
+
+$(TOP_DIR)/floorplan.odb: $(TOP_DIR)/floorplan.md5
+	$(TOP_ENV) $(PNR) flow/top/floorplan.tcl 2>&1 | tee $(TOP_DIR)/logs/2_1_floorplan.log
+
+$(TOP_DIR)/pdn.md5: $(TOP_DIR)/floorplan.odb FORCE
+	$(call stamp,$< $(TOP_FLOW) flow/top/pdn.tcl)
+
+$(TOP_DIR)/pdn.odb: $(TOP_DIR)/pdn.md5
+	$(TOP_ENV) $(PNR) flow/top/pdn.tcl 2>&1 | tee $(TOP_DIR)/logs/2_2_pdn.log
+
+# ----------------------------------------------------------------------------
+# Placement with scan stitching
+# ----------------------------------------------------------------------------
+$(TOP_DIR)/place.md5: $(TOP_DIR)/pdn.odb FORCE
+	$(call stamp,$< $(TOP_SDC) $(SLICE_LIB_SS) $(TOP_FLOW) flow/top/place.tcl)
+
+$(TOP_DIR)/placed.odb: $(TOP_DIR)/place.md5
+	$(TOP_ENV) $(PNR) flow/top/place.tcl 2>&1 | tee $(TOP_DIR)/logs/3_place.log
+
+# ----------------------------------------------------------------------------
+# Floorplan and scan targets
+# ----------------------------------------------------------------------------
+KIT_LEF_DIR  := /opt/orfs/flow/platforms/asap7/lef
+CHECK_LEFS   := $(foreach file,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
+                  fakeregfile_128x64.lef,--lef $(KIT_LEF_DIR)/$(file))
+CHECK        := python3 scripts/check_floorplan.py $(CHECK_LEFS)
+CASES        := tests/cases/floorplan
+
+check-floorplan-top: $(TOP_DIR)/placed.odb
+	$(CHECK) --lef $(SLICE_LEF) --def $(TOP_DIR)/placed.def \
+	    --config flow/top/config.tcl --limits signoff/sge_top.limits.toml
+
+# The good case must pass and every bad case must fail.
+check-floorplan-selftest:
+	$(CHECK) --lef $(CASES)/blocks.lef --config $(CASES)/top_config.tcl \
+	    --limits signoff/sge_top.limits.toml --def $(CASES)/top_good.def
+	@for case in $(CASES)/top_bad_*.def; do \
+	    if $(CHECK) --lef $(CASES)/blocks.lef --config $(CASES)/top_config.tcl \
+	        --limits signoff/sge_top.limits.toml --def $$case; then \
+	        echo "$$case: passed, but must fail"; exit 1; \
+	    else echo "$$case: fails as it must"; fi; \
+	done

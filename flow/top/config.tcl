@@ -1,0 +1,130 @@
+# ============================================================================
+# config.tcl: top layout settings by stage
+# ============================================================================
+
+source [file join [file dirname [info script]] .. kit.tcl]
+
+set design          sge_top
+set threads         4
+set build_dir       $::env(BUILD_DIR)
+set netlist         $::env(TOP_NETLIST)
+set sdc_file        $::env(TOP_SDC)
+set slice_lef       $::env(SLICE_LEF)
+set slice_master    sge_slice
+
+# Slice timing views by corner. Without them the slices are timed as black
+# boxes and their pins stay unconstrained.
+proc read_views {corner} {
+    foreach file [kit_liberty $corner] { read_liberty $file }
+    set key SLICE_LIB_$corner
+    if {[info exists ::env($key)] && $::env($key) ne ""} {
+        read_liberty $::env($key)
+    }
+}
+
+proc read_physical {} {
+    global kit_tech_lef kit_cell_lefs slice_lef
+    read_lef $kit_tech_lef
+    foreach file $kit_cell_lefs { read_lef $file }
+    read_lef $slice_lef
+}
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+# Strip sizes in um, before they are rounded up to the placement grid. The
+# die follows from them and from the slice outline in its LEF.
+set slice_count     8
+set west_strip      25.0
+set south_strip     12.0
+set north_strip     13.0
+set channel         6.0
+set channel_max     12.0
+set east_column     54.0
+
+# Slices sit on a grid that keeps their M4 and M5 pins on the top's tracks
+# and their rows on the top's rows (lcm of site and pitch, both ways).
+set slice_grid_x    0.432
+set slice_grid_y    2.160
+set slice_halo      0.540
+# Straps stop closer to the slices than the rows do, so that the last rail
+# under each slice still meets an M5 strap.
+set slice_grid_halo 0.270
+
+# Keep-out square at the north-east corner, a quarter of the die height on
+# a side, with no cells and no wires on M1 to M7.
+set keepout_share   0.25
+set keepout_layers  {M1 M2 M3 M4 M5 M6 M7}
+
+# Pins by edge
+set pin_layer_ns    {M5}
+set pin_layer_we    {M4}
+set pin_corner_gap  1.0
+
+# Taps
+set tap_distance    25.0
+
+# Routing layers
+set route_bottom    M2
+set route_top       M7
+set clock_bottom    M4
+
+# ============================================================================
+# Power grid
+# ============================================================================
+# Rails on M1 and M2 in the strips and channels, M5 straps down to them,
+# M6 and M7 stacks to the slices' M5 supply pins and M8 and M9 as the mesh
+# that the bumps feed. Widths and pitches in um, pitches per supply pair.
+set rail_width      0.018
+set strap5_width    0.120
+set strap5_spacing  0.120
+set strap5_pitch    4.320
+set strap5_offset   1.080
+set strap6_width    0.288
+set strap6_spacing  0.096
+set strap6_pitch    4.320
+set strap6_offset   1.080
+set strap7_width    0.544
+set strap7_spacing  0.128
+set strap7_pitch    8.640
+set strap7_offset   2.160
+set strap8_width    1.600
+set strap8_spacing  1.000
+set strap8_pitch    10.800
+set strap8_offset   2.700
+set strap9_width    1.600
+set strap9_spacing  1.000
+set strap9_pitch    10.800
+set strap9_offset   2.700
+
+# Via cut pitches above M6, wider than the generator's own to keep the V6
+# and V8 spacing rules.
+set cut_pitch_67    {0.078 0.078}
+set cut_pitch_89    {0.114 0.114}
+
+# M8 and M9 have no resistance in the kit's RC table, which stops the drop
+# analysis. These are the extraction rules' values in ohm per square.
+set rc_m8           8.4e-3
+set rc_m9           8.9e-3
+
+# ============================================================================
+# Scan
+# ============================================================================
+set scan_chains         16
+set scan_slice_chains   8
+set scan_enable_port    scan_en
+set scan_in_port        scan_in
+set scan_out_port       scan_out
+# Synchronizer stages stay out of the chains.
+set scan_exclude        {*stage_1* *stage_2*}
+
+# ============================================================================
+# Placement
+# ============================================================================
+set place_density       0.62
+# Cell area over row area in the south and north strips
+set target_util         0.62
+set util_tolerance      0.10
+set derate_late         1.05
+set derate_early        0.95
+set report_paths        10
