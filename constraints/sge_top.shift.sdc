@@ -1,0 +1,77 @@
+# ============================================================================
+# sge_top.shift.sdc: top constraints in scan shift mode
+# ============================================================================
+
+source /opt/signoff/sdc.tcl
+
+# ============================================================================
+# Clocks
+# ============================================================================
+# ps and fF throughout, as in the libraries
+create_clock -name clk      -period 10000 [get_ports clk]
+create_clock -name apb_pclk -period 10000 [get_ports apb_pclk]
+
+set_clock_uncertainty -setup 20 [all_clocks]
+set_clock_uncertainty -hold  8  [all_clocks]
+
+# ============================================================================
+# Mode
+# ============================================================================
+# Every scan flop takes its scan input.
+set_case_analysis 1 [get_ports scan_en]
+# Test mode passes both resets around their synchronizers to the tester.
+set_case_analysis 1 [get_ports test_mode]
+
+# ============================================================================
+# Drive, load and derates
+# ============================================================================
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load         5 [all_outputs]
+
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late  -cell_delay 1.05
+set_timing_derate -early -net_delay  0.95
+set_timing_derate -late  -net_delay  1.05
+
+# ============================================================================
+# Core clock ports
+# ============================================================================
+# rst_n bypasses its synchronizer here, so it is timed as a plain input.
+set core_edge [at_mean_arrival clk]
+
+set core_in [get_ports {rst_n scan_in
+                        mem*_tdata mem*_tvalid mem*_tlast res*_tready
+                        sel*_data sel*_keep sel*_last sel*_valid
+                        job_valid job_slice job_format job_block job_rows}]
+set core_out [get_ports {scan_out mem*_tready
+                         res*_tdata res*_tkeep res*_tlast res*_tvalid
+                         sel*_ready job_ready job_busy job_done}]
+set_input_delay  {*}$core_edge -max 4000 $core_in
+set_input_delay  {*}$core_edge -min 0    $core_in
+set_output_delay {*}$core_edge -max 4000 $core_out
+set_output_delay {*}$core_edge -min 0    $core_out
+
+# ============================================================================
+# APB clock ports
+# ============================================================================
+set apb_edge [at_mean_arrival apb_pclk]
+
+set apb_in  [get_ports {apb_presetn apb_paddr apb_psel apb_penable apb_pwrite apb_pwdata}]
+set apb_out [get_ports {apb_prdata apb_pready apb_pslverr}]
+set_input_delay  {*}$apb_edge -max 4000 $apb_in
+set_input_delay  {*}$apb_edge -min 0    $apb_in
+set_output_delay {*}$apb_edge -max 4000 $apb_out
+set_output_delay {*}$apb_edge -min 0    $apb_out
+
+# ============================================================================
+# Crossings between clk and apb_pclk
+# ============================================================================
+# The clocks stay asynchronous in shift. The functional crossings carry no
+# data while the chains shift, so they are bounded to one shift period.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk]      -to [get_clocks apb_pclk]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks apb_pclk] -to [get_clocks clk]
+
+# Hold has no meaning between unrelated edges. Chains are kept within one
+# clock, so no shift path crosses here.
+set_false_path -hold -from [get_clocks clk]      -to [get_clocks apb_pclk]
+set_false_path -hold -from [get_clocks apb_pclk] -to [get_clocks clk]

@@ -1,0 +1,94 @@
+{
+  "top": "sge_top",
+  "files": [
+    "rtl/sge_pkg.sv",
+    "rtl/sge_sync.sv",
+    "rtl/sge_reset_sync.sv",
+    "rtl/sge_clock_gate.sv",
+    "rtl/sge_cdc.sv",
+    "rtl/sge_apb_regs.sv",
+    "rtl/sge_job_dist.sv",
+    "rtl/sge_axis_slice.sv",
+    "rtl/sge_link_pipe.sv",
+    "rtl/sge_ingest.sv",
+    "rtl/sge_slice_ctrl.sv",
+    "rtl/sge_mapper.sv",
+    "rtl/sge_gather_queue.sv",
+    "rtl/sge_scheduler.sv",
+    "rtl/sge_sram_128x64.sv",
+    "rtl/sge_read_xbar.sv",
+    "rtl/sge_lane.sv",
+    "rtl/sge_packer.sv",
+    "rtl/sge_slice.sv",
+    "rtl/sge_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.714,
+      "target_ns": 0.714
+    },
+    {
+      "port": "apb_pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "apb_presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "sge_tb",
+    "files": [
+      "model/sge_model.sv",
+      "tb/sge_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "plusargs": [
+      "+test=workload",
+      "+test=line_rate",
+      "+test=latency",
+      "+test=bss",
+      "+test=header_stall",
+      "+test=grant_rule",
+      "+test=window_edge",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=backpressure",
+      "+test=errors",
+      "+test=registers"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/sge_model.sv",
+  "macros": [
+    "fakeregfile_128x64",
+    "sge_slice"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/top/config.tcl",
+    "sdc": [
+      "constraints/sge_top.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_gather_rate",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

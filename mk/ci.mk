@@ -1,0 +1,136 @@
+# ============================================================================
+# ci.mk: continuous integration steps and their summary
+# ============================================================================
+
+CI_DIR        := $(BUILD)/ci
+CI_JOBS       ?= 4
+CI_CHECKS     ?= lock,design,bench
+SIGNOFF       ?= signoff
+SIGNOFF_RUN    = $(SIGNOFF) run -j 4
+
+FLOW_HOME     ?= /opt/orfs/flow
+CI_LEF_DIR    := $(FLOW_HOME)/platforms/asap7/lef
+CI_LEFS       := $(CI_LEF_DIR)/asap7_tech_1x_201209.lef \
+                 $(CI_LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
+                 $(CI_LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef \
+                 $(CI_LEF_DIR)/fakeregfile_128x64.lef
+
+CI_SLICE_DEF  ?= $(BUILD)/sge_slice/3_place.def
+CI_TOP_DEF    ?= $(BUILD)/sge_top/placed.def
+CI_SLICE_LEF  ?= $(BUILD)/sge_slice/sge_slice.lef
+
+CI_STEPS      := tools \
+                 signoff-slice signoff-top \
+                 place-slice place-top \
+                 early-slice early-top \
+                 floorplan-slice floorplan-top \
+                 equivalence
+
+.PHONY: ci $(addprefix ci-,$(CI_STEPS))
+
+$(addprefix ci-,$(CI_STEPS)): | $(CI_DIR)
+
+$(CI_DIR):
+	mkdir -p $@
+
+# ============================================================================
+# Summary
+# ============================================================================
+# Each step leaves STEP.log and, only when it passes, STEP.pass. A step
+# that make skips because its prerequisite failed has no pass file, so it
+# counts as failed. Nothing runs when a tool is missing.
+ci:
+	@rm -rf $(CI_DIR)
+	@mkdir -p $(CI_DIR)
+	-@$(MAKE) --no-print-directory ci-tools
+	-@if [ -e $(CI_DIR)/tools.pass ]; then \
+	    $(MAKE) --no-print-directory -k -j $(CI_JOBS) $(addprefix ci-,$(filter-out tools,$(CI_STEPS))); \
+	fi
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    log=$(CI_DIR)/$$step.log; \
+	    if [ -e $(CI_DIR)/$$step.pass ]; then \
+	        passed=$$((passed + 1)); echo "pass  $$step"; \
+	    elif [ -e $$log ]; then \
+	        failed=$$((failed + 1)); printf 'FAIL  %-16s see %s\n' $$step $$log; \
+	    else \
+	        failed=$$((failed + 1)); printf 'FAIL  %-16s not run, a step before it failed\n' $$step; \
+	    fi; \
+	done; \
+	echo "$$passed passed, $$failed failed" | tee $(CI_DIR)/summary.txt; \
+	[ $$failed -eq 0 ]
+
+# ============================================================================
+# Tools
+# ============================================================================
+# An empty name means that the tool settings are missing, which fails too.
+ci-tools:
+	@for tool in "$(SIGNOFF)" "$(firstword $(SYNTH))" "$(firstword $(PNR))" \
+	             "$(firstword $(SIM))" "$(firstword $(EQUIV))" python3; do \
+	    if [ -n "$$tool" ] && command -v "$$tool"; then continue; fi; \
+	    echo "missing tool: '$$tool'"; exit 1; \
+	done > $(CI_DIR)/tools.log 2>&1
+	@touch $(CI_DIR)/tools.pass
+
+# ============================================================================
+# Sign-off of sources and bench
+# ============================================================================
+ci-signoff-slice:
+	$(SIGNOFF_RUN) signoff/sge_slice.toml --only $(CI_CHECKS) --out $(CI_DIR)/signoff_slice \
+	    > $(CI_DIR)/signoff-slice.log 2>&1
+	@touch $(CI_DIR)/signoff-slice.pass
+
+ci-signoff-top:
+	$(SIGNOFF_RUN) signoff/sge_top.toml --only $(CI_CHECKS) --out $(CI_DIR)/signoff_top \
+	    > $(CI_DIR)/signoff-top.log 2>&1
+	@touch $(CI_DIR)/signoff-top.pass
+
+# ============================================================================
+# Flow at full size
+# ============================================================================
+# The top reads the slice's views, so the two levels are built one after
+# the other.
+ci-place-slice:
+	$(MAKE) --no-print-directory place-slice > $(CI_DIR)/place-slice.log 2>&1
+	@touch $(CI_DIR)/place-slice.pass
+
+ci-place-top: ci-place-slice
+	$(MAKE) --no-print-directory place-top > $(CI_DIR)/place-top.log 2>&1
+	@touch $(CI_DIR)/place-top.pass
+
+# ============================================================================
+# Constraints on the placed levels
+# ============================================================================
+ci-early-slice: ci-place-slice
+	$(SIGNOFF_RUN) signoff/sge_slice.toml --early $(CI_SLICE_DEF) --out $(CI_DIR)/early_slice \
+	    > $(CI_DIR)/early-slice.log 2>&1
+	@touch $(CI_DIR)/early-slice.pass
+
+ci-early-top: ci-place-top
+	$(SIGNOFF_RUN) signoff/sge_top.toml --early $(CI_TOP_DEF) --out $(CI_DIR)/early_top \
+	    > $(CI_DIR)/early-top.log 2>&1
+	@touch $(CI_DIR)/early-top.pass
+
+# ============================================================================
+# Floorplan and scan targets on the placed levels
+# ============================================================================
+ci-floorplan-slice: ci-place-slice
+	python3 scripts/check_floorplan.py --def $(CI_SLICE_DEF) \
+	    --config flow/slice/config.tcl --limits signoff/sge_slice.limits.toml \
+	    $(addprefix --lef ,$(CI_LEFS)) > $(CI_DIR)/floorplan-slice.log 2>&1
+	@touch $(CI_DIR)/floorplan-slice.pass
+
+ci-floorplan-top: ci-place-top
+	python3 scripts/check_floorplan.py --def $(CI_TOP_DEF) \
+	    --config flow/top/config.tcl --limits signoff/sge_top.limits.toml \
+	    $(addprefix --lef ,$(CI_LEFS) $(CI_SLICE_LEF)) > $(CI_DIR)/floorplan-top.log 2>&1
+	@touch $(CI_DIR)/floorplan-top.pass
+
+# ============================================================================
+# Equivalence of the last netlist
+# ============================================================================
+# The target comes with the equivalence setup. Until it exists this step
+# stops on the missing rule and counts as failed.
+ci-equivalence: ci-place-slice ci-place-top
+	$(MAKE) --no-print-directory eqcheck > $(CI_DIR)/equivalence.log 2>&1
+	@touch $(CI_DIR)/equivalence.pass
