@@ -151,7 +151,11 @@ and gives no ``job_done``.
 A slice's job ends when it has taken the job's last line from the memory
 stream and sent the result beat with ``tlast``. ``job_busy[<i>]`` falls in
 the cycle after ``job_done[<i>]`` pulses. The memory stream and the
-selection link of a slice accept nothing while it has no job.
+selection link of a slice accept nothing while it has no job. While it has
+one, the top's register stages can take up to two lines and four selection
+beats ahead of the slice. Once the slice has taken the last line or
+selection beat of its job, these can already belong to the next job. They
+are held in order and go to that job when it starts.
 
 2.6 APB
 -------
@@ -239,6 +243,8 @@ low while 128 lines are held that a waiting or future position may still
 read, or while 16 headers are held that a waiting or future position may
 still use. Positions ascend, so lines and headers below the oldest waiting
 position are released. A BSS job fits the window whole.
+At the top's ports the register stage takes up to two lines more than the
+slice holds (section 2.5).
 
 4.3 Line rate and throughput
 ----------------------------
@@ -370,8 +376,8 @@ port                    dir   width  description
 ``clk``                 in    1      core clock
 ``rst_n``               in    1      synchronous reset, active low
 ``scan_en``             in    1      scan shift enable
-``scan_in``             in    8      scan chain inputs
-``scan_out``            out   8      scan chain outputs
+``scan_in``             in    12     scan chain inputs
+``scan_out``            out   12     scan chain outputs
 ``job_valid``           in    1      job start
 ``job_ready``           out   1      slice idle and out of reset
 ``job_format``          in    1      as at the top
