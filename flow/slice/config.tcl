@@ -17,26 +17,37 @@ proc read_views {corner} {
 # ============================================================================
 # Floorplan
 # ============================================================================
-# Outline in um, a whole number of sites wide and rows high.
-set die_width       66.096
-set die_height      190.08
-set core_margin     0.540
+# The outline follows from the synthesized area at the target utilization.
+# Its height and width are solved so that eight slices in a row, with the
+# top's strips, channels and keep-out column around them, make a die of the
+# given aspect ratio. The strip sizes are those of the top.
 set target_util     0.62
 set util_tolerance  0.05
+set die_aspect      3.0
+set row_slices      8
+set row_west        25.0
+set row_channel     6.0
+set row_south       12.0
+set row_north       13.0
+set keepout_share   0.25
+# Outline grid in um, the top's slice grid (whole sites and rows)
+set outline_grid_x  0.432
+set outline_grid_y  2.160
+set core_margin     0.540
 
-# Bank columns, against the west and east core edges. The stack of four is
-# lifted off the south edge so that the mapper, queue and scheduler sit
-# under the west column beside the selection pins.
+# Bank columns, against the west and east core edges. The height left over
+# by the stack of four is shared out south and north, with the larger part
+# south for ingest, mapper, queue and scheduler.
 set bank_master     fakeregfile_128x64
 set bank_gap        1.0
 set bank_halo       1.0
-set bank_bottom     31.0
+set bank_south_room 0.6
 
 # Pins by edge. West pins stay below the west bank column, where M4 is free.
 set pin_layer_ns    {M3 M5}
 set pin_layer_we    {M4}
 set pin_west_low    2.0
-set pin_west_high   29.0
+set pin_bank_gap    2.0
 set pin_corner_gap  1.0
 set clock_pin_layer M4
 
@@ -59,7 +70,7 @@ set strap5_offset   1.200
 # ============================================================================
 # Scan
 # ============================================================================
-set scan_chains         8
+set scan_chains         12
 set scan_max_length     1200
 set scan_enable_port    scan_en
 set scan_in_port        scan_in
@@ -80,7 +91,7 @@ proc matches_any {name patterns} {
 # Placement
 # ============================================================================
 set place_density       0.70
-set derate_late         1.05
-set derate_early        0.95
-set setup_margin        0.0
+# Repair aims past zero because routing and the clock tree take slack later,
+# and on these deep mapper paths a larger aim left more failing.
+set setup_margin        40.0
 set report_paths        10

@@ -36,8 +36,10 @@ proc read_physical {} {
 # die follows from them and from the slice outline in its LEF.
 set slice_count     8
 set west_strip      25.0
-set south_strip     12.0
-set north_strip     13.0
+# The strips hold their register slices at about 62% under a slice 86.4 um
+# wide. The south strip rounds up to 8.64 um on the slice grid.
+set south_strip     8.0
+set north_strip     10.5
 set channel         6.0
 set channel_max     12.0
 set east_column     54.0
@@ -111,12 +113,17 @@ set rc_m9           8.9e-3
 # Scan
 # ============================================================================
 set scan_chains         16
-set scan_slice_chains   8
+set scan_slice_chains   12
 set scan_enable_port    scan_en
 set scan_in_port        scan_in
 set scan_out_port       scan_out
 # Synchronizer stages stay out of the chains.
 set scan_exclude        {*stage_1* *stage_2*}
+# Chains are ordered in columns of this width (um).
+set scan_bin            5.0
+# The APB flops head this chain, ahead of a lockup latch on apb_pclk.
+set scan_apb_chain      0
+set scan_lockup_latch   DLLx1_ASAP7_75t_L
 
 # ============================================================================
 # Placement
@@ -125,6 +132,17 @@ set place_density       0.62
 # Cell area over row area in the south and north strips
 set target_util         0.62
 set util_tolerance      0.10
+# Nets wider than this do not pull a cell into a region.
+set adopt_fanout        16
+# Link stage band, its reach beyond the slice's selection pins and its
+# width (um)
+set link_reach          40.0
+set link_width          3.024
 set derate_late         1.05
 set derate_early        0.95
+# Repeater spacing on the links, about one slice pitch (um)
+set max_wire_length     80.0
+# Setup slack kept at SS (ps), for the wires still to come
+set setup_margin        20.0
 set report_paths        10
+set report_endpoints    40
