@@ -27,6 +27,13 @@ set_tie_cells -high $kit_tie_high -low $kit_tie_low
 # ----------------------------------------------------------------------------
 read_slang -top $top -I [file dirname [lindex $sources 0]] {*}$sources
 
+# Hardened blocks stay instances, timed later from their own views.
+if {[info exists ::env(SYNTH_BLACKBOX)]} {
+    foreach module $::env(SYNTH_BLACKBOX) {
+        read_rtl -blackbox $module
+    }
+}
+
 # Registers keep their names and are neither joined nor dropped when they
 # are constant or equal from reset, so the register-by-register check of the
 # netlist against the RTL can pair every one of them.
