@@ -35,12 +35,14 @@ SLICE_DIR   := $(BUILD)/$(SLICE)
 SLICE_SDC   ?= constraints/sge_slice.func.sdc
 SLICE_FLOW  := flow/kit.tcl flow/slice/config.tcl
 SLICE_ENV    = BUILD_DIR=$(abspath $(SLICE_DIR)) SLICE_SDC=$(abspath $(SLICE_SDC))
+SLICE_CORNERS := SS TT FF
 
-.PHONY: synth-slice floorplan-slice place-slice
+.PHONY: synth-slice floorplan-slice place-slice views-slice
 
 synth-slice:     $(SLICE_DIR)/synth/$(SLICE).v
 floorplan-slice: $(SLICE_DIR)/2_3_pdn.odb
 place-slice:     $(SLICE_DIR)/3_place.odb
+views-slice:     $(SLICE_DIR)/$(SLICE).lef $(foreach corner,$(SLICE_CORNERS),$(SLICE_DIR)/$(SLICE)_$(corner).lib)
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -84,10 +86,59 @@ $(SLICE_DIR)/place.md5: $(SLICE_DIR)/2_3_pdn.odb FORCE
 $(SLICE_DIR)/3_place.odb: $(SLICE_DIR)/place.md5
 	$(SLICE_ENV) $(PNR) flow/slice/place.tcl 2>&1 | tee $(SLICE_DIR)/logs/3_place.log
 
+# ----------------------------------------------------------------------------
+# Abstract and timing views
+# ----------------------------------------------------------------------------
+# One session per corner, one after the other. The abstract comes from the
+# SS session. The views are taken from the placed layout until the slice is
+# routed.
+SLICE_VIEW_DB ?= $(SLICE_DIR)/3_place.odb
+
+.NOTPARALLEL: views-slice
+
+$(SLICE_DIR)/views.md5: $(SLICE_VIEW_DB) FORCE
+	$(call stamp,$< $(SLICE_SDC) $(SLICE_FLOW) flow/slice/views.tcl)
+
+$(SLICE_DIR)/$(SLICE).lef $(SLICE_DIR)/$(SLICE)_SS.lib &: $(SLICE_DIR)/views.md5
+	@mkdir -p $(SLICE_DIR)/logs
+	$(SLICE_ENV) VIEW_CORNER=SS VIEW_DB=$(abspath $(SLICE_VIEW_DB)) VIEW_LEF=$(abspath $(SLICE_DIR)/$(SLICE).lef) \
+	    $(PNR) flow/slice/views.tcl 2>&1 | tee $(SLICE_DIR)/logs/4_views_SS.log
+
+$(SLICE_DIR)/$(SLICE)_%.lib: $(SLICE_DIR)/views.md5
+	@mkdir -p $(SLICE_DIR)/logs
+	$(SLICE_ENV) VIEW_CORNER=$* VIEW_DB=$(abspath $(SLICE_VIEW_DB)) \
+	    $(PNR) flow/slice/views.tcl 2>&1 | tee $(SLICE_DIR)/logs/4_views_$*.log
+
 # ============================================================================
 # Top
 # ============================================================================
 -include flow/top.mk
+
+# ============================================================================
+# Cell mix
+# ============================================================================
+# Cells by unit, the SLVT share and the cells that the kit update bans. Any
+# flat netlist can be given, the placed one for instance.
+CELL_MIX          := python3 scripts/cell_mix.py
+SLICE_MIX_NETLIST ?= $(SLICE_DIR)/synth/$(SLICE).v
+TOP_MIX_NETLIST   ?= $(TOP_DIR)/synth/$(TOP).v
+MIX_CASES         := tests/cases/cell_mix
+
+.PHONY: cell-mix-slice cell-mix-top cell-mix-selftest
+
+cell-mix-slice: $(SLICE_MIX_NETLIST)
+	$(CELL_MIX) $<
+
+cell-mix-top: $(TOP_MIX_NETLIST)
+	$(CELL_MIX) $<
+
+# The good case must pass and every bad case must fail.
+cell-mix-selftest:
+	$(CELL_MIX) $(MIX_CASES)/good.v
+	@for case in $(MIX_CASES)/bad_*.v; do \
+	    if $(CELL_MIX) $$case; then echo "$$case: passed, but must fail"; exit 1; \
+	    else echo "$$case: fails as it must"; fi; \
+	done
 
 # ============================================================================
 # Lint and simulation
@@ -109,3 +160,8 @@ sim:
 .PHONY: clean-slice
 clean-slice:
 	rm -rf $(SLICE_DIR)
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+include mk/ci.mk

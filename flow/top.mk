@@ -58,23 +58,24 @@ $(TOP_DIR)/placed.odb: $(TOP_DIR)/place.md5
 # ----------------------------------------------------------------------------
 # Floorplan and scan targets
 # ----------------------------------------------------------------------------
-KIT_LEF_DIR  := /opt/orfs/flow/platforms/asap7/lef
-CHECK_LEFS   := $(foreach file,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
-                  fakeregfile_128x64.lef,--lef $(KIT_LEF_DIR)/$(file))
-CHECK        := python3 scripts/check_floorplan.py $(CHECK_LEFS)
+# Kit views come from the flow's settings, so only the slice's is named.
+CHECK        := python3 scripts/check_floorplan.py
 CASES        := tests/cases/floorplan
 
 check-floorplan-top: $(TOP_DIR)/placed.odb
 	$(CHECK) --lef $(SLICE_LEF) --def $(TOP_DIR)/placed.def \
 	    --config flow/top/config.tcl --limits signoff/sge_top.limits.toml
 
-# The good case must pass and every bad case must fail.
+# The good case of each level must pass and every bad case must fail.
 check-floorplan-selftest:
-	$(CHECK) --lef $(CASES)/blocks.lef --config $(CASES)/top_config.tcl \
-	    --limits signoff/sge_top.limits.toml --def $(CASES)/top_good.def
-	@for case in $(CASES)/top_bad_*.def; do \
-	    if $(CHECK) --lef $(CASES)/blocks.lef --config $(CASES)/top_config.tcl \
-	        --limits signoff/sge_top.limits.toml --def $$case; then \
-	        echo "$$case: passed, but must fail"; exit 1; \
-	    else echo "$$case: fails as it must"; fi; \
+	@for level in top slice; do \
+	    limits=signoff/sge_$$level.limits.toml; \
+	    config=$(CASES)/$${level}_config.tcl; \
+	    $(CHECK) --lef $(CASES)/blocks.lef --config $$config --limits $$limits \
+	        --def $(CASES)/$${level}_good.def || exit 1; \
+	    for case in $(CASES)/$${level}_bad_*.def; do \
+	        if $(CHECK) --lef $(CASES)/blocks.lef --config $$config --limits $$limits --def $$case; then \
+	            echo "$$case: passed, but must fail"; exit 1; \
+	        else echo "$$case: fails as it must"; fi; \
+	    done; \
 	done

@@ -4,8 +4,13 @@
 # ============================================================================
 
 import argparse
+import fnmatch
+import math
+import os
 import re
+import subprocess
 import sys
+import tempfile
 from collections import defaultdict
 
 METAL = re.compile(r"^M(\d+)$")
@@ -14,12 +19,38 @@ METAL = re.compile(r"^M(\d+)$")
 # ============================================================================
 # Readers
 # ============================================================================
+SETTINGS_DUMP = r"""
+source [lindex $argv 0]
+foreach name [lsort [info globals]] {
+    if {[array exists ::$name] || [string match tcl* $name] || $name in {argc argv argv0 auto_path errorCode errorInfo}} {
+        continue
+    }
+    set value [set ::$name]
+    puts "[string length $value] $name"
+    puts $value
+}
+"""
+
+
 def read_settings(path):
+    """Evaluates the level's settings, and the kit settings they source, in Tcl."""
+    environment = dict(os.environ)
+    for name in set(re.findall(r"env\((\w+)\)", open(path).read())):
+        environment.setdefault(name, "")
+    with tempfile.NamedTemporaryFile("w", suffix=".tcl", delete=False) as script:
+        script.write(SETTINGS_DUMP)
+    try:
+        output = subprocess.run(["tclsh", script.name, os.path.abspath(path)], env=environment,
+                                capture_output=True, text=True, check=True).stdout
+    finally:
+        os.unlink(script.name)
     settings = {}
-    for line in open(path):
-        match = re.match(r"\s*set\s+(\w+)\s+(.*?)\s*(;#.*)?$", line)
-        if match:
-            settings[match.group(1)] = match.group(2).strip("{}\" ")
+    position = 0
+    while position < len(output):
+        end = output.index("\n", position)
+        length, name = output[position:end].split(" ", 1)
+        settings[name] = output[end + 1:end + 1 + int(length)]
+        position = end + 2 + int(length)
     return settings
 
 
@@ -152,88 +183,126 @@ def pin_edge(pin, die, tolerance=1.0):
     return edge if distance <= tolerance else None
 
 
-def row_area(rows, low, high, row_height):
-    return sum((x1 - x0) * count * row_height for x0, y, x1, count in rows if low <= y < high)
+def row_area(rows, box, row_height):
+    left, low, right, high = box
+    return sum(max(0.0, min(x1, right) - max(x0, left)) * count * row_height
+               for x0, y, x1, count in rows if low <= y < high)
 
 
-def cell_area(design, masters, low, high, row_height):
+def cell_area(design, masters, box):
+    left, low, right, high = box
     area = 0.0
     for entry in design["components"].values():
         master = masters.get(entry["master"])
         if not master or master["class"] == "BLOCK" or not entry["placed"]:
             continue
-        if re.match(r"(FILLER|DECAP)", entry["master"]):
+        if re.match(r"(FILLER|DECAP|TAPCELL)", entry["master"]):
             continue
-        if low <= entry["at"][1] < high:
+        x, y = entry["at"]
+        if left <= x < right and low <= y < high:
             area += master["size"][0] * master["size"][1]
     return area
 
 
-def trace_chain(design, masters, start_pin, out_pins, limit):
-    """Follows a scan chain from an input port; returns (flops, segments, end)."""
-    loads = defaultdict(list)
-    for net, members in design["nets"].items():
-        for inst, pin in members:
-            loads[net].append((inst, pin))
-    nets_of = defaultdict(dict)
-    for net, members in design["nets"].items():
-        for inst, pin in members:
-            nets_of[inst][pin] = net
-    net = next((name for name, members in design["nets"].items() if ("PIN", start_pin) in members), None)
-    flops, segments, seen = 0, [], set()
-    for _ in range(limit):
-        if net is None:
-            return flops, segments, None
-        if net in seen:
-            return flops, segments, "loop"
-        seen.add(net)
-        for inst, pin in loads[net]:
-            if inst == "PIN" and pin in out_pins:
-                return flops, segments, pin
-        # A scan input wins over a buffer, which may lead into the function.
-        steps = []
-        for inst, pin in loads[net]:
+def grid_up(value, step):
+    return math.ceil(value / step - 1e-6) * step
+
+
+# ============================================================================
+# Scan chains
+# ============================================================================
+# A chain may pass buffers and inverters that repair put on a functional
+# net, so every net is searched through its whole buffer tree. Exactly one
+# scan element must hang on each tree.
+PASS_THROUGH = re.compile(r"(BUF|HB|INV|CKINV)")
+LATCH = re.compile(r"(DLL|DHL)")
+
+
+def chain_steps(design, masters, loads, nets_of, net, out_pins):
+    steps, queue, seen = [], [net], {net}
+    while queue:
+        current = queue.pop()
+        for inst, pin in loads[current]:
             if inst == "PIN":
+                if pin in out_pins:
+                    steps.append(("end", pin, None))
                 continue
             master = design["components"].get(inst, {}).get("master", "")
             if pin == "SI" and master.startswith("SDF"):
-                steps.append((0, inst, "QN" if "QN" in nets_of[inst] else "Q", "flop"))
-            elif masters.get(master, {}).get("class") == "BLOCK" and pin.startswith("scan_in"):
-                steps.append((0, inst, pin.replace("scan_in", "scan_out"), "block"))
-            elif re.match(r"(BUF|HB)", master) and pin == "A":
-                steps.append((1, inst, "Y", "buffer"))
-        step = min(steps)[1:] if steps else None
-        if not step:
-            return flops, segments, None
-        inst, out_pin, kind = step
-        if kind == "flop":
-            flops += 1
-        elif kind == "block":
-            segments.append(f"{inst}/{out_pin}")
-        net = nets_of[inst].get(out_pin)
+                steps.append(("flop", inst, "QN" if "QN" in nets_of[inst] else "Q"))
+            elif pin == "D" and LATCH.match(master):
+                steps.append(("latch", inst, "Q"))
+            elif pin.startswith("scan_in") and masters.get(master, {}).get("class") == "BLOCK":
+                steps.append(("block", inst, pin.replace("scan_in", "scan_out")))
+            elif pin == "A" and PASS_THROUGH.match(master):
+                following = nets_of[inst].get("Y")
+                if following and following not in seen:
+                    seen.add(following)
+                    queue.append(following)
+    return steps
+
+
+def net_index(design):
+    loads = defaultdict(list)
+    nets_of = defaultdict(dict)
+    for net, members in design["nets"].items():
+        for inst, pin in members:
+            loads[net].append((inst, pin))
+            nets_of[inst][pin] = net
+    return loads, nets_of
+
+
+def trace_chain(design, masters, index, start_pin, out_pins, limit):
+    """Follows a chain from its input port and returns what it passed."""
+    loads, nets_of = index
+    chain = {"flops": [], "latches": [], "segments": [], "end": None}
+    net = nets_of["PIN"].get(start_pin)
+    visited = set()
+    for _ in range(limit):
         if net is None:
-            return flops, segments, None
-    return flops, segments, "too long"
+            return chain
+        if net in visited:
+            chain["end"] = "a loop"
+            return chain
+        visited.add(net)
+        steps = chain_steps(design, masters, loads, nets_of, net, out_pins)
+        if len(steps) != 1:
+            chain["end"] = f"{len(steps)} scan loads on {net}" if steps else None
+            return chain
+        kind, inst, out_pin = steps[0]
+        if kind == "end":
+            chain["end"] = inst
+            return chain
+        chain[{"flop": "flops", "latch": "latches", "block": "segments"}[kind]].append(
+            f"{inst}/{out_pin}" if kind == "block" else inst)
+        net = nets_of[inst].get(out_pin)
+    chain["end"] = "too long"
+    return chain
 
 
+# ============================================================================
+# Main
+# ============================================================================
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--config", required=True, help="the level's flow settings")
     parser.add_argument("--limits", required=True, help="the level's locked limits")
-    parser.add_argument("--lef", action="append", default=[], help="LEF files with every master")
+    parser.add_argument("--lef", action="append", default=[],
+                        help="LEF files beyond the kit's, which come from the settings")
     args = parser.parse_args()
 
     settings = read_settings(args.config)
     limits = read_limits(args.limits)
-    masters = read_lef(args.lef)
+    kit_lefs = settings.get("kit_cell_lefs", "").split() + settings.get("kit_macro_lefs", "").split()
+    masters = read_lef(kit_lefs + args.lef)
     design = read_def(args.def_file)
     die = design["die"]
     result = Result()
-    row_height = 0.27
+    row_height = float(settings.get("kit_row_height", 0.27))
+    is_top = "slice_master" in settings
     blocks = {name: entry for name, entry in design["components"].items()
-              if masters.get(entry["master"], {}).get("class") == "BLOCK"}
-    is_top = bool(blocks)
+              if is_top and entry["master"] == settings["slice_master"]}
 
     unplaced = [name for name, entry in design["components"].items() if not entry["placed"]]
     result.check("placed", not unplaced, f"{len(unplaced)} unplaced of {len(design['components'])}")
@@ -241,21 +310,22 @@ def main():
     # Utilization
     target = float(settings["target_util"])
     tolerance = float(settings["util_tolerance"])
-    if is_top:
-        slice_low = min(entry["at"][1] for entry in blocks.values())
-        slice_high = max(component_box(entry, masters)[3] for entry in blocks.values())
-        strips = {"south strip": (die[1], slice_low), "north strip": (slice_high, die[3])}
+    if is_top and blocks:
+        boxes = [component_box(entry, masters) for entry in blocks.values()]
+        left, right = min(box[0] for box in boxes), max(box[2] for box in boxes)
+        strips = {"south strip": (left, die[1], right, min(box[1] for box in boxes)),
+                  "north strip": (left, max(box[3] for box in boxes), right, die[3])}
     else:
-        strips = {"core": (die[1], die[3])}
-    for label, (low, high) in strips.items():
-        rows = row_area(design["rows"], low, high, row_height)
-        used = cell_area(design, masters, low, high, row_height) / rows if rows else 0.0
+        strips = {"core": die}
+    for label, box in strips.items():
+        rows = row_area(design["rows"], box, row_height)
+        used = cell_area(design, masters, box) / rows if rows else 0.0
         result.check(f"utilization {label}", abs(used - target) <= tolerance,
                      f"{100 * used:.1f}% against {100 * target:.0f}% +- {100 * tolerance:.0f}")
 
-    # Keep-out
+    # Keep-out, with its side rounded up to whole rows as the floorplan does
     if is_top:
-        side = (die[3] - die[1]) * float(settings["keepout_share"])
+        side = grid_up((die[3] - die[1]) * float(settings["keepout_share"]), row_height)
         square = (die[2] - side, die[3] - side, die[2], die[3])
         cells = [name for name, entry in design["components"].items()
                  if entry["placed"] and overlaps(component_box(entry, masters), square)]
@@ -268,7 +338,7 @@ def main():
                 if overlaps((min(xs), min(ys), max(xs) + 1e-3, max(ys) + 1e-3), square):
                     shapes.append(f"{net} {layer}")
         result.check("keep-out", not (cells or pins or shapes),
-                     f"{side:.2f} um square: {len(cells)} cells {cells[:3]}, {len(pins)} pins {pins[:3]}, "
+                     f"{side:.3f} um square: {len(cells)} cells {cells[:3]}, {len(pins)} pins {pins[:3]}, "
                      f"{len(shapes)} M1-M7 shapes {shapes[:3]}")
 
     # Pin sides
@@ -281,8 +351,9 @@ def main():
         want = {"mem": "bottom", "res": "top"}[match.group(1)] if match else "left"
         ok = edge == want
         if ok and is_top and match:
-            column = next((entry for entry in blocks.values() if entry["master"] == settings["slice_master"]
-                           and re.search(rf"_{match.group(2)}$", "_" + inst_index(blocks, entry))), None)
+            column = next((entry for inst, entry in blocks.items()
+                           if re.search(r"_(\d+)$", inst) and re.search(r"_(\d+)$", inst).group(1) == match.group(2)),
+                          None)
             if column:
                 box = component_box(column, masters)
                 ok = box[0] <= pin["at"][0] <= box[2]
@@ -290,13 +361,14 @@ def main():
             misplaced.append(f"{name} on {edge}")
     result.check("pin sides", not misplaced, f"{len(misplaced)} misplaced {misplaced[:4]}")
 
-    # Macro orientation
+    # Macro orientation: slices unrotated, banks mirrored on the west side
     wrong = []
-    centre = (die[0] + die[2]) / 2
-    for name, entry in blocks.items() if is_top else []:
-        if entry["orient"] != "N":
-            wrong.append(f"{name} {entry['orient']}")
-    if not is_top:
+    if is_top:
+        for name, entry in blocks.items():
+            if entry["orient"] != "N":
+                wrong.append(f"{name} {entry['orient']}")
+    else:
+        centre = (die[0] + die[2]) / 2
         for name, entry in design["components"].items():
             if entry["master"] != settings.get("bank_master"):
                 continue
@@ -328,25 +400,33 @@ def main():
                  f"settings {settings.get('route_top')}, signal {sorted(signal_layers)}, supply "
                  f"{sorted(supply_layers)}; limits {route_top} and {supply_top}")
 
-    # Scan chains
+    # Scan chains, each followed from its input to its own output
     count = int(settings["scan_chains"])
     in_port, out_port = settings["scan_in_port"], settings["scan_out_port"]
     out_pins = {f"{out_port}[{k}]" for k in range(count)}
     longest = int(settings.get("scan_max_length", 10**9))
+    excluded = settings.get("scan_exclude", "").split()
     problems, lengths = [], []
+    index = net_index(design)
     for k in range(count):
         start = f"{in_port}[{k}]"
         if start not in design["pins"]:
             problems.append(f"{start} missing")
             continue
-        flops, segments, end = trace_chain(design, masters, start, out_pins, 200000)
+        chain = trace_chain(design, masters, index, start, out_pins, 200000)
+        flops = len(chain["flops"])
         lengths.append(flops)
-        if end != f"{out_port}[{k}]":
-            problems.append(f"chain {k} ends at {end}")
+        if chain["end"] != f"{out_port}[{k}]":
+            problems.append(f"chain {k} ends at {chain['end']} after {flops} flops")
         if flops > longest:
             problems.append(f"chain {k} has {flops} flops")
-        if is_top and len(segments) != 4:
-            problems.append(f"chain {k} passes {len(segments)} slice chains")
+        if is_top and len(chain["segments"]) != 4:
+            problems.append(f"chain {k} passes {len(chain['segments'])} slice chains")
+        kept = [inst for inst in chain["flops"] if any(fnmatch.fnmatch(inst, p) for p in excluded)]
+        if kept:
+            problems.append(f"chain {k} holds {len(kept)} synchronizer stages, first {kept[0]}")
+        print(f"      chain {k:2d}  {flops:5d} flops  {len(chain['latches'])} latches  "
+              f"{len(chain['segments'])} slice chains  ends at {chain['end']}")
     extra = [pin for pin in design["pins"] if re.match(rf"{in_port}\[(\d+)\]", pin)
              and int(re.match(rf"{in_port}\[(\d+)\]", pin).group(1)) >= count]
     result.check("scan chains", not problems and not extra,
@@ -355,14 +435,6 @@ def main():
 
     print("floorplan check:", "FAIL" if result.failures else "PASS", design["name"])
     return 1 if result.failures else 0
-
-
-def inst_index(blocks, entry):
-    for name, other in blocks.items():
-        if other is entry:
-            match = re.search(r"(\d+)$", name)
-            return match.group(1) if match else ""
-    return ""
 
 
 if __name__ == "__main__":

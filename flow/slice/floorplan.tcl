@@ -13,7 +13,63 @@ link_design $design
 read_sdc $sdc_file
 
 # ============================================================================
-# Outline and rows
+# Outline from the synthesized area
+# ============================================================================
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+set cell_area  0.0
+set bank_area  0.0
+set banks      {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master getName] eq $bank_master} {
+        lappend banks $inst
+        set bank_area [expr {$bank_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set slice_area [expr {($cell_area + $bank_area) / $target_util}]
+
+# Die width west + n W + (n - 1) channels + keep-out = aspect x die height,
+# with die height H + strips and keep-out a share of it. With A = W H this is
+# a quadratic in H.
+set strips     [expr {$row_south + $row_north}]
+set slope      [expr {$die_aspect - $keepout_share}]
+set width_rest [expr {$slope * $strips - $row_west - ($row_slices - 1) * $row_channel}]
+set root       [expr {sqrt($width_rest ** 2 + 4 * $slope * $row_slices * $slice_area)}]
+set height     [expr {(-$width_rest + $root) / (2 * $slope)}]
+set die_height [expr {ceil($height / $outline_grid_y) * $outline_grid_y}]
+set width      [expr {($slope * $die_height + $width_rest) / $row_slices}]
+set die_width  [expr {ceil($width / $outline_grid_x) * $outline_grid_x}]
+
+set top_height [expr {$die_height + $strips}]
+set top_width  [expr {$row_west + $row_slices * $die_width + ($row_slices - 1) * $row_channel \
+                      + $keepout_share * $top_height}]
+set die_util   [expr {($cell_area + $bank_area) / ($die_width * $die_height)}]
+
+file mkdir $build_dir
+set outline [open $build_dir/outline.txt w]
+puts $outline [format "%-16s %10.1f um2" cell_area  $cell_area]
+puts $outline [format "%-16s %10.1f um2" bank_area  $bank_area]
+puts $outline [format "%-16s %10.2f"     target_util $target_util]
+puts $outline [format "%-16s %10.1f um2" slice_area $slice_area]
+puts $outline [format "%-16s %10.3f um"  height     $height]
+puts $outline [format "%-16s %10.3f um"  width      $width]
+puts $outline [format "%-16s %10.3f um"  die_height $die_height]
+puts $outline [format "%-16s %10.3f um"  die_width  $die_width]
+puts $outline [format "%-16s %10.1f %%"  die_util   [expr {100 * $die_util}]]
+puts $outline [format "%-16s %10.3f um"  top_width  $top_width]
+puts $outline [format "%-16s %10.3f um"  top_height $top_height]
+puts $outline [format "%-16s %10.3f"     top_aspect [expr {$top_width / $top_height}]]
+close $outline
+puts [format "floorplan: outline %.3f x %.3f um from %.1f um2 at %.0f%%, top die %.1f x %.1f um" \
+    $die_width $die_height [expr {$cell_area + $bank_area}] [expr {100 * $target_util}] $top_width $top_height]
+
+# ============================================================================
+# Rows
 # ============================================================================
 initialize_floorplan -site $kit_site \
     -die_area  [list 0 0 $die_width $die_height] \
@@ -21,34 +77,15 @@ initialize_floorplan -site $kit_site \
                      [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
 kit_make_tracks
 
-set block      [ord::get_db_block]
-set dbu        [$block getDbUnitsPerMicron]
 set core       [$block getCoreArea]
 set core_llx   [expr {double([$core xMin]) / $dbu}]
 set core_lly   [expr {double([$core yMin]) / $dbu}]
 set core_urx   [expr {double([$core xMax]) / $dbu}]
 set core_ury   [expr {double([$core yMax]) / $dbu}]
 set core_area  [expr {($core_urx - $core_llx) * ($core_ury - $core_lly)}]
-
-# ============================================================================
-# Utilization against the synthesized area
-# ============================================================================
-set cell_area  0.0
-set macro_area 0.0
-set banks      {}
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-    if {[$master getName] eq $bank_master} {
-        lappend banks $inst
-        set macro_area [expr {$macro_area + $area}]
-    } else {
-        set cell_area [expr {$cell_area + $area}]
-    }
-}
-set util [expr {($cell_area + $macro_area) / $core_area}]
+set util       [expr {($cell_area + $bank_area) / $core_area}]
 puts [format "floorplan: core %.3f x %.3f um, cells %.1f um2, banks %.1f um2, utilization %.1f%% (target %.0f%%)" \
-    [expr {$core_urx - $core_llx}] [expr {$core_ury - $core_lly}] $cell_area $macro_area \
+    [expr {$core_urx - $core_llx}] [expr {$core_ury - $core_lly}] $cell_area $bank_area \
     [expr {100 * $util}] [expr {100 * $target_util}]]
 if {abs($util - $target_util) > $util_tolerance} {
     puts "Warning: utilization is more than [expr {round(100 * $util_tolerance)}] points off the target"
@@ -67,6 +104,10 @@ set banks [lmap name [lsort -dictionary [lmap inst $banks { $inst getName }]] { 
 set master       [[lindex $banks 0] getMaster]
 set bank_width   [expr {double([$master getWidth]) / $dbu}]
 set bank_height  [expr {double([$master getHeight]) / $dbu}]
+
+set stack_height [expr {4 * $bank_height + 3 * $bank_gap}]
+set bank_bottom  [expr {$core_lly + $bank_south_room * ($core_ury - $core_lly - $stack_height)}]
+set bank_bottom  [expr {round($bank_bottom / $kit_row_height) * $kit_row_height}]
 
 foreach inst $banks index {0 1 2 3 4 5 6 7} {
     set row [expr {$index % 4}]
@@ -105,6 +146,7 @@ foreach port [get_ports *] {
 
 # The clock pin sits in the middle of the west pin window, nearest the
 # channel where the clock trunk of the top has its buffers.
+set pin_west_high [expr {$bank_bottom - $pin_bank_gap}]
 place_pin -pin_name clk -layer $clock_pin_layer -force_to_die_boundary \
     -location [list 0 [expr {($pin_west_low + $pin_west_high) / 2}]]
 

@@ -14,10 +14,9 @@ read_sdc $sdc_file
 # ============================================================================
 # Wire values are the kit's correlated ones, read in place. Clock wires are
 # taken as M5, which the tree will use, rather than the kit's estimate.
+# Derates come with the constraints.
 source $kit_dir/setRC.tcl
 set_wire_rc -clock -layer M5
-set_timing_derate -late  $derate_late
-set_timing_derate -early $derate_early
 set_dont_use $kit_dont_use
 
 # ============================================================================
@@ -38,7 +37,7 @@ repair_tie_fanout -separation 1.0 [lindex $kit_tie_high 0]/[lindex $kit_tie_high
 
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin -sequence "unbuffer,sizeup,swap,buffer"
+repair_timing -setup -setup_margin $setup_margin
 
 detailed_placement
 optimize_mirroring
@@ -63,5 +62,25 @@ set scan_enable_net   [[[ord::get_db_block] findBTerm $scan_enable_port] getNet]
 set scan_enable_loads [llength [$scan_enable_net getITerms]]
 puts "place: $scan_enable_port drives $scan_enable_loads pins after repair"
 
-write_db  $build_dir/3_place.odb
-write_def $build_dir/3_place.def
+# Unit centres
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set units [dict create]
+foreach inst [$block getInsts] {
+    if {![regexp {^([a-z_]+)(\\?\[\d+\\?\])?[./]} [$inst getName] -> unit]} continue
+    lassign [$inst getLocation] x y
+    dict update units $unit entry {
+        if {![info exists entry]} { set entry {0 0 0} }
+        lassign $entry count sum_x sum_y
+        set entry [list [incr count] [expr {$sum_x + $x}] [expr {$sum_y + $y}]]
+    }
+}
+dict for {unit entry} $units {
+    lassign $entry count sum_x sum_y
+    puts [format "place: %-12s %6d cells, centre (%6.1f, %6.1f) um" $unit $count \
+        [expr {double($sum_x) / $count / $dbu}] [expr {double($sum_y) / $count / $dbu}]]
+}
+
+write_db      $build_dir/3_place.odb
+write_def     $build_dir/3_place.def
+write_verilog $build_dir/3_place.v

@@ -7,21 +7,21 @@ BUSBITCHARS "[]" ;
 DESIGN sge_top ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 100000 40500 ) ;
-ROW ROW_0 asap7sc7p5t 0 0 FS DO 200 BY 1 STEP 54 0 ;
-ROW ROW_1 asap7sc7p5t 0 36180 N DO 200 BY 1 STEP 54 0 ;
+ROW ROW_0 asap7sc7p5t 10000 0 FS DO 200 BY 1 STEP 54 0 ;
+ROW ROW_1 asap7sc7p5t 10000 36180 N DO 200 BY 1 STEP 54 0 ;
 COMPONENTS 12 ;
     - u_slice_0 sge_slice + FIXED ( 10000 5400 ) N ;
     - u_slice_1 sge_slice + FIXED ( 36000 5400 ) N ;
-    - u_mem_slice_0.data_q_0 SDFHx1_ASAP7_75t_L + PLACED ( 0 0 ) N ;
-    - u_mem_slice_0.data_q_1 SDFHx1_ASAP7_75t_L + PLACED ( 1350 0 ) N ;
-    - u_mem_slice_0.data_q_2 SDFHx1_ASAP7_75t_L + PLACED ( 2700 0 ) N ;
-    - u_mem_slice_0.data_q_3 SDFHx1_ASAP7_75t_L + PLACED ( 4050 0 ) N ;
-    - u_mem_slice_0.data_q_4 SDFHx1_ASAP7_75t_L + PLACED ( 5400 0 ) N ;
-    - u_res_slice_0.data_q_0 SDFHx1_ASAP7_75t_L + PLACED ( 0 36180 ) FS ;
-    - u_res_slice_0.data_q_1 SDFHx1_ASAP7_75t_L + PLACED ( 1350 36180 ) FS ;
-    - u_res_slice_0.data_q_2 SDFHx1_ASAP7_75t_L + PLACED ( 2700 36180 ) FS ;
-    - u_res_slice_0.data_q_3 SDFHx1_ASAP7_75t_L + PLACED ( 4050 36180 ) FS ;
-    - u_res_slice_0.data_q_4 SDFHx1_ASAP7_75t_L + PLACED ( 5400 36180 ) FS ;
+    - u_mem_slice_0.data_q_0 SDFHx1_ASAP7_75t_L + PLACED ( 10000 0 ) N ;
+    - u_mem_slice_0.data_q_1 SDFHx1_ASAP7_75t_L + PLACED ( 11350 0 ) N ;
+    - u_mem_slice_0.data_q_2 SDFHx1_ASAP7_75t_L + PLACED ( 12700 0 ) N ;
+    - u_mem_slice_0.data_q_3 SDFHx1_ASAP7_75t_L + PLACED ( 14050 0 ) N ;
+    - u_mem_slice_0.data_q_4 SDFHx1_ASAP7_75t_L + PLACED ( 15400 0 ) N ;
+    - u_res_slice_0.data_q_0 SDFHx1_ASAP7_75t_L + PLACED ( 10000 36180 ) FS ;
+    - u_res_slice_0.data_q_1 SDFHx1_ASAP7_75t_L + PLACED ( 11350 36180 ) FS ;
+    - u_res_slice_0.data_q_2 SDFHx1_ASAP7_75t_L + PLACED ( 12700 36180 ) FS ;
+    - u_res_slice_0.data_q_3 SDFHx1_ASAP7_75t_L + PLACED ( 14050 36180 ) FS ;
+    - u_res_slice_0.data_q_4 SDFHx1_ASAP7_75t_L + PLACED ( 15400 36180 ) FS ;
 END COMPONENTS
 PINS 9 ;
     - clk + NET clk + DIRECTION INPUT + USE SIGNAL

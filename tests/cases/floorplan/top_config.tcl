@@ -2,6 +2,8 @@
 # top_config.tcl: settings of the small floorplan check cases
 # ============================================================================
 
+source [file join [file dirname [info script]] .. .. .. flow kit.tcl]
+
 set slice_master    sge_slice
 set slice_count     2
 set channel_max     12.0
