@@ -398,6 +398,6 @@ port                    dir   width  description
 ``res_tlast``           out   1
 ``res_tvalid``          out   1
 ``res_tready``          in    1
-``stat_values``         out   5      values in the result beat transferred in this cycle
+``stat_values``         out   5      values in the result beat transferred in the previous cycle
 ``stat_errors``         out   4      one-cycle pulses of ORDER, RANGE, WIDTH, TLAST
 ======================  ====  =====  ===============================================

@@ -28,7 +28,10 @@ module sge_lane
 
   assign window         = {word_b, word_a};
   assign shifted        = 32'(window >> grant.offset_a);
-  assign byte_b         = 8'(word_b >> grant.offset_b);
+
+  // BSS bytes always start on a byte boundary, so byte b is picked by its
+  // byte index alone.
+  assign byte_b         = 8'(word_b >> {grant.offset_b[5:3], 3'b000});
 
   // Widths of 0 and above 32 are taken as 32, as are the bytes of a BSS part.
   assign full_width = grant.bss || (grant.width == 6'd0) || (grant.width >= 6'd32);
@@ -97,11 +100,23 @@ module sge_lane
     end
   end
 
+  // The base add is split at bit 16, with both upper sums ready before the
+  // lower carry, to keep the add inside the cycle once the lane is placed.
+  logic [16:0] sum_low;
+  logic [15:0] sum_high;
+  logic [15:0] sum_high_carry;
+
+  assign sum_low        = {1'b0, part_base[15:0]} + {1'b0, part_field[15:0]};
+  assign sum_high       = part_base[31:16] + part_field[31:16];
+  assign sum_high_carry = part_base[31:16] + part_field[31:16] + 16'd1;
+
   always_ff @(posedge clk) begin
     if (part_bss) begin
       value <= assembled;
+    end else if (sum_low[16]) begin
+      value <= {sum_high_carry, sum_low[15:0]};
     end else begin
-      value <= part_base + part_field;
+      value <= {sum_high, sum_low[15:0]};
     end
     stamp <= part_stamp;
     if (!rst_n) begin

@@ -178,31 +178,45 @@ module sge_packer
 
   // The hold level is compared for both outcomes of the output handshake,
   // because res_tready arrives late in the cycle. Closed rows count as
-  // full, since the row ending a job may be short.
-  logic [6:0] occupancy_loaded;
-  logic [6:0] occupancy_stalled;
-  logic [6:0] closing_count;
-  logic       closes_stalled;
-
-  assign closing_count      = 7'(SLOTS) + 7'(spill_count);
-  assign closes_stalled    = (row_full || end_now) && (closed_rows != 2'(ROWS - 1));
-  assign occupancy_stalled = {1'b0, closed_rows, 4'b0000} + (closes_stalled ? closing_count : 7'(merged_count));
+  // full, since the row ending a job may be short. With the hold level
+  // below one row, every case reduces to whether the open row passes the
+  // level, and that is a threshold on the arrival count taken from a
+  // one-hot select that is registered a cycle ahead.
+  logic [LANES:0]      arrivals_above;
+  logic [LANES:0]      hold_select;
+  logic                open_over;
+  logic [LANES:0]      hold_select_next;
+  logic                open_over_next;
+  logic                merged_over;
 
   always_comb begin
-    if (have_closed) begin
-      occupancy_loaded = {1'b0, closed_rows - 2'd1, 4'b0000} + ((row_full || end_now) ? closing_count : 7'(merged_count));
-    end else if (open_want) begin
-      occupancy_loaded = 7'(spill_count);
-    end else begin
-      occupancy_loaded = 7'(merged_count);
+    for (int level = 0; level <= LANES; level++) begin
+      arrivals_above[level] = arrivals > 4'(level);
     end
   end
 
+  assign merged_over = open_over || (|(arrivals_above & hold_select));
+
+  always_comb begin
+    hold_select_next = '0;
+    open_over_next   = open_count_next > 5'(HOLD_LEVEL);
+    for (int level = 0; level <= LANES; level++) begin
+      if (5'(HOLD_LEVEL - level) == open_count_next) begin
+        hold_select_next[level] = 1'b1;
+      end
+    end
+  end
+
+  // A spill holds at most LANES - 1 values, so it passes the level only in
+  // a configuration whose lane count is above the level plus one.
+  logic spill_over;
   logic hold_loaded;
   logic hold_stalled;
 
-  assign hold_loaded  = occupancy_loaded > 7'(HOLD_LEVEL);
-  assign hold_stalled = occupancy_stalled > 7'(HOLD_LEVEL);
+  assign spill_over   = (LANES > HOLD_LEVEL + 1) && (spill_count > 5'(HOLD_LEVEL));
+  assign hold_loaded  = have_closed ? ((closed_rows != 2'd1) || end_now || merged_over)
+                                    : (open_want ? spill_over : merged_over);
+  assign hold_stalled = have_closed || end_now || merged_over;
 
   always_ff @(posedge clk) begin
     for (int row = 0; row < ROWS; row++) begin
@@ -223,19 +237,23 @@ module sge_packer
     end
 
     if (!rst_n) begin
-      head       <= '0;
-      tail       <= '0;
-      open_count <= '0;
-      open_late  <= 1'b0;
-      open_end   <= 1'b0;
-      grant_hold <= 1'b0;
+      head        <= '0;
+      tail        <= '0;
+      open_count  <= '0;
+      open_late   <= 1'b0;
+      open_end    <= 1'b0;
+      grant_hold  <= 1'b0;
+      hold_select <= (LANES+1)'(1) << HOLD_LEVEL;
+      open_over   <= 1'b0;
     end else begin
-      head       <= head_next;
-      tail       <= tail_next;
-      open_count <= open_count_next;
-      open_late  <= !open_done && open_due;
-      open_end   <= open_done ? (end_now && !beat_last) : end_now;
-      grant_hold <= load ? hold_loaded : hold_stalled;
+      head        <= head_next;
+      tail        <= tail_next;
+      open_count  <= open_count_next;
+      open_late   <= !open_done && open_due;
+      open_end    <= open_done ? (end_now && !beat_last) : end_now;
+      grant_hold  <= load ? hold_loaded : hold_stalled;
+      hold_select <= hold_select_next;
+      open_over   <= open_over_next;
     end
   end
 
@@ -292,11 +310,21 @@ module sge_packer
   // Transfer status
   // ==========================================================================
 
+  // Both are registered, so no path runs from res_tready to an output. They
+  // report the beat transferred in the previous cycle.
   logic transfer;
 
-  assign transfer    = res_tvalid && res_tready;
-  assign end_sent    = transfer && res_tlast;
-  assign stat_values = transfer ? result_count : 5'd0;
+  assign transfer = res_tvalid && res_tready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      end_sent    <= 1'b0;
+      stat_values <= '0;
+    end else begin
+      end_sent    <= transfer && res_tlast;
+      stat_values <= transfer ? result_count : 5'd0;
+    end
+  end
 
   // No value may be left without a slot.
   overflow: assert property (@(posedge clk) disable iff (!rst_n) open_done || (merged_count <= 5'(SLOTS)));
