@@ -57,7 +57,8 @@
       "+test=backpressure",
       "+test=errors",
       "+test=registers"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/sge_model.sv",

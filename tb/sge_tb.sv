@@ -1,0 +1,1793 @@
+// ============================================================================
+// sge_tb.sv: self-checking top-level testbench
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module sge_tb;
+
+  import sge_model_pkg::*;
+
+  // ==========================================================================
+  // Bench settings
+  // ==========================================================================
+
+  localparam int     SLICES         = 8;
+  localparam int     MAX_JOBS       = 512;
+  localparam int     LATENCY_LIMIT  = 15;
+  localparam int     READY_LIMIT    = 16;
+  localparam int     WATCHDOG       = 6000;
+  localparam int     RUN_LIMIT      = 400000;
+  localparam int     RESIDENT_WAIT  = 8;
+  localparam int     STAGE_DEPTH    = 2;    // lines a memory register stage holds ahead of its slice
+  localparam int     LINK_DEPTH     = 4;    // beats a selection link pipeline holds ahead of its slice
+  localparam int     APB_TIMEOUT    = 40;
+  localparam real    APB_PERIOD_NS  = 10.0;
+  localparam longint NEVER          = 64'h7fff_ffff_ffff_ffff;
+
+  localparam logic [11:0] ADDRESS_ID      = 12'h000;
+  localparam logic [11:0] ADDRESS_SCRATCH = 12'h004;
+  localparam logic [11:0] ADDRESS_STATUS  = 12'h008;
+  localparam logic [11:0] ADDRESS_VALUES  = 12'h100;
+  localparam logic [11:0] ADDRESS_JOBS    = 12'h104;
+  localparam logic [11:0] ADDRESS_ERRORS  = 12'h108;
+  localparam logic [11:0] ADDRESS_CLEAR   = 12'h10C;
+  localparam logic [31:0] ID_VALUE        = 32'h5347_4501;
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  logic clk;
+  logic apb_pclk;
+  real  period_ns;
+
+  initial begin
+    clk = 1'b0;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.714;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // The APB clock starts at an offset so that its edges drift against clk.
+  initial begin
+    apb_pclk = 1'b0;
+    #3.1;
+    forever #(APB_PERIOD_NS / 2.0) apb_pclk = ~apb_pclk;
+  end
+
+  // ==========================================================================
+  // Design ports
+  // ==========================================================================
+
+  logic                rst_n;
+  logic                apb_presetn;
+  logic                scan_en;
+  logic                test_mode;
+  logic [15:0]         scan_in;
+  wire  [15:0]         scan_out;
+
+  logic [511:0]        mem_tdata  [SLICES];
+  logic [SLICES-1:0]   mem_tvalid;
+  logic [SLICES-1:0]   mem_tlast;
+  wire  [SLICES-1:0]   mem_tready;
+
+  logic [127:0]        sel_data   [SLICES];
+  logic [7:0]          sel_keep   [SLICES];
+  logic [SLICES-1:0]   sel_last;
+  logic [SLICES-1:0]   sel_valid;
+  wire  [SLICES-1:0]   sel_ready;
+
+  wire  [511:0]        res_tdata  [SLICES];
+  wire  [63:0]         res_tkeep  [SLICES];
+  wire  [SLICES-1:0]   res_tlast;
+  wire  [SLICES-1:0]   res_tvalid;
+  logic [SLICES-1:0]   res_tready;
+
+  logic                job_valid;
+  wire                 job_ready;
+  logic [2:0]          job_slice;
+  logic                job_format;
+  logic [1:0]          job_block;
+  logic [15:0]         job_rows;
+  wire  [SLICES-1:0]   job_busy;
+  wire  [SLICES-1:0]   job_done;
+
+  logic [11:0]         apb_paddr;
+  logic                apb_psel;
+  logic                apb_penable;
+  logic                apb_pwrite;
+  logic [31:0]         apb_pwdata;
+  wire  [31:0]         apb_prdata;
+  wire                 apb_pready;
+  wire                 apb_pslverr;
+
+  sge_top dut (
+    .clk             (clk),
+    .rst_n           (rst_n),
+
+    .apb_pclk        (apb_pclk),
+    .apb_presetn     (apb_presetn),
+
+    .scan_en         (scan_en),
+    .test_mode       (test_mode),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out),
+
+    .mem0_tdata      (mem_tdata[0]),
+    .mem0_tvalid     (mem_tvalid[0]),
+    .mem0_tlast      (mem_tlast[0]),
+    .mem0_tready     (mem_tready[0]),
+
+    .mem1_tdata      (mem_tdata[1]),
+    .mem1_tvalid     (mem_tvalid[1]),
+    .mem1_tlast      (mem_tlast[1]),
+    .mem1_tready     (mem_tready[1]),
+
+    .mem2_tdata      (mem_tdata[2]),
+    .mem2_tvalid     (mem_tvalid[2]),
+    .mem2_tlast      (mem_tlast[2]),
+    .mem2_tready     (mem_tready[2]),
+
+    .mem3_tdata      (mem_tdata[3]),
+    .mem3_tvalid     (mem_tvalid[3]),
+    .mem3_tlast      (mem_tlast[3]),
+    .mem3_tready     (mem_tready[3]),
+
+    .mem4_tdata      (mem_tdata[4]),
+    .mem4_tvalid     (mem_tvalid[4]),
+    .mem4_tlast      (mem_tlast[4]),
+    .mem4_tready     (mem_tready[4]),
+
+    .mem5_tdata      (mem_tdata[5]),
+    .mem5_tvalid     (mem_tvalid[5]),
+    .mem5_tlast      (mem_tlast[5]),
+    .mem5_tready     (mem_tready[5]),
+
+    .mem6_tdata      (mem_tdata[6]),
+    .mem6_tvalid     (mem_tvalid[6]),
+    .mem6_tlast      (mem_tlast[6]),
+    .mem6_tready     (mem_tready[6]),
+
+    .mem7_tdata      (mem_tdata[7]),
+    .mem7_tvalid     (mem_tvalid[7]),
+    .mem7_tlast      (mem_tlast[7]),
+    .mem7_tready     (mem_tready[7]),
+
+    .sel0_data       (sel_data[0]),
+    .sel0_keep       (sel_keep[0]),
+    .sel0_last       (sel_last[0]),
+    .sel0_valid      (sel_valid[0]),
+    .sel0_ready      (sel_ready[0]),
+
+    .sel1_data       (sel_data[1]),
+    .sel1_keep       (sel_keep[1]),
+    .sel1_last       (sel_last[1]),
+    .sel1_valid      (sel_valid[1]),
+    .sel1_ready      (sel_ready[1]),
+
+    .sel2_data       (sel_data[2]),
+    .sel2_keep       (sel_keep[2]),
+    .sel2_last       (sel_last[2]),
+    .sel2_valid      (sel_valid[2]),
+    .sel2_ready      (sel_ready[2]),
+
+    .sel3_data       (sel_data[3]),
+    .sel3_keep       (sel_keep[3]),
+    .sel3_last       (sel_last[3]),
+    .sel3_valid      (sel_valid[3]),
+    .sel3_ready      (sel_ready[3]),
+
+    .sel4_data       (sel_data[4]),
+    .sel4_keep       (sel_keep[4]),
+    .sel4_last       (sel_last[4]),
+    .sel4_valid      (sel_valid[4]),
+    .sel4_ready      (sel_ready[4]),
+
+    .sel5_data       (sel_data[5]),
+    .sel5_keep       (sel_keep[5]),
+    .sel5_last       (sel_last[5]),
+    .sel5_valid      (sel_valid[5]),
+    .sel5_ready      (sel_ready[5]),
+
+    .sel6_data       (sel_data[6]),
+    .sel6_keep       (sel_keep[6]),
+    .sel6_last       (sel_last[6]),
+    .sel6_valid      (sel_valid[6]),
+    .sel6_ready      (sel_ready[6]),
+
+    .sel7_data       (sel_data[7]),
+    .sel7_keep       (sel_keep[7]),
+    .sel7_last       (sel_last[7]),
+    .sel7_valid      (sel_valid[7]),
+    .sel7_ready      (sel_ready[7]),
+
+    .res0_tdata      (res_tdata[0]),
+    .res0_tkeep      (res_tkeep[0]),
+    .res0_tlast      (res_tlast[0]),
+    .res0_tvalid     (res_tvalid[0]),
+    .res0_tready     (res_tready[0]),
+
+    .res1_tdata      (res_tdata[1]),
+    .res1_tkeep      (res_tkeep[1]),
+    .res1_tlast      (res_tlast[1]),
+    .res1_tvalid     (res_tvalid[1]),
+    .res1_tready     (res_tready[1]),
+
+    .res2_tdata      (res_tdata[2]),
+    .res2_tkeep      (res_tkeep[2]),
+    .res2_tlast      (res_tlast[2]),
+    .res2_tvalid     (res_tvalid[2]),
+    .res2_tready     (res_tready[2]),
+
+    .res3_tdata      (res_tdata[3]),
+    .res3_tkeep      (res_tkeep[3]),
+    .res3_tlast      (res_tlast[3]),
+    .res3_tvalid     (res_tvalid[3]),
+    .res3_tready     (res_tready[3]),
+
+    .res4_tdata      (res_tdata[4]),
+    .res4_tkeep      (res_tkeep[4]),
+    .res4_tlast      (res_tlast[4]),
+    .res4_tvalid     (res_tvalid[4]),
+    .res4_tready     (res_tready[4]),
+
+    .res5_tdata      (res_tdata[5]),
+    .res5_tkeep      (res_tkeep[5]),
+    .res5_tlast      (res_tlast[5]),
+    .res5_tvalid     (res_tvalid[5]),
+    .res5_tready     (res_tready[5]),
+
+    .res6_tdata      (res_tdata[6]),
+    .res6_tkeep      (res_tkeep[6]),
+    .res6_tlast      (res_tlast[6]),
+    .res6_tvalid     (res_tvalid[6]),
+    .res6_tready     (res_tready[6]),
+
+    .res7_tdata      (res_tdata[7]),
+    .res7_tkeep      (res_tkeep[7]),
+    .res7_tlast      (res_tlast[7]),
+    .res7_tvalid     (res_tvalid[7]),
+    .res7_tready     (res_tready[7]),
+
+    .job_valid       (job_valid),
+    .job_ready       (job_ready),
+    .job_slice       (job_slice),
+    .job_format      (job_format),
+    .job_block       (job_block),
+    .job_rows        (job_rows),
+    .job_busy        (job_busy),
+    .job_done        (job_done),
+
+    .apb_paddr       (apb_paddr),
+    .apb_psel        (apb_psel),
+    .apb_penable     (apb_penable),
+    .apb_pwrite      (apb_pwrite),
+    .apb_pwdata      (apb_pwdata),
+    .apb_prdata      (apb_prdata),
+    .apb_pready      (apb_pready),
+    .apb_pslverr     (apb_pslverr)
+
+  );
+
+  // ==========================================================================
+  // Bench state
+  // ==========================================================================
+
+  string  test;
+  int     trace_slice;
+  longint cycle;
+  longint last_progress;
+  int     error_count;
+  bit     in_reset;
+  bit     reset_checks;
+  bit     apb_checks;
+
+  // traffic shape
+  int     mem_gap_percent;
+  int     sel_gap_percent;
+  int     ready_percent;
+  int     stall_start_percent;
+  int     stall_max;
+  bit     check_latency;
+  logic [SLICES-1:0] sel_hold;
+
+  // jobs by number
+  job_t    job_param        [MAX_JOBS];
+  int      job_slice_of     [MAX_JOBS];
+  int      job_lines        [MAX_JOBS];
+  int      job_lines_in     [MAX_JOBS];
+  int      job_beats_in     [MAX_JOBS];
+  bit      job_accepted     [MAX_JOBS];
+  longint  job_open         [MAX_JOBS];
+  bit      job_wait_lines   [MAX_JOBS];
+  int      job_values       [MAX_JOBS];
+  int      job_seen         [MAX_JOBS];
+  int      job_first_values [MAX_JOBS];
+  longint  job_first        [MAX_JOBS];
+  longint  job_last         [MAX_JOBS];
+  int      job_total;
+  int      job_issue_q      [$];
+
+  // memory streams
+  line_t        mem_line_q  [SLICES][$];
+  bit           mem_last_q  [SLICES][$];
+  int           mem_job_q   [SLICES][$];
+  int           mem_stall_run     [SLICES];
+  int           mem_steady_stalls [SLICES];
+
+  // selection links
+  logic [127:0] sel_data_q  [SLICES][$];
+  logic [7:0]   sel_keep_q  [SLICES][$];
+  bit           sel_last_q  [SLICES][$];
+  int           sel_job_q   [SLICES][$];
+  int           sel_delay_q [SLICES][$];
+  int           sel_count_q [SLICES][$];
+  int           sel_idle          [SLICES];
+  int           sel_pushback      [SLICES];
+
+  // result streams
+  value_t       expect_q     [SLICES][$];
+  int           result_job_q [SLICES][$];
+  longint       accept_q     [SLICES][$];
+  int           job_got      [SLICES];
+  bit           res_held     [SLICES];
+  logic [511:0] res_held_data [SLICES];
+  logic [63:0]  res_held_keep [SLICES];
+  bit           res_held_last [SLICES];
+  int           stall_left   [SLICES];
+  int           res_low_run  [SLICES];
+
+  // per-slice counts since the last clear or core reset
+  int           values_sent   [SLICES];
+  int           jobs_ended    [SLICES];
+  errors_t      flags_expected [SLICES];
+  int           tlast_count   [SLICES];
+  int           done_count    [SLICES];
+  bit           done_before   [SLICES];
+  int           max_latency   [SLICES];
+  int           latency_samples;
+  int           values_checked;
+  int           lines_early;
+  int           beats_early;
+
+  // staging area for the next job
+  line_t        stage_lines     [$];
+  bit           stage_tlast     [$];
+  position_t    stage_positions [$];
+  logic [127:0] stage_beat_data [$];
+  logic [7:0]   stage_beat_keep [$];
+  int           stage_beat_delay [$];
+
+  // ==========================================================================
+  // Reporting
+  // ==========================================================================
+
+  function automatic void fail(input string message);
+    error_count++;
+    if (error_count <= 30)
+      $display("ERROR cycle %0d: %s", cycle, message);
+  endfunction
+
+  function automatic void finish_run();
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL (%0d errors in test %s)", error_count, test);
+    $finish;
+  endfunction
+
+  // ==========================================================================
+  // Job staging
+  // ==========================================================================
+
+  function automatic job_t make_job(input logic format, input int block_code, input int rows);
+    job_t job;
+
+    job.format = format;
+    job.block  = block_code[1:0];
+    job.rows   = rows[15:0];
+    return job;
+  endfunction
+
+  function automatic void stage_for(input job_t job, input int unsigned width[$]);
+    value_t      base[$];
+    value_t      field[$];
+    int unsigned widths[$];
+
+    for (int b = 0; b < block_count(job); b++) begin
+      base.push_back($urandom());
+      widths.push_back(width[b % width.size()]);
+      for (int r = 0; r < block_rows(job); r++)
+        field.push_back($urandom());
+    end
+    build_for(job, base, widths, field, stage_lines, stage_tlast);
+  endfunction
+
+  function automatic void stage_bss(input job_t job);
+    value_t value[$];
+
+    for (int i = 0; i < job.rows; i++)
+      value.push_back($urandom());
+    build_bss(job, value, stage_lines, stage_tlast);
+  endfunction
+
+  function automatic void stage_random_positions(input int first, input int rows, input int percent);
+    for (int r = first; r < rows; r++)
+      if ($urandom_range(99) < percent)
+        stage_positions.push_back(r[15:0]);
+  endfunction
+
+  // Present positions, at most eight, as one beat with a prefix keep.
+  function automatic void stage_beat(input position_t positions[$], input int delay);
+    logic [127:0] data;
+    logic [7:0]   keep;
+
+    data = {$urandom(), $urandom(), $urandom(), $urandom()};
+    keep = '0;
+    foreach (positions[k]) begin
+      data[16 * k +: 16] = positions[k];
+      keep[k]            = 1'b1;
+    end
+    stage_beat_data.push_back(data);
+    stage_beat_keep.push_back(keep);
+    stage_beat_delay.push_back(delay);
+  endfunction
+
+  // The staged positions as full beats, the last one partial.
+  function automatic void stage_pack(input int delay);
+    position_t beat[$];
+
+    foreach (stage_positions[k]) begin
+      beat.push_back(stage_positions[k]);
+      if (beat.size() == 8 || k == stage_positions.size() - 1) begin
+        stage_beat(beat, delay);
+        beat = {};
+      end
+    end
+    stage_positions = {};
+  endfunction
+
+  function automatic void stage_clear();
+    stage_lines      = {};
+    stage_tlast      = {};
+    stage_positions  = {};
+    stage_beat_data  = {};
+    stage_beat_keep  = {};
+    stage_beat_delay = {};
+  endfunction
+
+  function automatic void staged_positions(output position_t present[$], output int unsigned group_size[$]);
+    present    = {};
+    group_size = {};
+    foreach (stage_beat_data[b]) begin
+      group_size.push_back(0);
+      for (int k = 0; k < 8; k++)
+        if (stage_beat_keep[b][k]) begin
+          present.push_back(stage_beat_data[b][16 * k +: 16]);
+          group_size[b]++;
+        end
+    end
+  endfunction
+
+  // Hands the staged job to the drivers and the scoreboard. With wait_lines
+  // its positions are held until every line of the job has been taken.
+  function automatic int submit(input int slice, input job_t job, input bit wait_lines);
+    int          id;
+    position_t   present[$];
+    int unsigned group_size[$];
+    value_t      values[$];
+    bit          gives_value[$];
+    errors_t     errors;
+    int unsigned line_count;
+    int          position;
+    int          count;
+
+    id = job_total;
+    job_total++;
+    if (job_total > MAX_JOBS)
+      fail("bench job table overflow");
+
+    // the model on the staged lines and beats
+    if (stage_beat_data.size() == 0)
+      stage_beat(present, 0);
+    staged_positions(present, group_size);
+    expect_job(job, stage_lines, stage_tlast, present, values, gives_value, errors, line_count);
+
+    job_param[id]        = job;
+    job_slice_of[id]     = slice;
+    job_lines[id]        = line_count;
+    job_lines_in[id]     = 0;
+    job_beats_in[id]     = 0;
+    job_accepted[id]     = 1'b0;
+    job_wait_lines[id]   = wait_lines;
+    job_open[id]         = wait_lines ? NEVER : 0;
+    job_values[id]       = values.size();
+    job_seen[id]         = 0;
+    job_first_values[id] = 0;
+    job_first[id]        = 0;
+    job_last[id]         = 0;
+    flags_expected[slice] |= errors;
+    job_issue_q.push_back(id);
+
+    if (job_dropped(job)) begin
+      stage_clear();
+      return id;
+    end
+    if (line_count != stage_lines.size())
+      fail($sformatf("job %0d: model takes %0d lines, %0d were built", id, line_count, stage_lines.size()));
+
+    // lines
+    for (int k = 0; k < line_count; k++) begin
+      mem_line_q[slice].push_back(stage_lines[k]);
+      mem_last_q[slice].push_back(stage_tlast[k]);
+      mem_job_q[slice].push_back(id);
+    end
+
+    // beats, with the number of values that each gives
+    position = 0;
+    foreach (stage_beat_data[b]) begin
+      count = 0;
+      for (int k = 0; k < group_size[b]; k++) begin
+        count += gives_value[position];
+        position++;
+      end
+      sel_data_q[slice].push_back(stage_beat_data[b]);
+      sel_keep_q[slice].push_back(stage_beat_keep[b]);
+      sel_last_q[slice].push_back(b == stage_beat_data.size() - 1);
+      sel_job_q[slice].push_back(id);
+      sel_delay_q[slice].push_back(stage_beat_delay[b]);
+      sel_count_q[slice].push_back(count);
+    end
+
+    // expected values
+    foreach (values[k])
+      expect_q[slice].push_back(values[k]);
+    result_job_q[slice].push_back(id);
+
+    stage_clear();
+    return id;
+  endfunction
+
+  // ==========================================================================
+  // Flush on core reset
+  // ==========================================================================
+
+  function automatic void flush_core();
+    job_issue_q = {};
+    for (int s = 0; s < SLICES; s++) begin
+      mem_line_q[s]     = {};
+      mem_last_q[s]     = {};
+      mem_job_q[s]      = {};
+      sel_data_q[s]     = {};
+      sel_keep_q[s]     = {};
+      sel_last_q[s]     = {};
+      sel_job_q[s]      = {};
+      sel_delay_q[s]    = {};
+      sel_count_q[s]    = {};
+      expect_q[s]       = {};
+      result_job_q[s]   = {};
+      accept_q[s]       = {};
+      job_got[s]        = 0;
+      res_held[s]       = 1'b0;
+      values_sent[s]    = 0;
+      jobs_ended[s]     = 0;
+      flags_expected[s] = '0;
+      tlast_count[s]    = 0;
+      done_count[s]     = 0;
+      done_before[s]    = 1'b0;
+      mem_stall_run[s]  = 0;
+    end
+  endfunction
+
+  function automatic int pending_work();
+    int total;
+
+    total = job_issue_q.size();
+    for (int s = 0; s < SLICES; s++)
+      total += mem_line_q[s].size() + sel_data_q[s].size() + result_job_q[s].size();
+    return total;
+  endfunction
+
+  // ==========================================================================
+  // Stream drivers, monitors and scoreboards
+  // ==========================================================================
+
+  function automatic int keep_values(input logic [63:0] keep);
+    int ones;
+
+    ones = $countones(keep);
+    if (ones % 4 != 0 || keep != (ones == 64 ? {64{1'b1}} : (64'd1 << ones) - 64'd1))
+      return -1;
+    return ones / 4;
+  endfunction
+
+  function automatic logic [511:0] value_mask(input logic [63:0] keep);
+    logic [511:0] mask;
+
+    for (int k = 0; k < 64; k++)
+      mask[8 * k +: 8] = {8{keep[k]}};
+    return mask;
+  endfunction
+
+  always @(posedge clk) begin
+    int     id;
+    int     count;
+    int     values;
+    int     latency;
+    value_t seen;
+
+    cycle++;
+
+    // core reset: nothing may be accepted or presented
+    if (!rst_n) begin
+      if (!in_reset) begin
+        flush_core();
+        mem_tvalid <= '0;
+        sel_valid  <= '0;
+        job_valid  <= 1'b0;
+      end
+      in_reset = 1'b1;
+      if (reset_checks && (mem_tready !== '0 || sel_ready !== '0 || res_tvalid !== '0 ||
+                           job_ready !== 1'b0 || job_busy !== '0 || job_done !== '0))
+        fail($sformatf("core in reset: mem_tready %b sel_ready %b res_tvalid %b job_ready %b job_busy %b job_done %b",
+                       mem_tready, sel_ready, res_tvalid, job_ready, job_busy, job_done));
+    end else begin
+      in_reset = 1'b0;
+    end
+
+    // job interface
+    if (job_valid && job_ready && !in_reset) begin
+      id = job_issue_q.pop_front();
+      job_accepted[id] = 1'b1;
+      last_progress    = cycle;
+    end
+    if (!(job_valid && !job_ready) && job_issue_q.size() > 0) begin
+      id = job_issue_q[0];
+      job_valid  <= 1'b1;
+      job_slice  <= job_slice_of[id][2:0];
+      job_format <= job_param[id].format;
+      job_block  <= job_param[id].block;
+      job_rows   <= job_param[id].rows;
+    end else if (!(job_valid && !job_ready)) begin
+      job_valid  <= 1'b0;
+    end
+
+    for (int s = 0; s < SLICES; s++) begin
+
+      // memory stream
+      if (mem_tvalid[s] && mem_tready[s] && !in_reset) begin
+        id = mem_job_q[s].pop_front();
+        void'(mem_line_q[s].pop_front());
+        void'(mem_last_q[s].pop_front());
+        job_lines_in[id]++;
+        if (!job_accepted[id]) begin
+          lines_early++;
+          if (job_lines_in[id] > STAGE_DEPTH)
+            fail($sformatf("slice %0d took line %0d of job %0d before the job was accepted", s, job_lines_in[id] - 1, id));
+        end
+        if (s == trace_slice)
+          $display("trace cycle %0d: line %0d of job %0d, tlast %0d", cycle, job_lines_in[id] - 1, id, mem_tlast[s]);
+        if (job_lines_in[id] == job_lines[id] && job_wait_lines[id])
+          job_open[id] = cycle + RESIDENT_WAIT;
+        last_progress = cycle;
+      end
+      if (mem_tvalid[s] && !mem_tready[s]) begin
+        mem_stall_run[s]++;
+        if (mem_job_q[s].size() > 0 && job_lines_in[mem_job_q[s][0]] >= 32) begin
+          mem_steady_stalls[s]++;
+          if (s == trace_slice)
+            $display("trace cycle %0d: mem_tready low at line %0d of job %0d", cycle, job_lines_in[mem_job_q[s][0]], mem_job_q[s][0]);
+        end
+      end else begin
+        mem_stall_run[s] = 0;
+      end
+      if (!(mem_tvalid[s] && !mem_tready[s])) begin
+        if (mem_line_q[s].size() > 0 && $urandom_range(99) >= mem_gap_percent) begin
+          mem_tvalid[s] <= 1'b1;
+          mem_tdata[s]  <= mem_line_q[s][0];
+          mem_tlast[s]  <= mem_last_q[s][0];
+        end else begin
+          mem_tvalid[s] <= 1'b0;
+        end
+      end
+
+      // selection link
+      if (sel_valid[s] && sel_ready[s] && !in_reset) begin
+        id    = sel_job_q[s].pop_front();
+        count = sel_count_q[s].pop_front();
+        void'(sel_data_q[s].pop_front());
+        void'(sel_keep_q[s].pop_front());
+        void'(sel_last_q[s].pop_front());
+        void'(sel_delay_q[s].pop_front());
+        job_beats_in[id]++;
+        if (!job_accepted[id]) begin
+          beats_early++;
+          if (job_beats_in[id] > LINK_DEPTH)
+            fail($sformatf("slice %0d took beat %0d of job %0d before the job was accepted", s, job_beats_in[id] - 1, id));
+        end
+        for (int k = 0; k < count; k++)
+          accept_q[s].push_back(cycle);
+        if (s == trace_slice)
+          $display("trace cycle %0d: beat of job %0d, keep %b, last %0d, %0d values", cycle, id, sel_keep[s], sel_last[s], count);
+        sel_idle[s]   = 0;
+        last_progress = cycle;
+      end else begin
+        sel_idle[s]++;
+      end
+      if (sel_valid[s] && !sel_ready[s] && res_low_run[s] >= 32)
+        sel_pushback[s]++;
+      if (!(sel_valid[s] && !sel_ready[s])) begin
+        if (sel_data_q[s].size() > 0 && !sel_hold[s] && job_open[sel_job_q[s][0]] <= cycle &&
+            sel_idle[s] >= sel_delay_q[s][0] && $urandom_range(99) >= sel_gap_percent) begin
+          sel_valid[s] <= 1'b1;
+          sel_data[s]  <= sel_data_q[s][0];
+          sel_keep[s]  <= sel_keep_q[s][0];
+          sel_last[s]  <= sel_last_q[s][0];
+        end else begin
+          sel_valid[s] <= 1'b0;
+        end
+      end
+
+      // result stream
+      if (res_held[s] && !res_tvalid[s] && !in_reset)
+        fail($sformatf("slice %0d: res_tvalid withdrawn before tready", s));
+      if (res_tvalid[s] && !in_reset) begin
+        values = keep_values(res_tkeep[s]);
+        if (values < 0) begin
+          fail($sformatf("slice %0d: tkeep %h is not a prefix of whole values", s, res_tkeep[s]));
+          values = 0;
+        end
+
+        if (res_held[s]) begin
+          if (res_tkeep[s] !== res_held_keep[s] || res_tlast[s] !== res_held_last[s] ||
+              (res_tdata[s] & value_mask(res_tkeep[s])) !== res_held_data[s])
+            fail($sformatf("slice %0d: result beat changed while tvalid was held", s));
+        end else begin
+          for (int k = 0; k < values; k++) begin
+            if (k >= accept_q[s].size()) begin
+              fail($sformatf("slice %0d: value presented before its position was accepted", s));
+              break;
+            end
+            latency = int'(cycle - accept_q[s][k]);
+            latency_samples++;
+            if (latency > max_latency[s])
+              max_latency[s] = latency;
+            if (check_latency && latency > LATENCY_LIMIT)
+              fail($sformatf("slice %0d: value %0d of the beat presented %0d cycles after its selection beat",
+                             s, k, latency));
+          end
+        end
+
+        if (res_tready[s]) begin
+          last_progress = cycle;
+          if (s == trace_slice)
+            $display("trace cycle %0d: result beat of %0d values, tlast %0d", cycle, values, res_tlast[s]);
+          if (result_job_q[s].size() == 0) begin
+            fail($sformatf("slice %0d: result beat with no job running", s));
+          end else begin
+            id = result_job_q[s][0];
+            if (values == 0 && !res_tlast[s])
+              fail($sformatf("slice %0d: beat with tkeep zero and no tlast", s));
+            if (values > job_values[id] - job_got[s]) begin
+              fail($sformatf("slice %0d: beat of %0d values, job %0d has %0d left", s, values, id,
+                             job_values[id] - job_got[s]));
+              values = job_values[id] - job_got[s];
+            end
+            for (int k = 0; k < values; k++) begin
+              seen = res_tdata[s][32 * k +: 32];
+              if (seen !== expect_q[s][0])
+                fail($sformatf("slice %0d job %0d value %0d: got %h, expected %h", s, id, job_got[s] + k,
+                               seen, expect_q[s][0]));
+              void'(expect_q[s].pop_front());
+              void'(accept_q[s].pop_front());
+              values_checked++;
+            end
+            if (values > 0) begin
+              if (job_first[id] == 0) begin
+                job_first[id]        = cycle;
+                job_first_values[id] = values;
+              end
+              job_last[id] = cycle;
+            end
+            job_got[s]     += values;
+            job_seen[id]   += values;
+            values_sent[s] += values;
+            if (res_tlast[s]) begin
+              if (job_got[s] != job_values[id])
+                fail($sformatf("slice %0d job %0d: tlast after %0d of %0d values", s, id, job_got[s], job_values[id]));
+              void'(result_job_q[s].pop_front());
+              for (int k = job_got[s]; k < job_values[id]; k++) begin
+                void'(expect_q[s].pop_front());
+                void'(accept_q[s].pop_front());
+              end
+              job_got[s] = 0;
+              tlast_count[s]++;
+            end
+          end
+        end
+      end
+      res_held[s]      = res_tvalid[s] && !res_tready[s] && !in_reset;
+      res_held_data[s] = res_tdata[s] & value_mask(res_tkeep[s]);
+      res_held_keep[s] = res_tkeep[s];
+      res_held_last[s] = res_tlast[s];
+
+      // result back-pressure, with long stalls where asked
+      res_low_run[s] = res_tready[s] ? 0 : res_low_run[s] + 1;
+      if (stall_left[s] > 0)
+        stall_left[s]--;
+      else if (stall_start_percent > 0 && $urandom_range(99) < stall_start_percent)
+        stall_left[s] = $urandom_range(stall_max, 1);
+      res_tready[s] <= stall_left[s] == 0 && $urandom_range(99) < ready_percent;
+
+      // job completion
+      if (done_before[s] && job_busy[s] && !in_reset)
+        fail($sformatf("slice %0d: job_busy still high in the cycle after job_done", s));
+      done_before[s] = 1'b0;
+      if (job_done[s] && !in_reset) begin
+        if (s == trace_slice)
+          $display("trace cycle %0d: job_done", cycle);
+        done_count[s]++;
+        jobs_ended[s]++;
+        done_before[s] = 1'b1;
+        if (!job_busy[s])
+          fail($sformatf("slice %0d: job_done without job_busy", s));
+        if (done_count[s] > tlast_count[s] + 1)
+          fail($sformatf("slice %0d: job_done of a job whose tlast beat is not yet sent", s));
+      end
+    end
+
+    // watchdog
+    if (pending_work() == 0)
+      last_progress = cycle;
+    if (cycle - last_progress > WATCHDOG) begin
+      fail($sformatf("watchdog: no transfer for %0d cycles with work pending", WATCHDOG));
+      report_pending();
+      finish_run();
+    end
+    if (cycle > RUN_LIMIT || error_count > 200) begin
+      fail("run stopped");
+      finish_run();
+    end
+  end
+
+  // ==========================================================================
+  // APB master
+  // ==========================================================================
+
+  always @(posedge apb_pclk)
+    if (apb_checks && !apb_presetn && apb_pready !== 1'b0)
+      fail("apb_pready not 0 during the APB reset");
+
+  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] data,
+                            output logic [31:0] read_data, output bit error, output int waits,
+                            output bit aborted);
+    read_data = '0;
+    error     = 1'b0;
+    waits     = 0;
+    aborted   = 1'b0;
+
+    // setup phase
+    apb_psel    <= 1'b1;
+    apb_penable <= 1'b0;
+    apb_pwrite  <= write;
+    apb_paddr   <= address;
+    apb_pwdata  <= write ? data : $urandom();
+    @(posedge apb_pclk);
+    if (!apb_presetn) begin
+      aborted = 1'b1;
+    end else begin
+
+      // access phase
+      apb_penable <= 1'b1;
+      forever begin
+        @(posedge apb_pclk);
+        if (!apb_presetn) begin
+          aborted = 1'b1;
+          break;
+        end
+        if (apb_pready === 1'b1)
+          break;
+        waits++;
+        if (waits > APB_TIMEOUT) begin
+          fail($sformatf("APB %s of %h: no pready after %0d cycles", write ? "write" : "read", address, waits));
+          break;
+        end
+      end
+      read_data = apb_prdata;
+      error     = apb_pslverr;
+    end
+
+    apb_psel    <= 1'b0;
+    apb_penable <= 1'b0;
+    last_progress = cycle;
+  endtask
+
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] data);
+    bit error;
+    int waits;
+    bit aborted;
+
+    apb_access(1'b0, address, '0, data, error, waits, aborted);
+    if (error || aborted)
+      fail($sformatf("APB read of %h ended with pslverr %0d, aborted %0d", address, error, aborted));
+  endtask
+
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] ignored;
+    bit          error;
+    int          waits;
+    bit          aborted;
+
+    apb_access(1'b1, address, data, ignored, error, waits, aborted);
+    if (error || aborted)
+      fail($sformatf("APB write of %h ended with pslverr %0d, aborted %0d", address, error, aborted));
+  endtask
+
+  task automatic apb_expect(input logic [11:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] data;
+
+    apb_read(address, data);
+    if (data !== expected)
+      fail($sformatf("%s (%h): read %h, expected %h", what, address, data, expected));
+  endtask
+
+  task automatic apb_expect_error(input bit write, input logic [11:0] address, input bit at_once, input string what);
+    logic [31:0] data;
+    bit          error;
+    int          waits;
+    bit          aborted;
+
+    apb_access(write, address, 32'hFFFF_FFFF, data, error, waits, aborted);
+    if (!error || aborted || (!write && data !== '0) || (at_once && waits != 0))
+      fail($sformatf("%s (%h): pslverr %0d, prdata %h, %0d wait states", what, address, error, data, waits));
+  endtask
+
+  // ==========================================================================
+  // Run control
+  // ==========================================================================
+
+  task automatic clocks(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic drain(input int limit);
+    int waited;
+
+    waited = 0;
+    while (pending_work() > 0 && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (pending_work() > 0) begin
+      fail($sformatf("work still pending after %0d cycles", limit));
+      report_pending();
+    end
+    clocks(20);
+  endtask
+
+  function automatic void report_pending();
+    for (int s = 0; s < SLICES; s++)
+      if (mem_line_q[s].size() + sel_data_q[s].size() + result_job_q[s].size() > 0)
+        $display("  slice %0d: %0d lines, %0d beats, %0d jobs and %0d values still expected",
+                 s, mem_line_q[s].size(), sel_data_q[s].size(), result_job_q[s].size(), expect_q[s].size());
+    if (job_issue_q.size() > 0)
+      $display("  %0d jobs not accepted", job_issue_q.size());
+  endfunction
+
+  task automatic set_traffic(input int mem_gap, input int sel_gap, input int ready, input int stall_start,
+                             input int stall_length);
+    mem_gap_percent     = mem_gap;
+    sel_gap_percent     = sel_gap;
+    ready_percent       = ready;
+    stall_start_percent = stall_start;
+    stall_max       = stall_length;
+  endtask
+
+  task automatic core_reset_assert();
+    @(posedge clk);
+    #(period_ns / 4.0);
+    rst_n = 1'b0;
+  endtask
+
+  // Returns the cycles from the release of rst_n to the first job_ready.
+  task automatic core_reset_release(output int ready_after);
+    longint released;
+
+    @(posedge clk);
+    #(period_ns / 3.0);
+    rst_n    = 1'b1;
+    released = cycle;
+    ready_after = -1;
+    for (int k = 0; k < 4 * READY_LIMIT; k++) begin
+      @(posedge clk);
+      if (job_ready === 1'b1) begin
+        ready_after = int'(cycle - released);
+        break;
+      end
+    end
+  endtask
+
+  task automatic wait_core_ready_apb();
+    logic [31:0] status;
+
+    for (int k = 0; k < 20; k++) begin
+      apb_read(ADDRESS_STATUS, status);
+      if (status[0])
+        return;
+    end
+    fail("STATUS.CORE_READY never rose");
+  endtask
+
+  task automatic wait_mem_full(input logic [SLICES-1:0] slices, input int run, input int limit);
+    bit full;
+
+    for (int k = 0; k < limit; k++) begin
+      @(posedge clk);
+      full = 1'b1;
+      for (int s = 0; s < SLICES; s++)
+        if (slices[s] && mem_stall_run[s] < run)
+          full = 1'b0;
+      if (full)
+        return;
+    end
+    fail($sformatf("the memory streams did not stall within %0d cycles", limit));
+  endtask
+
+  function automatic int lines_taken(input int slice);
+    int total;
+
+    total = 0;
+    for (int id = 0; id < job_total; id++)
+      if (job_slice_of[id] == slice)
+        total += job_lines_in[id];
+    return total;
+  endfunction
+
+  // ==========================================================================
+  // Job builders
+  // ==========================================================================
+
+  function automatic int random_for(input int slice, input int block_code, input int rows, input int width,
+                                    input int percent, input int delay, input bit wait_lines);
+    job_t        job;
+    int unsigned widths[$];
+
+    job = make_job(FORMAT_FOR, block_code, rows);
+    widths.push_back(width);
+    stage_for(job, widths);
+    stage_random_positions(0, rows, percent);
+    stage_pack(delay);
+    return submit(slice, job, wait_lines);
+  endfunction
+
+  function automatic int random_bss(input int slice, input int rows, input int percent, input int delay,
+                                    input bit wait_lines);
+    job_t job;
+
+    job = make_job(FORMAT_BSS, 0, rows);
+    stage_bss(job);
+    stage_random_positions(0, rows, percent);
+    stage_pack(delay);
+    return submit(slice, job, wait_lines);
+  endfunction
+
+  task automatic check_counters(input string when);
+    for (int s = 0; s < SLICES; s++) begin
+      apb_expect(ADDRESS_VALUES + 12'h10 * s, values_sent[s], $sformatf("%s: VALUES of slice %0d", when, s));
+      apb_expect(ADDRESS_JOBS + 12'h10 * s, jobs_ended[s], $sformatf("%s: JOBS of slice %0d", when, s));
+    end
+  endtask
+
+  // ==========================================================================
+  // Tests
+  // ==========================================================================
+
+  task automatic test_workload();
+    real rate;
+    real lowest;
+    real values;
+    real cycles;
+
+    set_traffic(0, 0, 100, 0, 0);
+    for (int round = 0; round < 6; round++)
+      for (int s = 0; s < SLICES; s++)
+        void'(random_for(s, 3, 5120, 12, 10, 0, 1'b1));
+    drain(20000);
+
+    lowest = 1.0e9;
+    for (int s = 0; s < SLICES; s++) begin
+      values = 0.0;
+      cycles = 0.0;
+      for (int id = 0; id < job_total; id++)
+        if (job_slice_of[id] == s && job_last[id] > job_first[id]) begin
+          values += job_seen[id] - job_first_values[id];
+          cycles += job_last[id] - job_first[id];
+        end
+      rate = cycles > 0.0 ? values / cycles / LANES : 0.0;
+      $display("slice %0d: %0.0f values in %0.0f steady-state cycles, %0.3f per cycle per lane",
+               s, values, cycles, rate);
+      if (rate < lowest)
+        lowest = rate;
+    end
+    $display("FIGURE gather_rate %0.3f", lowest);
+    if (lowest < 0.6)
+      fail($sformatf("gather rate %0.3f is below 0.6 values per cycle per lane", lowest));
+    $display("CHECK workload: %0d jobs of FOR 12-bit BLOCK 1024 at 10%%, lines held, positions at full rate",
+             job_total);
+  endtask
+
+  task automatic test_line_rate();
+    set_traffic(0, 0, 100, 0, 0);
+    for (int s = 0; s < SLICES; s++)
+      mem_steady_stalls[s] = 0;
+    for (int round = 0; round < 2; round++)
+      for (int s = 0; s < SLICES; s++)
+        void'(random_for(s, 3, 12 * 1024, 12, 10, 0, 1'b0));
+    drain(20000);
+    for (int s = 0; s < SLICES; s++) begin
+      $display("slice %0d: %0d cycles of mem_tready low in the steady state", s, mem_steady_stalls[s]);
+      if (mem_steady_stalls[s] != 0)
+        fail($sformatf("slice %0d: mem_tready fell at line rate", s));
+    end
+    $display("CHECK line_rate: %0d jobs of 300 lines at one line per cycle, 10%% of a 12-bit column", job_total);
+  endtask
+
+  // Single positions, full beats and back-to-back beats, each group
+  // checked against the model to be free of bank conflicts.
+  function automatic void latency_job(input int slice, input job_t job);
+    position_t   beat[$];
+    position_t   present[$];
+    int unsigned group_size[$];
+    int          rows;
+    int          first;
+    int          start;
+    int          singles;
+    int          fulls;
+    int          runs;
+    bit          conflict;
+    line_t       lines_copy[$];
+
+    rows = job.rows;
+    if (job.format == FORMAT_FOR) begin
+      int unsigned widths[$];
+      widths.push_back(12);
+      stage_for(job, widths);
+    end else begin
+      stage_bss(job);
+    end
+    lines_copy = stage_lines;
+
+    // single positions
+    singles = 0;
+    first   = 0;
+    for (int k = 0; k < 10; k++) begin
+      start = first + $urandom_range(rows / 40, 1);
+      beat  = {};
+      beat.push_back(start[15:0]);
+      group_size = {1};
+      conflict = job.format == FORMAT_FOR ? for_conflict(job, lines_copy, beat) : bss_conflict(job, beat, group_size);
+      if (!conflict) begin
+        stage_beat(beat, 30);
+        singles++;
+      end
+      first = start + 1;
+    end
+
+    // full beats, one at a time
+    fulls = 0;
+    for (int k = 0; k < 6; k++) begin
+      for (int attempt = 0; attempt < 16; attempt++) begin
+        start = first + $urandom_range(rows / 40, 1);
+        if (attempt >= 8)
+          start = (start + 7) & ~7;
+        beat  = {};
+        for (int j = 0; j < 8; j++)
+          beat.push_back(16'(start + j));
+        group_size = {8};
+        conflict = job.format == FORMAT_FOR ? for_conflict(job, lines_copy, beat) : bss_conflict(job, beat, group_size);
+        if (!conflict)
+          break;
+      end
+      if (!conflict && start + 8 < rows) begin
+        stage_beat(beat, 30);
+        fulls++;
+        first = start + 8;
+      end
+    end
+
+    // back-to-back beats of consecutive values from an aligned start
+    runs    = 0;
+    first   = (first + 8) & ~7;
+    present = {};
+    group_size = {};
+    for (int k = 0; k < 8 && first + 8 * k + 8 <= rows; k++) begin
+      for (int j = 0; j < 8; j++)
+        present.push_back(16'(first + 8 * k + j));
+      group_size.push_back(8);
+    end
+    conflict = job.format == FORMAT_FOR ? for_conflict(job, lines_copy, present) : bss_conflict(job, present, group_size);
+    if (!conflict) begin
+      foreach (group_size[g]) begin
+        beat = present[8 * g : 8 * g + 7];
+        stage_beat(beat, g == 0 ? 30 : 0);
+        runs++;
+      end
+    end
+
+    $display("slice %0d: %s rows %0d, %0d single positions, %0d full beats, %0d back-to-back beats",
+             slice, job.format == FORMAT_FOR ? "FOR 12-bit BLOCK 1024" : "BSS", rows, singles, fulls, runs);
+    if (singles == 0 || fulls == 0 || runs == 0)
+      fail($sformatf("slice %0d: no conflict-free case found for the latency job", slice));
+    void'(submit(slice, job, 1'b1));
+  endfunction
+
+  task automatic test_latency();
+    int worst;
+
+    set_traffic(0, 0, 100, 0, 0);
+    check_latency = 1'b1;
+    latency_job(0, make_job(FORMAT_FOR, 3, 5120));
+    latency_job(1, make_job(FORMAT_FOR, 3, 4000));
+    latency_job(2, make_job(FORMAT_FOR, 3, 2048));
+    latency_job(3, make_job(FORMAT_FOR, 3, 5000));
+    latency_job(4, make_job(FORMAT_BSS, 0, 1000));
+    latency_job(5, make_job(FORMAT_BSS, 0, 1960));
+    latency_job(6, make_job(FORMAT_BSS, 0, 184));
+    latency_job(7, make_job(FORMAT_BSS, 0, 1040));
+    drain(20000);
+    worst = 0;
+    for (int s = 0; s < SLICES; s++) begin
+      $display("slice %0d: worst latency %0d cycles", s, max_latency[s]);
+      if (max_latency[s] > worst)
+        worst = max_latency[s];
+    end
+    $display("CHECK latency: %0d values, worst %0d cycles, limit %0d", latency_samples, worst, LATENCY_LIMIT);
+  endtask
+
+  task automatic test_bss();
+    int sizes [SLICES] = '{2048, 1024, 1000, 100, 8, 2047, 64, 1};
+
+    set_traffic(10, 0, 90, 0, 0);
+    for (int s = 0; s < SLICES; s++)
+      void'(random_bss(s, sizes[s], 100, 0, 1'b0));
+    for (int s = 0; s < SLICES; s++)
+      void'(random_bss(s, sizes[(s + 3) % SLICES], 30, 0, 1'b0));
+    drain(30000);
+    $display("CHECK bss: N = 2048, 1024, 1000, 100, 8, 2047, 64 and 1, every value and then 30%%, %0d values compared",
+             values_checked);
+  endtask
+
+  task automatic test_header_stall();
+    int taken;
+    int limit;
+
+    set_traffic(0, 0, 100, 0, 0);
+    sel_hold = '1;
+    for (int s = 0; s < 4; s++)
+      void'(random_for(s, 0, 128 * 200, 3, 10, 0, 1'b0));
+    for (int s = 4; s < SLICES; s++)
+      void'(random_for(s, 0, 128 * 24, 32, 10, 0, 1'b0));
+    wait_mem_full('1, 40, 4000);
+    for (int s = 0; s < SLICES; s++) begin
+      taken = lines_taken(s);
+      limit = (s < 4 ? HEADERS : LINES) + STAGE_DEPTH;
+      $display("slice %0d: %0d lines taken before the first position (limit %0d)", s, taken, limit);
+      if (taken > limit)
+        fail($sformatf("slice %0d took %0d lines with no position, more than %0d", s, taken, limit));
+    end
+    sel_hold = '0;
+    drain(30000);
+    $display("CHECK header_stall: BLOCK 128 at width 3 (one header a line) and width 32, selection held until the stream stalled");
+  endtask
+
+  task automatic test_grant_rule();
+    job_t        job;
+    position_t   beat[$];
+    int unsigned widths[$];
+
+    set_traffic(0, 0, 100, 0, 0);
+    check_latency = 1'b1;
+    widths.push_back(12);
+    for (int s = 0; s < SLICES; s++) begin
+      job = make_job(FORMAT_FOR, 3, 3072);
+      stage_for(job, widths);
+      for (int b = 0; b < 3; b++) begin
+        beat = {0, 1, 2, 3, 13, 20, 37, 48};
+        foreach (beat[k])
+          beat[k] += 16'(1024 * b);
+        if (for_conflict(job, stage_lines, beat))
+          fail("grant rule beat has a bank conflict in the model");
+        stage_beat(beat, 40);
+      end
+      void'(submit(s, job, 1'b1));
+    end
+    drain(10000);
+    $display("CHECK grant_rule: positions {0,1,2,3,13,20,37,48} of a 12-bit column in three blocks on 8 slices, %0d values within %0d cycles",
+             latency_samples, LATENCY_LIMIT);
+  endtask
+
+  task automatic test_window_edge();
+    job_t        job;
+    position_t   beat[$];
+    int unsigned widths[$];
+
+    set_traffic(0, 0, 100, 0, 0);
+    sel_hold = 8'b0011_1010;
+
+    // BLOCK 128 width 3: one beat across 17 blocks
+    for (int s = 0; s < 2; s++) begin
+      job = make_job(FORMAT_FOR, 0, 4096);
+      widths = {3};
+      stage_for(job, widths);
+      beat = {0, 1, 2, 3, 4, 5, 6, 2048};
+      stage_beat(beat, 0);
+      stage_random_positions(2049, 4096, 5);
+      stage_pack(0);
+      void'(submit(s, job, 1'b0));
+    end
+
+    // BLOCK 1024 width 32: positions 0 and 2048 are 130 lines apart
+    for (int s = 2; s < 4; s++) begin
+      job = make_job(FORMAT_FOR, 3, 3072);
+      widths = {32};
+      stage_for(job, widths);
+      beat = {0, 2048};
+      stage_beat(beat, 0);
+      beat = {2049, 2500, 3071};
+      stage_beat(beat, 0);
+      void'(submit(s, job, 1'b0));
+    end
+
+    // header reuse: last position of a block, then one in the next block
+    for (int s = 4; s < 6; s++) begin
+      job = make_job(FORMAT_FOR, 0, 128 * 64);
+      widths = {3};
+      stage_for(job, widths);
+      for (int b = 0; b < 40; b++) begin
+        stage_positions.push_back(16'(128 * b + 127));
+        stage_positions.push_back(16'(128 * (b + 1) + (s == 4 ? 0 : b)));
+      end
+      stage_pack(0);
+      void'(submit(s, job, 1'b0));
+    end
+
+    // both again at mixed widths, positions flowing at once
+    job = make_job(FORMAT_FOR, 0, 4096);
+    widths = {3, 1, 32, 7};
+    stage_for(job, widths);
+    beat = {0, 1, 2, 3, 4, 5, 6, 2048};
+    stage_beat(beat, 0);
+    void'(submit(6, job, 1'b0));
+    job = make_job(FORMAT_FOR, 3, 3072);
+    widths = {32, 31, 32};
+    stage_for(job, widths);
+    beat = {5, 1030, 2048};
+    stage_beat(beat, 0);
+    void'(submit(7, job, 1'b0));
+
+    wait_mem_full(8'b0011_1010, 40, 4000);
+    for (int s = 0; s < SLICES; s++)
+      if (sel_hold[s])
+        $display("slice %0d: selection released after %0d lines", s, lines_taken(s));
+    sel_hold = '0;
+    drain(30000);
+    $display("CHECK window_edge: beats across 17 headers and across 130 lines, header reuse at block ends, %0d values",
+             values_checked);
+  endtask
+
+  task automatic test_core_reset();
+    logic [31:0] data;
+    bit          error;
+    int          waits;
+    bit          aborted;
+    int          ready_after;
+    int          sent_before;
+    job_t        job;
+
+    reset_checks = 1'b1;
+    set_traffic(0, 0, 100, 0, 0);
+    apb_write(ADDRESS_SCRATCH, 32'hC0DE_1234);
+
+    // long jobs on every slice, with a RANGE error on slice 0
+    job = make_job(FORMAT_FOR, 3, 30 * 1024);
+    begin
+      int unsigned widths[$];
+      position_t   beat[$];
+      widths.push_back(12);
+      stage_for(job, widths);
+      beat.push_back(16'(30 * 1024 + 5));
+      stage_beat(beat, 0);
+      stage_random_positions(0, 30 * 1024, 10);
+      stage_pack(0);
+      void'(submit(0, job, 1'b0));
+    end
+    for (int s = 1; s < SLICES; s++)
+      if (s % 2)
+        void'(random_bss(s, 2048, 100, 0, 1'b0));
+      else
+        void'(random_for(s, 3, 30 * 1024, 12, 10, 0, 1'b0));
+    clocks(300);
+    apb_expect(ADDRESS_ERRORS, 32'h2, "before the core reset: ERRORS of slice 0");
+    sent_before = 0;
+    for (int s = 0; s < SLICES; s++) begin
+      sent_before += values_sent[s];
+      if (result_job_q[s].size() == 0)
+        fail($sformatf("slice %0d finished before the core reset", s));
+    end
+    $display("core reset after %0d values, with every slice busy", sent_before);
+
+    // reset in mid-traffic, new traffic offered while it is asserted
+    core_reset_assert();
+    clocks(3);
+    for (int s = 0; s < SLICES - 1; s++)
+      if (s % 2)
+        void'(random_bss(s, 500, 40, 0, 1'b0));
+      else
+        void'(random_for(s, 2, 4096, 12, 10, 0, 1'b0));
+    repeat (4) @(posedge apb_pclk);
+    apb_expect_error(1'b0, ADDRESS_VALUES, 1'b1, "VALUES during the core reset");
+    apb_expect_error(1'b1, ADDRESS_CLEAR + 12'h10, 1'b1, "CLEAR during the core reset");
+    apb_expect(ADDRESS_SCRATCH, 32'hC0DE_1234, "SCRATCH during the core reset");
+    apb_expect(ADDRESS_STATUS, 32'h0, "STATUS during the core reset");
+    repeat (2) @(posedge apb_pclk);
+    core_reset_release(ready_after);
+    $display("job_ready %0d cycles after rst_n rose", ready_after);
+    if (ready_after < 0 || ready_after > READY_LIMIT)
+      fail($sformatf("core not ready within %0d cycles of the reset release", READY_LIMIT));
+
+    // APB in the first cycle after readiness
+    wait_core_ready_apb();
+    apb_access(1'b0, ADDRESS_VALUES + 12'h70, '0, data, error, waits, aborted);
+    if (data !== 32'd0 || error || aborted)
+      fail($sformatf("first access after the core reset: VALUES of slice 7 %h, pslverr %0d", data, error));
+    apb_expect(ADDRESS_JOBS + 12'h70, 32'd0, "after the core reset: JOBS of slice 7");
+    apb_expect(ADDRESS_ERRORS, 32'd0, "after the core reset: ERRORS of slice 0");
+    apb_expect(ADDRESS_SCRATCH, 32'hC0DE_1234, "after the core reset: SCRATCH");
+    void'(random_for(7, 3, 4096, 12, 10, 0, 1'b0));
+    drain(20000);
+    check_counters("after the core reset");
+    $display("CHECK core_reset: traffic on every slice lost at reset, new jobs complete, SCRATCH kept, counters and flags cleared");
+  endtask
+
+  task automatic test_apb_reset();
+    logic [31:0] data;
+    bit          error;
+    int          waits;
+    bit          aborted;
+    int          sent_before;
+    int          sent_during;
+
+    set_traffic(5, 0, 95, 0, 0);
+    apb_write(ADDRESS_SCRATCH, 32'h1234_5678);
+    for (int s = 0; s < SLICES; s++)
+      if (s % 2)
+        void'(random_bss(s, 2048, 100, 0, 1'b0));
+      else
+        void'(random_for(s, 3, 30 * 1024, 12, 10, 0, 1'b0));
+    clocks(200);
+
+    // APB reset in the access phase of a core-side read
+    fork
+      apb_access(1'b0, ADDRESS_VALUES + 12'h30, '0, data, error, waits, aborted);
+      begin
+        @(posedge apb_pclk);
+        @(posedge apb_pclk);
+        #(APB_PERIOD_NS / 3.0);
+        apb_presetn = 1'b0;
+      end
+    join
+    if (!aborted)
+      fail("the APB access was not cut by the APB reset");
+    sent_before = 0;
+    for (int s = 0; s < SLICES; s++)
+      sent_before += values_sent[s];
+    repeat (6) @(posedge apb_pclk);
+    sent_during = -sent_before;
+    for (int s = 0; s < SLICES; s++)
+      sent_during += values_sent[s];
+    $display("%0d values sent while the APB domain was in reset", sent_during);
+    if (sent_during <= 0)
+      fail("jobs stopped during the APB reset");
+
+    // first access right after the release
+    #(APB_PERIOD_NS / 4.0);
+    apb_presetn = 1'b1;
+    @(posedge apb_pclk);
+    apb_access(1'b0, ADDRESS_SCRATCH, '0, data, error, waits, aborted);
+    if (data !== 32'd0 || error || aborted)
+      fail($sformatf("first access after the APB reset: SCRATCH %h, pslverr %0d", data, error));
+    $display("first access after the APB reset ended after %0d wait states", waits);
+    apb_expect(ADDRESS_ID, ID_VALUE, "after the APB reset: ID");
+    apb_read(ADDRESS_VALUES, data);
+    apb_write(ADDRESS_SCRATCH, 32'h0BAD_F00D);
+    apb_expect(ADDRESS_SCRATCH, 32'h0BAD_F00D, "after the APB reset: SCRATCH");
+    drain(30000);
+    check_counters("after the APB reset");
+    $display("CHECK apb_reset: reset in an access and mid-traffic, jobs went on, core counters kept, SCRATCH cleared");
+  endtask
+
+  task automatic test_backpressure();
+    set_traffic(5, 0, 60, 3, 300);
+    for (int s = 0; s < SLICES; s++) begin
+      void'(random_for(s, 2, 4096, 1 + 3 * s, 25, 0, 1'b0));
+      void'(random_bss(s, 600, 50, 0, 1'b0));
+    end
+    drain(60000);
+    for (int s = 0; s < SLICES; s++) begin
+      $display("slice %0d: %0d cycles of sel_ready low behind a stalled result stream", s, sel_pushback[s]);
+      if (sel_pushback[s] == 0)
+        fail($sformatf("slice %0d: no selection back-pressure seen", s));
+    end
+    $display("CHECK backpressure: %0d values in order under random and long res_tready stalls", values_checked);
+  endtask
+
+  task automatic test_errors();
+    job_t        job;
+    position_t   beat[$];
+    int unsigned widths[$];
+    logic [31:0] data;
+    errors_t     lowest;
+
+    set_traffic(0, 0, 100, 0, 0);
+
+    // ORDER, inside a beat and across beats
+    job = make_job(FORMAT_FOR, 0, 1024);
+    widths = {12};
+    stage_for(job, widths);
+    beat = {5, 10, 10, 7, 20, 21, 22, 23};
+    stage_beat(beat, 0);
+    beat = {22, 30, 40};
+    stage_beat(beat, 0);
+    void'(submit(0, job, 1'b0));
+
+    // RANGE
+    job = make_job(FORMAT_FOR, 0, 1000);
+    stage_for(job, widths);
+    beat = {3, 999, 1000, 1003, 16'hFFFF};
+    stage_beat(beat, 0);
+    void'(submit(1, job, 1'b0));
+
+    // WIDTH 0 and 40, laid out as 32
+    job = make_job(FORMAT_FOR, 1, 1024);
+    widths = {5, 0, 40, 12};
+    stage_for(job, widths);
+    for (int b = 0; b < 4; b++) begin
+      stage_positions.push_back(16'(256 * b));
+      stage_random_positions(256 * b + 1, 256 * b + 255, 10);
+      stage_positions.push_back(16'(256 * b + 255));
+    end
+    stage_pack(0);
+    void'(submit(2, job, 1'b0));
+
+    // TLAST early, and missing
+    job = make_job(FORMAT_FOR, 3, 2048);
+    widths = {12};
+    stage_for(job, widths);
+    stage_tlast[10] = 1'b1;
+    stage_random_positions(0, 2048, 10);
+    stage_pack(0);
+    void'(submit(3, job, 1'b0));
+    job = make_job(FORMAT_BSS, 0, 500);
+    stage_bss(job);
+    stage_tlast[stage_tlast.size() - 1] = 1'b0;
+    stage_random_positions(0, 500, 20);
+    stage_pack(0);
+    void'(submit(4, job, 1'b0));
+
+    // JOB: dropped, then a good job on the same slice
+    void'(submit(5, make_job(FORMAT_FOR, 0, 0), 1'b0));
+    void'(submit(6, make_job(FORMAT_BSS, 0, 2049), 1'b0));
+    void'(submit(7, make_job(FORMAT_BSS, 0, 4000), 1'b0));
+    void'(random_for(5, 0, 512, 9, 20, 0, 1'b0));
+    void'(random_bss(7, 300, 20, 0, 1'b0));
+
+    drain(20000);
+    clocks(50);
+
+    // flags over APB, then W1C
+    for (int s = 0; s < SLICES; s++) begin
+      apb_expect(ADDRESS_ERRORS + 12'h10 * s, flags_expected[s], $sformatf("ERRORS of slice %0d", s));
+      if (flags_expected[s] == 0)
+        fail($sformatf("slice %0d: the errors test expects a flag here", s));
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      lowest = flags_expected[s] & (~flags_expected[s] + 5'd1);
+      data   = 32'(lowest);
+      apb_write(ADDRESS_ERRORS + 12'h10 * s, data);
+      apb_expect(ADDRESS_ERRORS + 12'h10 * s, 32'(flags_expected[s]) & ~data, $sformatf("ERRORS of slice %0d after clearing %h", s, data));
+      apb_write(ADDRESS_ERRORS + 12'h10 * s, 32'h0);
+      apb_expect(ADDRESS_ERRORS + 12'h10 * s, 32'(flags_expected[s]) & ~data, $sformatf("ERRORS of slice %0d after writing 0", s));
+      apb_write(ADDRESS_ERRORS + 12'h10 * s, 32'h1F);
+      apb_expect(ADDRESS_ERRORS + 12'h10 * s, 32'h0, $sformatf("ERRORS of slice %0d after clearing all", s));
+      flags_expected[s] = '0;
+    end
+    check_counters("after the errors");
+    $display("CHECK errors: ORDER, RANGE, WIDTH 0 and 40, TLAST early and missing, JOB (rows 0, BSS 2049 and 4000), read and cleared");
+  endtask
+
+  task automatic test_registers();
+    logic [31:0] data;
+    int          first;
+
+    set_traffic(5, 5, 90, 0, 0);
+
+    // APB-side registers
+    apb_expect(ADDRESS_ID, ID_VALUE, "ID");
+    apb_write(ADDRESS_ID, 32'h0);
+    apb_expect(ADDRESS_ID, ID_VALUE, "ID after a write");
+    apb_expect(ADDRESS_SCRATCH, 32'h0, "SCRATCH after reset");
+    apb_write(ADDRESS_SCRATCH, 32'hDEAD_BEEF);
+    apb_expect(ADDRESS_SCRATCH, 32'hDEAD_BEEF, "SCRATCH");
+    apb_write(ADDRESS_SCRATCH, 32'h3C5A_A5C3);
+    apb_expect(ADDRESS_SCRATCH, 32'h3C5A_A5C3, "SCRATCH");
+    apb_expect(ADDRESS_STATUS, 32'h1, "STATUS when idle");
+    apb_expect(ADDRESS_CLEAR, 32'h0, "CLEAR of slice 0");
+    for (int s = 0; s < SLICES; s++)
+      apb_expect(ADDRESS_VALUES + 12'h10 * s, 32'h0, $sformatf("VALUES of slice %0d after reset", s));
+
+    // unmapped addresses
+    apb_expect_error(1'b0, 12'h00C, 1'b0, "unmapped read");
+    apb_expect_error(1'b1, 12'h010, 1'b0, "unmapped write");
+    apb_expect_error(1'b0, 12'h0FC, 1'b0, "unmapped read");
+    apb_expect_error(1'b0, 12'h180, 1'b0, "unmapped read");
+    apb_expect_error(1'b1, 12'h200, 1'b0, "unmapped write");
+    apb_expect_error(1'b0, 12'hFFC, 1'b0, "unmapped read");
+    apb_expect(ADDRESS_SCRATCH, 32'h3C5A_A5C3, "SCRATCH after unmapped writes");
+
+    // counters after jobs
+    for (int s = 0; s < SLICES; s++)
+      if (s % 3 == 2)
+        void'(random_bss(s, 700, 30, 0, 1'b0));
+      else
+        void'(random_for(s, s % 4, 2048, 3 + s, 20, 0, 1'b0));
+    drain(20000);
+    check_counters("after one job a slice");
+    for (int s = 0; s < 4; s++)
+      void'(random_for(s, 1, 1024, 17, 30, 0, 1'b0));
+    drain(20000);
+    check_counters("after a second job");
+
+    // CLEAR
+    apb_write(ADDRESS_CLEAR + 12'h20, 32'h0);
+    check_counters("after a CLEAR write of 0");
+    apb_write(ADDRESS_CLEAR + 12'h20, 32'h1);
+    values_sent[2] = 0;
+    jobs_ended[2]  = 0;
+    check_counters("after CLEAR of slice 2");
+
+    // a job for a busy slice waits and holds back the next request
+    sel_hold[0] = 1'b1;
+    first = random_for(0, 3, 2048, 12, 10, 0, 1'b0);
+    void'(random_for(0, 3, 2048, 12, 10, 0, 1'b0));
+    void'(random_for(1, 3, 2048, 12, 10, 0, 1'b0));
+    clocks(300);
+    if (job_busy !== 8'b0000_0001)
+      fail($sformatf("busy slice: job_busy %b, expected only slice 0", job_busy));
+    if (job_ready !== 1'b0 || job_issue_q.size() != 1)
+      fail($sformatf("busy slice: job_ready %b with %0d jobs waiting", job_ready, job_issue_q.size()));
+    apb_read(ADDRESS_STATUS, data);
+    if (data !== 32'h0000_0101)
+      fail($sformatf("STATUS with slice 0 busy: %h", data));
+    sel_hold[0] = 1'b0;
+    drain(20000);
+    check_counters("after the queued jobs");
+    apb_expect(ADDRESS_STATUS, 32'h1, "STATUS when idle again");
+    $display("CHECK registers: ID, SCRATCH, STATUS, six unmapped addresses, CLEAR, VALUES and JOBS of %0d jobs, job %0d waiting on a busy slice",
+             job_total, first + 1);
+  endtask
+
+  // ==========================================================================
+  // Main sequence
+  // ==========================================================================
+
+  initial begin
+    int ready_after;
+
+    // every bench variable starts known
+    cycle           = 0;
+    last_progress   = 0;
+    error_count     = 0;
+    in_reset        = 1'b0;
+    reset_checks    = 1'b0;
+    apb_checks      = 1'b0;
+    check_latency   = 1'b0;
+    sel_hold        = '0;
+    job_total       = 0;
+    latency_samples = 0;
+    values_checked  = 0;
+    lines_early     = 0;
+    beats_early     = 0;
+    set_traffic(0, 0, 100, 0, 0);
+    for (int id = 0; id < MAX_JOBS; id++) begin
+      job_param[id]    = '0;
+      job_slice_of[id] = -1;
+      job_lines[id]    = 0;
+      job_lines_in[id] = 0;
+      job_beats_in[id] = 0;
+      job_accepted[id] = 1'b0;
+      job_open[id]     = NEVER;
+      job_values[id]   = 0;
+      job_seen[id]     = 0;
+      job_first[id]    = 0;
+      job_last[id]     = 0;
+    end
+    flush_core();
+    for (int s = 0; s < SLICES; s++) begin
+      mem_steady_stalls[s] = 0;
+      sel_idle[s]          = 0;
+      sel_pushback[s]      = 0;
+      stall_left[s]        = 0;
+      res_low_run[s]       = 0;
+      max_latency[s]       = 0;
+      mem_tdata[s]         = '0;
+      sel_data[s]          = '0;
+      sel_keep[s]          = '0;
+    end
+    stage_clear();
+
+    // ports
+    rst_n       = 1'b0;
+    apb_presetn = 1'b0;
+    scan_en     = 1'b0;
+    test_mode   = 1'b0;
+    scan_in     = '0;
+    mem_tvalid  = '0;
+    mem_tlast   = '0;
+    sel_valid   = '0;
+    sel_last    = '0;
+    res_tready  = '0;
+    job_valid   = 1'b0;
+    job_slice   = '0;
+    job_format  = 1'b0;
+    job_block   = '0;
+    job_rows    = '0;
+    apb_paddr   = '0;
+    apb_psel    = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite  = 1'b0;
+    apb_pwdata  = '0;
+
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    if (!$value$plusargs("trace=%d", trace_slice))
+      trace_slice = -1;
+    $display("test %s, clk period %0.3f ns", test, period_ns);
+
+    // both resets from power-up
+    repeat (6) @(posedge apb_pclk);
+    apb_checks = 1'b1;
+    #(APB_PERIOD_NS / 4.0);
+    apb_presetn = 1'b1;
+    core_reset_release(ready_after);
+    if (ready_after < 0)
+      fail("job_ready never rose after the power-up reset");
+
+    case (test)
+      "workload":     test_workload();
+      "line_rate":    test_line_rate();
+      "latency":      test_latency();
+      "bss":          test_bss();
+      "header_stall": test_header_stall();
+      "grant_rule":   test_grant_rule();
+      "window_edge":  test_window_edge();
+      "core_reset":   test_core_reset();
+      "apb_reset":    test_apb_reset();
+      "backpressure": test_backpressure();
+      "errors":       test_errors();
+      "registers":    test_registers();
+      default:        fail($sformatf("unknown test %s", test));
+    endcase
+
+    // end of run
+    drain(20000);
+    for (int s = 0; s < SLICES; s++)
+      if (done_count[s] != tlast_count[s])
+        fail($sformatf("slice %0d: %0d job_done pulses for %0d jobs ended", s, done_count[s], tlast_count[s]));
+    $display("checked %0d values in %0d jobs over %0d cycles", values_checked, job_total, cycle);
+    if (lines_early + beats_early > 0)
+      $display("%0d lines and %0d selection beats were taken ahead of their job", lines_early, beats_early);
+    finish_run();
+  end
+
+endmodule
