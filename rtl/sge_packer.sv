@@ -327,6 +327,6 @@ module sge_packer
   end
 
   // No value may be left without a slot.
-  overflow: assert property (@(posedge clk) disable iff (!rst_n) open_done || (merged_count <= 5'(SLOTS)));
+  overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) open_done || (merged_count <= 5'(SLOTS)));
 
 endmodule
