@@ -106,6 +106,27 @@ set_max_delay  10000 -ignore_clock_latency -from [get_ports apb_presetn]
 set_false_path -hold -from [get_ports apb_presetn]
 
 # ============================================================================
+# Core reset release at the gated ports
+# ============================================================================
+# Synthesis names the synchronizer's output flop by its hierarchy, and the
+# flat netlist after it by its full name.
+set reset_gate_flop  [get_cells -quiet {u_core_reset_sync/stage_2*}]
+if {[llength $reset_gate_flop] == 0} {
+    set reset_gate_flop [get_cells {u_core_reset_sync.stage_2*}]
+}
+set reset_gate_ports [get_ports {mem*_tready sel*_ready res*_tvalid job_ready job_busy job_done}]
+
+# Every core ready and valid output, job_busy and job_done is a flop ANDed
+# with that flop's output, so the port falls at once with rst_n. On release
+# the reset tree holds every gated flop at 0 for three cycles after the
+# synchronizer's output rises, so that rise reaches no port before the third
+# edge, and the path gets three cycles for setup. An assertion in sge_top
+# fails if a gated flop is set in those cycles.
+set_multicycle_path 3 -setup -from $reset_gate_flop -to $reset_gate_ports
+# Hold of the same paths stays on the launch edge.
+set_multicycle_path 2 -hold  -from $reset_gate_flop -to $reset_gate_ports
+
+# ============================================================================
 # Crossings between clk and apb_pclk
 # ============================================================================
 # The clocks are asynchronous. Every path between them ends in a two-flop

@@ -29,24 +29,33 @@ module sge_axis_slice #(
   logic [WIDTH-1:0]         entry_0_q;
   logic [WIDTH-1:0]         entry_1_q;
 
-  logic                     in_fire;
   logic                     out_fire;
+  logic [1:0]               entry_held;
+  logic [1:0]               entry_open;
   logic [1:0]               entry_load;
-  logic [1:0]               entry_free;
-  logic [1:0]               entry_valid_d;
+  logic                     room;
+  logic                     stall;
   logic                     ready_d;
   logic                     entry_0_clk;
   logic                     entry_1_clk;
 
+  // ==========================================================================
   // entry control
-  assign in_fire       = in_valid & ready_q;
-  assign out_fire      = out_valid_q & out_ready;
-  assign entry_load    = {in_fire & write_select_q, in_fire & ~write_select_q};
-  assign entry_free    = {out_fire & read_select_q[0], out_fire & ~read_select_q[0]};
-  assign entry_valid_d = (entry_valid_q & ~entry_free) | entry_load;
+  // ==========================================================================
 
-  // A paused source gets ready low in the cycle after each transfer.
-  assign ready_d = accept & ~(&entry_valid_d) & ~(pause & in_fire);
+  // Every term that does not depend on in_valid is formed first from flops
+  // and the downstream ready, so in_valid meets at most two gates before a
+  // flop or a clock gate.
+  assign out_fire   = out_valid_q & out_ready;
+  assign entry_held = entry_valid_q & ~{out_fire & read_select_q[0], out_fire & ~read_select_q[0]};
+  assign entry_open = {ready_q & write_select_q, ready_q & ~write_select_q};
+  assign entry_load = {in_valid & entry_open[1], in_valid & entry_open[0]};
+
+  // Ready falls when a transfer would fill the second entry, and after every
+  // transfer while the source is paused.
+  assign room    = accept & ~(entry_held[0] & entry_held[1]);
+  assign stall   = ready_q & (entry_held[0] | entry_held[1] | pause);
+  assign ready_d = room & ~(in_valid & stall);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -57,9 +66,9 @@ module sge_axis_slice #(
       read_select_q  <= '0;
     end else begin
       ready_q        <= ready_d;
-      out_valid_q    <= |entry_valid_d;
-      entry_valid_q  <= entry_valid_d;
-      write_select_q <= write_select_q ^ in_fire;
+      out_valid_q    <= entry_held[0] | entry_held[1] | (in_valid & ready_q);
+      entry_valid_q  <= entry_held | entry_load;
+      write_select_q <= write_select_q ^ (in_valid & ready_q);
       read_select_q  <= read_select_q ^ {SELECT_COPIES{out_fire}};
     end
   end

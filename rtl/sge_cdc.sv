@@ -24,6 +24,7 @@ module sge_cdc (
   output logic        command_write,
   output logic [4:0]  command_address,
   output logic [4:0]  command_wdata,
+  input  logic        command_done,
   input  logic [31:0] command_rdata
 );
 
@@ -141,7 +142,7 @@ module sge_cdc (
     end else begin
       request_seen_q  <= request_sync;
       command_valid_q <= request_rise;
-      acknowledge_q   <= command_valid_q | (acknowledge_q & request_sync);
+      acknowledge_q   <= command_done | (acknowledge_q & request_sync);
       core_ready_q    <= 1'b1;
     end
   end
@@ -155,9 +156,10 @@ module sge_cdc (
     end
   end
 
-  // held response, loaded with the acknowledge
+  // The command travels along the slice row and its answer comes back some
+  // cycles later. The answer is held here and the acknowledge raised with it.
   always_ff @(posedge core_clk) begin
-    if (command_valid_q) begin
+    if (command_done) begin
       response_data_q <= command_rdata;
     end
   end

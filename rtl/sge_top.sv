@@ -177,6 +177,12 @@ module sge_top (
   // signals
   // ==========================================================================
 
+  // core-side registers of each slice
+  localparam logic [1:0] REGISTER_VALUES = 2'd0;
+  localparam logic [1:0] REGISTER_JOBS   = 2'd1;
+  localparam logic [1:0] REGISTER_ERRORS = 2'd2;
+  localparam logic [1:0] REGISTER_CLEAR  = 2'd3;
+
   logic                core_reset_n;
   logic                reset_root_n_q;
   logic                reset_control_n_q;
@@ -207,9 +213,9 @@ module sge_top (
   logic [7:0]          slice_res_tready;
   logic [7:0]          slice_job_valid;
   logic [7:0]          slice_job_ready;
-  logic                slice_job_format;
-  logic [1:0]          slice_job_block;
-  logic [15:0]         slice_job_rows;
+  logic [7:0]          slice_job_format;
+  logic [7:0][1:0]     slice_job_block;
+  logic [7:0][15:0]    slice_job_rows;
   logic [7:0]          slice_job_done;
   logic [7:0][4:0]     slice_stat_values;
   logic [7:0][3:0]     slice_stat_errors;
@@ -223,11 +229,22 @@ module sge_top (
   logic [31:0]         cdc_rdata;
   logic                cdc_core_ready;
   logic [7:0]          cdc_busy;
-  logic                command_valid;
-  logic                command_write;
-  logic [4:0]          command_address;
-  logic [4:0]          command_wdata;
-  logic [31:0]         command_rdata;
+  logic [7:0]          dist_start;
+  logic [7:0]          dist_drop;
+  logic                dist_format;
+  logic [1:0]          dist_block;
+  logic [15:0]         dist_rows;
+  logic [7:0]          stage_done;
+  logic [7:0]          stage_busy;
+  logic [7:0]          res_ready;
+  logic [7:0]          res_last;
+
+  logic [8:0]          access_valid;
+  logic [8:0]          access_write;
+  logic [8:0][4:0]     access_address;
+  logic [8:0][4:0]     access_wdata;
+  logic [8:0]          answer_valid;
+  logic [8:0][31:0]    answer_data;
 
   // ==========================================================================
   // resets
@@ -295,6 +312,22 @@ module sge_top (
   assign job_busy  = job_busy_core & {8{core_reset_n}};
   assign job_done  = job_done_core & {8{core_reset_n}};
 
+  assign res_ready = {res7_tready, res6_tready, res5_tready, res4_tready,
+                      res3_tready, res2_tready, res1_tready, res0_tready};
+  assign res_last  = {res7_tlast, res6_tlast, res5_tlast, res4_tlast,
+                      res3_tlast, res2_tlast, res1_tlast, res0_tlast};
+
+  // The constraints give the gates' path from the synchronizer three cycles
+  // on release. That holds because the reset tree keeps every gated flop at
+  // 0 for the first three cycles after the synchronizer's output rises, and
+  // this assertion checks it in simulation.
+  assert property (@(posedge clk)
+    ((core_reset_n && !$past(core_reset_n)) ||
+     ($past(core_reset_n) && !$past(core_reset_n, 2)) ||
+     ($past(core_reset_n, 2) && !$past(core_reset_n, 3)))
+    |-> ({mem_ready, sel_ready, res_valid, job_ready_core, job_busy_core, job_done_core} == '0))
+    else $error("gated port flop set within three cycles of the core reset release");
+
   // chains are stitched after synthesis
   assign scan_out = 16'h0000;
 
@@ -339,11 +372,12 @@ module sge_top (
     .core_clk        (clk),
     .core_rst_n      (reset_control_n_q),
     .core_busy       (job_busy_core),
-    .command_valid   (command_valid),
-    .command_write   (command_write),
-    .command_address (command_address),
-    .command_wdata   (command_wdata),
-    .command_rdata   (command_rdata)
+    .command_valid   (access_valid[0]),
+    .command_write   (access_write[0]),
+    .command_address (access_address[0]),
+    .command_wdata   (access_wdata[0]),
+    .command_done    (answer_valid[0]),
+    .command_rdata   (answer_data[0])
   );
 
   // ==========================================================================
@@ -351,31 +385,191 @@ module sge_top (
   // ==========================================================================
 
   sge_job_dist u_job_dist (
-    .clk               (clk),
-    .rst_n             (reset_control_n_q),
-    .job_valid         (job_valid),
-    .job_ready         (job_ready_core),
-    .job_slice         (job_slice),
-    .job_format        (job_format),
-    .job_block         (job_block),
-    .job_rows          (job_rows),
-    .job_busy          (job_busy_core),
-    .job_done          (job_done_core),
-    .slice_job_valid   (slice_job_valid),
-    .slice_job_ready   (slice_job_ready),
-    .slice_job_format  (slice_job_format),
-    .slice_job_block   (slice_job_block),
-    .slice_job_rows    (slice_job_rows),
-    .slice_job_done    (slice_job_done),
-    .slice_stat_values (slice_stat_values),
-    .slice_stat_errors (slice_stat_errors),
-    .throttle          (throttle),
-    .command_valid     (command_valid),
-    .command_write     (command_write),
-    .command_address   (command_address),
-    .command_wdata     (command_wdata),
-    .command_rdata     (command_rdata)
+    .clk          (clk),
+    .rst_n        (reset_control_n_q),
+    .job_valid    (job_valid),
+    .job_ready    (job_ready_core),
+    .job_slice    (job_slice),
+    .job_format   (job_format),
+    .job_block    (job_block),
+    .job_rows     (job_rows),
+    .job_busy     (job_busy_core),
+    .job_done     (job_done_core),
+    .slice_start  (dist_start),
+    .slice_drop   (dist_drop),
+    .slice_format (dist_format),
+    .slice_block  (dist_block),
+    .slice_rows   (dist_rows),
+    .slice_done   (stage_done),
+    .throttle     (throttle)
   );
+
+  // ==========================================================================
+  // slice stages
+  // ==========================================================================
+
+  // Each slice has a stage of its own beside it, which holds the job
+  // handover, the slice's counters and error flags, and one step of the
+  // register access chain. Commands run east along the row and answers run
+  // back west, one slice per cycle, so no register access crosses the row
+  // in one cycle. One access is in flight at a time, so answers never meet.
+
+  assign answer_valid[8] = 1'b0;
+  assign answer_data[8]  = 32'd0;
+
+  for (genvar k = 0; k < 8; k++) begin : g_slice_stage
+
+    logic        hit;
+    logic        access_valid_q;
+    logic        access_write_q;
+    logic [4:0]  access_address_q;
+    logic [4:0]  access_wdata_q;
+    logic        hit_q;
+    logic        clear_q;
+    logic [4:0]  flag_clear_q;
+    logic [1:0]  register_q;
+    logic [31:0] read_data;
+    logic        answer_valid_q;
+    logic [31:0] answer_data_q;
+
+    logic [4:0]  stat_values_q;
+    logic [3:0]  stat_errors_q;
+    logic [31:0] values_q;
+    logic [31:0] jobs_q;
+    logic [4:0]  errors_q;
+
+    logic        job_pending_q;
+    logic        job_format_q;
+    logic [1:0]  job_block_q;
+    logic [15:0] job_rows_q;
+    logic        busy_q;
+    logic        tlast_in;
+    logic        tlast_out;
+    logic        tlast_held_q;
+    logic        done_wait_q;
+    logic        done_release;
+    logic        done_q;
+
+    // register access chain
+    always_ff @(posedge clk) begin
+      if (!reset_slice_n_q[k]) begin
+        access_valid_q <= 1'b0;
+      end else begin
+        access_valid_q <= access_valid[k];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      access_write_q   <= access_write[k];
+      access_address_q <= access_address[k];
+      access_wdata_q   <= access_wdata[k];
+    end
+
+    assign access_valid[k + 1]   = access_valid_q;
+    assign access_write[k + 1]   = access_write_q;
+    assign access_address[k + 1] = access_address_q;
+    assign access_wdata[k + 1]   = access_wdata_q;
+
+    // decode and answer
+    assign hit = access_valid_q & (access_address_q[4:2] == 3'(k));
+
+    always_ff @(posedge clk) begin
+      if (!reset_slice_n_q[k]) begin
+        hit_q          <= 1'b0;
+        clear_q        <= 1'b0;
+        flag_clear_q   <= 5'd0;
+        answer_valid_q <= 1'b0;
+      end else begin
+        hit_q          <= hit;
+        clear_q        <= hit & access_write_q & (access_address_q[1:0] == REGISTER_CLEAR) & access_wdata_q[0];
+        flag_clear_q   <= {5{hit & access_write_q & (access_address_q[1:0] == REGISTER_ERRORS)}} & access_wdata_q;
+        answer_valid_q <= hit_q | answer_valid[k + 1];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      register_q    <= access_address_q[1:0];
+      answer_data_q <= hit_q ? read_data : answer_data[k + 1];
+    end
+
+    always_comb begin
+      case (register_q)
+        REGISTER_VALUES: read_data = values_q;
+        REGISTER_JOBS:   read_data = jobs_q;
+        REGISTER_ERRORS: read_data = {27'd0, errors_q};
+        default:         read_data = 32'd0;
+      endcase
+    end
+
+    assign answer_valid[k] = answer_valid_q;
+    assign answer_data[k]  = answer_data_q;
+
+    // A clear restarts a counter from the count of its own cycle, so no value
+    // is lost. The clear selects after the adder to keep it off the carry
+    // path. A flag that is set and cleared in one cycle stays set.
+    always_ff @(posedge clk) begin
+      if (!reset_slice_n_q[k]) begin
+        stat_values_q <= 5'd0;
+        stat_errors_q <= 4'd0;
+        values_q      <= 32'd0;
+        jobs_q        <= 32'd0;
+        errors_q      <= 5'd0;
+      end else begin
+        stat_values_q <= slice_stat_values[k];
+        stat_errors_q <= slice_stat_errors[k];
+        values_q      <= clear_q ? 32'(stat_values_q) : values_q + 32'(stat_values_q);
+        jobs_q        <= clear_q ? 32'(done_q) : jobs_q + 32'(done_q);
+        errors_q      <= (errors_q & ~flag_clear_q) | {dist_drop[k], stat_errors_q};
+      end
+    end
+
+    // job handover
+    always_ff @(posedge clk) begin
+      if (!reset_slice_n_q[k]) begin
+        job_pending_q <= 1'b0;
+        busy_q        <= 1'b0;
+      end else begin
+        job_pending_q <= (job_pending_q & ~slice_job_ready[k]) | dist_start[k];
+        busy_q        <= (busy_q & ~slice_job_done[k]) | dist_start[k];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (dist_start[k]) begin
+        job_format_q <= dist_format;
+        job_block_q  <= dist_block;
+        job_rows_q   <= dist_rows;
+      end
+    end
+
+    assign slice_job_valid[k]  = job_pending_q;
+    assign slice_job_format[k] = job_format_q;
+    assign slice_job_block[k]  = job_block_q;
+    assign slice_job_rows[k]   = job_rows_q;
+    assign stage_busy[k]       = busy_q;
+
+    // The slice ends its job once the tlast beat has entered the result
+    // register slice, which may still hold it. The end is passed on only
+    // after that beat has left the port, so job_done never runs ahead of it.
+    assign tlast_in     = slice_res_tvalid[k] & slice_res_tready[k] & slice_res_tlast[k];
+    assign tlast_out    = res_valid[k] & res_ready[k] & res_last[k];
+    assign done_release = done_wait_q & ~tlast_held_q;
+
+    always_ff @(posedge clk) begin
+      if (!reset_slice_n_q[k]) begin
+        tlast_held_q <= 1'b0;
+        done_wait_q  <= 1'b0;
+        done_q       <= 1'b0;
+      end else begin
+        tlast_held_q <= (tlast_held_q & ~tlast_out) | tlast_in;
+        done_wait_q  <= (done_wait_q & ~done_release) | slice_job_done[k];
+        done_q       <= done_release;
+      end
+    end
+
+    assign stage_done[k] = done_q;
+
+  end
 
   // ==========================================================================
   // slice 0
@@ -387,7 +581,7 @@ module sge_top (
     .clk       (clk),
     .rst_n     (reset_slice_n_q[0]),
     .scan_en   (scan_en),
-    .accept    (job_busy_core[0]),
+    .accept    (stage_busy[0]),
     .pause     (1'b0),
     .in_data   ({mem0_tlast, mem0_tdata}),
     .in_valid  (mem0_tvalid),
@@ -419,13 +613,13 @@ module sge_top (
     .clk         (clk),
     .rst_n       (reset_slice_n_q[0]),
     .scan_en     (scan_en),
-    .scan_in     (8'h00),
+    .scan_in     ('0),
     .scan_out    (),
     .job_valid   (slice_job_valid[0]),
     .job_ready   (slice_job_ready[0]),
-    .job_format  (slice_job_format),
-    .job_block   (slice_job_block),
-    .job_rows    (slice_job_rows),
+    .job_format  (slice_job_format[0]),
+    .job_block   (slice_job_block[0]),
+    .job_rows    (slice_job_rows[0]),
     .job_done    (slice_job_done[0]),
     .mem_tdata   (slice_mem_tdata[0]),
     .mem_tvalid  (slice_mem_tvalid[0]),
@@ -471,7 +665,7 @@ module sge_top (
     .clk       (clk),
     .rst_n     (reset_slice_n_q[1]),
     .scan_en   (scan_en),
-    .accept    (job_busy_core[1]),
+    .accept    (stage_busy[1]),
     .pause     (1'b0),
     .in_data   ({mem1_tlast, mem1_tdata}),
     .in_valid  (mem1_tvalid),
@@ -503,13 +697,13 @@ module sge_top (
     .clk         (clk),
     .rst_n       (reset_slice_n_q[1]),
     .scan_en     (scan_en),
-    .scan_in     (8'h00),
+    .scan_in     ('0),
     .scan_out    (),
     .job_valid   (slice_job_valid[1]),
     .job_ready   (slice_job_ready[1]),
-    .job_format  (slice_job_format),
-    .job_block   (slice_job_block),
-    .job_rows    (slice_job_rows),
+    .job_format  (slice_job_format[1]),
+    .job_block   (slice_job_block[1]),
+    .job_rows    (slice_job_rows[1]),
     .job_done    (slice_job_done[1]),
     .mem_tdata   (slice_mem_tdata[1]),
     .mem_tvalid  (slice_mem_tvalid[1]),
@@ -555,7 +749,7 @@ module sge_top (
     .clk       (clk),
     .rst_n     (reset_slice_n_q[2]),
     .scan_en   (scan_en),
-    .accept    (job_busy_core[2]),
+    .accept    (stage_busy[2]),
     .pause     (1'b0),
     .in_data   ({mem2_tlast, mem2_tdata}),
     .in_valid  (mem2_tvalid),
@@ -587,13 +781,13 @@ module sge_top (
     .clk         (clk),
     .rst_n       (reset_slice_n_q[2]),
     .scan_en     (scan_en),
-    .scan_in     (8'h00),
+    .scan_in     ('0),
     .scan_out    (),
     .job_valid   (slice_job_valid[2]),
     .job_ready   (slice_job_ready[2]),
-    .job_format  (slice_job_format),
-    .job_block   (slice_job_block),
-    .job_rows    (slice_job_rows),
+    .job_format  (slice_job_format[2]),
+    .job_block   (slice_job_block[2]),
+    .job_rows    (slice_job_rows[2]),
     .job_done    (slice_job_done[2]),
     .mem_tdata   (slice_mem_tdata[2]),
     .mem_tvalid  (slice_mem_tvalid[2]),
@@ -639,7 +833,7 @@ module sge_top (
     .clk       (clk),
     .rst_n     (reset_slice_n_q[3]),
     .scan_en   (scan_en),
-    .accept    (job_busy_core[3]),
+    .accept    (stage_busy[3]),
     .pause     (1'b0),
     .in_data   ({mem3_tlast, mem3_tdata}),
     .in_valid  (mem3_tvalid),
@@ -671,13 +865,13 @@ module sge_top (
     .clk         (clk),
     .rst_n       (reset_slice_n_q[3]),
     .scan_en     (scan_en),
-    .scan_in     (8'h00),
+    .scan_in     ('0),
     .scan_out    (),
     .job_valid   (slice_job_valid[3]),
     .job_ready   (slice_job_ready[3]),
-    .job_format  (slice_job_format),
-    .job_block   (slice_job_block),
-    .job_rows    (slice_job_rows),
+    .job_format  (slice_job_format[3]),
+    .job_block   (slice_job_block[3]),
+    .job_rows    (slice_job_rows[3]),
     .job_done    (slice_job_done[3]),
     .mem_tdata   (slice_mem_tdata[3]),
     .mem_tvalid  (slice_mem_tvalid[3]),
@@ -723,7 +917,7 @@ module sge_top (
     .clk       (clk),
     .rst_n     (reset_slice_n_q[4]),
     .scan_en   (scan_en),
-    .accept    (job_busy_core[4]),
+    .accept    (stage_busy[4]),
     .pause     (1'b0),
     .in_data   ({mem4_tlast, mem4_tdata}),
     .in_valid  (mem4_tvalid),
@@ -755,13 +949,13 @@ module sge_top (
     .clk         (clk),
     .rst_n       (reset_slice_n_q[4]),
     .scan_en     (scan_en),
-    .scan_in     (8'h00),
+    .scan_in     ('0),
     .scan_out    (),
     .job_valid   (slice_job_valid[4]),
     .job_ready   (slice_job_ready[4]),
-    .job_format  (slice_job_format),
-    .job_block   (slice_job_block),
-    .job_rows    (slice_job_rows),
+    .job_format  (slice_job_format[4]),
+    .job_block   (slice_job_block[4]),
+    .job_rows    (slice_job_rows[4]),
     .job_done    (slice_job_done[4]),
     .mem_tdata   (slice_mem_tdata[4]),
     .mem_tvalid  (slice_mem_tvalid[4]),
@@ -807,7 +1001,7 @@ module sge_top (
     .clk       (clk),
     .rst_n     (reset_slice_n_q[5]),
     .scan_en   (scan_en),
-    .accept    (job_busy_core[5]),
+    .accept    (stage_busy[5]),
     .pause     (1'b0),
     .in_data   ({mem5_tlast, mem5_tdata}),
     .in_valid  (mem5_tvalid),
@@ -839,13 +1033,13 @@ module sge_top (
     .clk         (clk),
     .rst_n       (reset_slice_n_q[5]),
     .scan_en     (scan_en),
-    .scan_in     (8'h00),
+    .scan_in     ('0),
     .scan_out    (),
     .job_valid   (slice_job_valid[5]),
     .job_ready   (slice_job_ready[5]),
-    .job_format  (slice_job_format),
-    .job_block   (slice_job_block),
-    .job_rows    (slice_job_rows),
+    .job_format  (slice_job_format[5]),
+    .job_block   (slice_job_block[5]),
+    .job_rows    (slice_job_rows[5]),
     .job_done    (slice_job_done[5]),
     .mem_tdata   (slice_mem_tdata[5]),
     .mem_tvalid  (slice_mem_tvalid[5]),
@@ -891,7 +1085,7 @@ module sge_top (
     .clk       (clk),
     .rst_n     (reset_slice_n_q[6]),
     .scan_en   (scan_en),
-    .accept    (job_busy_core[6]),
+    .accept    (stage_busy[6]),
     .pause     (1'b0),
     .in_data   ({mem6_tlast, mem6_tdata}),
     .in_valid  (mem6_tvalid),
@@ -923,13 +1117,13 @@ module sge_top (
     .clk         (clk),
     .rst_n       (reset_slice_n_q[6]),
     .scan_en     (scan_en),
-    .scan_in     (8'h00),
+    .scan_in     ('0),
     .scan_out    (),
     .job_valid   (slice_job_valid[6]),
     .job_ready   (slice_job_ready[6]),
-    .job_format  (slice_job_format),
-    .job_block   (slice_job_block),
-    .job_rows    (slice_job_rows),
+    .job_format  (slice_job_format[6]),
+    .job_block   (slice_job_block[6]),
+    .job_rows    (slice_job_rows[6]),
     .job_done    (slice_job_done[6]),
     .mem_tdata   (slice_mem_tdata[6]),
     .mem_tvalid  (slice_mem_tvalid[6]),
@@ -975,7 +1169,7 @@ module sge_top (
     .clk       (clk),
     .rst_n     (reset_slice_n_q[7]),
     .scan_en   (scan_en),
-    .accept    (job_busy_core[7]),
+    .accept    (stage_busy[7]),
     .pause     (1'b0),
     .in_data   ({mem7_tlast, mem7_tdata}),
     .in_valid  (mem7_tvalid),
@@ -1007,13 +1201,13 @@ module sge_top (
     .clk         (clk),
     .rst_n       (reset_slice_n_q[7]),
     .scan_en     (scan_en),
-    .scan_in     (8'h00),
+    .scan_in     ('0),
     .scan_out    (),
     .job_valid   (slice_job_valid[7]),
     .job_ready   (slice_job_ready[7]),
-    .job_format  (slice_job_format),
-    .job_block   (slice_job_block),
-    .job_rows    (slice_job_rows),
+    .job_format  (slice_job_format[7]),
+    .job_block   (slice_job_block[7]),
+    .job_rows    (slice_job_rows[7]),
     .job_done    (slice_job_done[7]),
     .mem_tdata   (slice_mem_tdata[7]),
     .mem_tvalid  (slice_mem_tvalid[7]),
