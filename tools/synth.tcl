@@ -49,7 +49,9 @@ set_keep_hierarchy -all -across
 # Constraints and build
 # ----------------------------------------------------------------------------
 read_sdc -read_dir /opt/signoff $sdc
-synthesize -effort $::env(SYNTH_EFFORT)
+
+# The inner stages guide the equivalence check and leave the netlist as it is.
+synthesize -effort $::env(SYNTH_EFFORT) -stages $out_dir/stages
 
 # ----------------------------------------------------------------------------
 # Results

@@ -27,3 +27,4 @@ SIM_FLAGS       = --seed $(SIM_SEED)
 # Equivalence (eqcheck)
 # ----------------------------------------------------------------------------
 EQUIV           = eqcheck --config
+include tools/equiv.mk
