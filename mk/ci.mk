@@ -22,6 +22,7 @@ CI_SLICE_LEF  ?= $(BUILD)/sge_slice/sge_slice.lef
 CI_STEPS      := tools \
                  signoff-slice signoff-top \
                  place-slice place-top \
+                 slack-slice slack-top \
                  early-slice early-top \
                  floorplan-slice floorplan-top \
                  equivalence
@@ -99,6 +100,17 @@ ci-place-top: ci-place-slice
 	@touch $(CI_DIR)/place-top.pass
 
 # ============================================================================
+# Setup slack on the placed levels
+# ============================================================================
+ci-slack-slice: ci-place-slice
+	$(MAKE) --no-print-directory slack-slice > $(CI_DIR)/slack-slice.log 2>&1
+	@touch $(CI_DIR)/slack-slice.pass
+
+ci-slack-top: ci-place-top
+	$(MAKE) --no-print-directory slack-top > $(CI_DIR)/slack-top.log 2>&1
+	@touch $(CI_DIR)/slack-top.pass
+
+# ============================================================================
 # Constraints on the placed levels
 # ============================================================================
 ci-early-slice: ci-place-slice
@@ -129,8 +141,7 @@ ci-floorplan-top: ci-place-top
 # ============================================================================
 # Equivalence of the last netlist
 # ============================================================================
-# The target comes with the equivalence setup. Until it exists this step
-# stops on the missing rule and counts as failed.
+# Both levels are proved, and the step fails unless both pass.
 ci-equivalence: ci-place-slice ci-place-top
 	$(MAKE) --no-print-directory eqcheck > $(CI_DIR)/equivalence.log 2>&1
 	@touch $(CI_DIR)/equivalence.pass

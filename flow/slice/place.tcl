@@ -53,6 +53,7 @@ file mkdir $report_dir
 report_design_area
 report_worst_slack -max -digits 1
 report_tns -digits 1
+report_worst_slack -max -digits 3 > $report_dir/3_place_timing.rpt
 report_checks -path_delay max -group_path_count $report_paths -format end > $report_dir/3_place_ends.rpt
 report_checks -path_delay max -group_path_count $report_paths -fields {fanout cap slew} -digits 1 \
     > $report_dir/3_place_paths.rpt

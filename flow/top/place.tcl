@@ -438,3 +438,4 @@ close $report
 
 write_db  $build_dir/placed.odb
 write_def $build_dir/placed.def
+write_verilog $build_dir/placed.v
