@@ -8,8 +8,8 @@ module sge_slice
   input  logic                clk,
   input  logic                rst_n,
   input  logic                scan_en,
-  input  logic [7:0]          scan_in,
-  output logic [7:0]          scan_out,
+  input  logic [11:0]         scan_in,
+  output logic [11:0]         scan_out,
 
   // job
   input  logic                job_valid,
