@@ -35,10 +35,11 @@ The findings of the plan review are listed below.
        the slice hangs. With N = 1000 the second byte lies outside a two-word
        window and the value is wrong.
      - high
-     - Each half-gather reads two bytes, each word from any bank. A group
-       whose half-gathers would read one bank at two lines is split into byte
-       gathers, stream by stream. First halves of a group are queued ahead of
-       second halves, and the value's lane reassembles it.
+     - Each half-gather reads two bytes, each word from any bank. When the
+       byte pair of any value of a beat lies in one bank at two lines, every
+       value of the beat becomes four byte gathers, queued stream by stream,
+       and counts as meeting a bank conflict. First halves of a group are
+       queued ahead of second halves, and the value's lane reassembles it.
      - ``+test=bss``
    * - R2
      - Grant rule reduced to a span test
@@ -57,7 +58,9 @@ The findings of the plan review are listed below.
        19 overwrite entries 0 to 3, and position 5 decodes with block 16's
        base and width.
      - high
-     - Ingest also stalls while the header table is full.
+     - Ingest also stalls while the header table is full. Block ``b``'s
+       header is captured only when ``b`` is less than the oldest block
+       still needed plus 16.
      - ``+test=header_stall``
    * - R4
      - Throughput measured at line rate
@@ -84,8 +87,9 @@ The findings of the plan review are listed below.
        values per cycle per lane.
      - medium
      - ``LANES`` is chosen nearest 38,000 cells only among values that meet
-       the gather rate, line rate and latency. Otherwise the planned size is
-       corrected in the documents.
+       the gather rate, line rate and latency. Only 8 and 9 qualify, and 9 is
+       at the gather-rate limit, so ``LANES`` stays 8 and the planned sizes
+       are corrected to the measured ones.
      - First synthesis run record, ``+test=workload``
    * - R7
      - Slice clock insertion delay not budgeted
@@ -106,8 +110,7 @@ The findings of the plan review are listed below.
        10 um strips to 90%.
      - medium
      - Each skid entry is clock-gated and only valid and control flops are
-       reset. The top is recounted at about 32,000 cells, the strips are 12
-       and 13 um, and the die about 650 x 215 um.
+       reset. The strips are sized from their register slices to about 62%.
      - First top synthesis (cells by unit) and the utilization script on the
        placed top
 
@@ -139,8 +142,8 @@ specification. They are listed below.
        which cannot enter the full table while the beat still holds blocks 0
        to 15. A beat spanning more than the 128-line window hangs alike.
      - high
-     - The mapper passes the leading positions whose headers are present and
-       holds only the rest.
+     - The mapper's first stage passes the leading positions whose headers
+       are present and holds only the rest.
      - ``+test=window_edge``
    * - S2
      - Header entry reused too early
@@ -149,8 +152,8 @@ specification. They are listed below.
        grant. A lane that reads the base from the table at the add then uses
        the later block's base.
      - high
-     - The base and the width travel with the gather from the mapper to the
-       lane.
+     - The base and the width are carried in each gather from the mapper to
+       the lane, so only the mapper reads the header table.
      - ``+test=window_edge``
    * - S3
      - Top IR drop without the slices' power
@@ -169,8 +172,9 @@ specification. They are listed below.
        one cycle longer than the one before, and the second beat already
        takes 16 cycles with no bank conflict.
      - high
-     - The top holds ``sel<i>_ready`` low for one cycle after each accepted
-       BSS beat.
+     - The throttle in the port stage of the link pipeline
+       (``sge_link_pipe``) holds ``sel<i>_ready`` low for one cycle after
+       each accepted BSS beat.
      - ``+test=latency``
    * - S5
      - Top port budgets ignore the port registers' insertion delay

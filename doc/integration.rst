@@ -44,7 +44,7 @@ share of each path at the slice boundary and have no meaning at the chip.
 3 Outline and pins
 ==================
 
-The outline is about 650 x 215 um, and the LEF gives the exact size and pin
+The outline is about 822 x 267 um, and the LEF gives the exact size and pin
 positions. The ports are grouped by edge as listed below.
 
 ==========================================================  =====  ============================================
@@ -57,9 +57,10 @@ ports                                                       edge   position
 ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``       west   along the west strip
 ==========================================================  =====  ============================================
 
-The north-east corner of the outline is a keep-out square of 54 um, one
-quarter of the outline's height, reserved for the die's process monitor and
-thermal sensor. The engine places no cell and no wire from M1 to M7 in it.
+The north-east corner of the outline is a keep-out square of about 67 um,
+one quarter of the outline's height, reserved for the die's process monitor
+and thermal sensor. The engine places no cell and no wire from M1 to M7 in
+it.
 Its own M8 and M9 power mesh crosses it, so whatever the chip places there
 connects on M1 to M7 through the north or east edge.
 
@@ -81,7 +82,7 @@ clock uncertainty                jitter and chip skew within 20 ps for setup, 8 
 interface clock latency          the top's port registers' mean latency, at each corner
 ``rst_n``, ``apb_presetn``       active low, asserted asynchronously, either one alone
 reset length                     at least 4 cycles of both clocks, with both clocks running
-core recovery                    transfers accepted again within 16 ``clk`` cycles of release
+core recovery                    ports accept from the 5th ``clk`` edge after release
 ``scan_en``, ``test_mode``       held at 0 in functional use
 ===============================  ===========================================================
 
@@ -94,8 +95,9 @@ reports that mean latency for each corner. The budgets themselves are given
 in the Tamarack-SGE specification, section 5.2, and at the chip each
 interface has the outside share of the cycle.
 
-While the core is in reset, every core output of the engine is 0, and an
-APB access to a core-side register ends at once with ``pslverr``.
+While the core is in reset, every ready and valid output of the core
+streams and links, ``job_ready``, ``job_busy`` and ``job_done`` are 0, and
+an APB access to a core-side register ends at once with ``pslverr``.
 
 5 Power
 =======
@@ -113,11 +115,12 @@ the chip's own. The engine's power at the workload, with each SRAM taken as
 
 The top has 16 scan chains, on ``scan_in[15:0]`` and ``scan_out[15:0]``,
 shifted at 100 MHz with ``scan_en`` and ``test_mode`` at 1. Each slice has
-eight chains of at most 1,200 flops, and the top stitches the 64 slice chains
-and its own flops into its 16 chains. The scan chain script reports each
-chain's length. Every core register is a scan flop with a synchronous reset.
-The reset synchronizers are outside the chains, and ``test_mode`` bypasses
-them. The signed-off modes are ``func`` and ``shift``, so capture with
+twelve chains of at most 1,200 flops, and each top chain passes six of them
+with its share of the top's own flops, so all 96 slice chains are stitched.
+The APB-domain flops head chain 0 behind a lockup latch. The scan chain
+script reports each chain's length. Every core register is a scan flop with
+a synchronous reset. The reset synchronizers are outside the chains, and
+``test_mode`` bypasses them. The signed-off modes are ``func`` and ``shift``, so capture with
 ``test_mode`` at 1 is not timed as a mode of its own.
 
 7 Protocol at the boundary
@@ -146,6 +149,6 @@ engine. Each is defined in the Tamarack-SGE interface, in the section given.
   already held. Result back-pressure stops the gathers and then the
   selection link, and loses nothing (sections 4.4 and 4.5).
 * A job ends, and ``job_done`` pulses, once its last line has been taken and
-  its ``tlast`` beat sent (section 2.5).
-* A core-side register access takes at most 12 ``apb_pclk`` cycles
-  (section 5).
+  its ``tlast`` beat has left ``res<i>`` (section 2.5).
+* A core-side register access takes 6 to 7 ``apb_pclk`` cycles, and at
+  most 12 (section 5).

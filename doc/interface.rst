@@ -227,7 +227,8 @@ carries one value, as section 3 defines it, unless the position is in error.
 A position is in error and gives no value when it is not greater than the
 job's previous present position (``ERRORS.ORDER``), or when it is not below
 ``job_rows`` (``ERRORS.RANGE``). Only positions that gave a value count as
-previous positions.
+previous positions. A position that is both out of order and out of range
+sets ``ERRORS.ORDER`` only.
 
 4.2 Memory stream
 -----------------
@@ -291,12 +292,14 @@ case                                                   outcome
 =====================================================  =============================================================
 two gathers read one bank at one line                  both are granted in one cycle and share the read
 two gathers read one bank at two lines                 the older is granted, the younger waits at least one cycle
-a gather needs a line in the cycle it is written       the gather waits, and reads the line from the next cycle on
+a gather needs a line in the cycle it is written       the gather waits, and reads the line 3 or more cycles later
 a line would overwrite one that is still needed        ``mem_tready`` stays low until the line is released
 a job for a busy slice                                 it waits in the job register until the slice ends its job
 result stream back-pressure                            values wait in order, then gathers and the selection link stop
 APB access to a core-side register during core reset   ends at once with ``pslverr`` 1, no effect, ``prdata`` 0
 core-side APB write while ``apb_presetn`` is asserted  the write takes effect or not, either is allowed
+CLEAR acting in a cycle in which a count is added      VALUES and JOBS restart from that cycle's count
+ERRORS bit cleared in the cycle of its event           the bit stays set
 =====================================================  =============================================================
 
 5 Registers

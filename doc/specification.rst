@@ -16,31 +16,35 @@ One engine serves one HBM3 stack, whose 1,024 pins at 5.6 Gb/s deliver
 in eight SRAM banks, maps row positions from the filter stage to bit
 addresses, extracts the selected values in parallel gather lanes and returns
 them in selection order as 512-bit beats. Ports, formats, registers and
-visible behaviour are defined in the Tamarack-SGE interface document, which
-this specification does not repeat.
+visible behaviour are defined in the Tamarack-SGE interface, which this
+specification does not repeat.
 
 The design has two levels. Their names are those of the locked sign-off
-limits, and the cell counts below are plan estimates of each level's own
-cells.
+limits. The table gives each level's own cells as planned and as measured
+by synthesis, and the ceiling of its limits, which is twice the planned
+size.
 
-=====  =============  ======================  ===================  ============
-level  module         placed                  own cells, estimate  cell ceiling
-=====  =============  ======================  ===================  ============
-slice  ``sge_slice``  8 copies of one block   38,000               76,000
-top    ``sge_top``    once                    32,000               64,000
-=====  =============  ======================  ===================  ============
+=====  =============  ======================  =======  ===============  ============
+level  module         placed                  planned  measured, about  cell ceiling
+=====  =============  ======================  =======  ===============  ============
+slice  ``sge_slice``  8 copies of one block   38,000   76,000           76,000
+top    ``sge_top``    once                    32,000   43,000           64,000
+=====  =============  ======================  =======  ===============  ============
+
+The measured sizes replace the planned ones in this document. No logic is
+added or removed to reach a size. The exact counts, by unit, are kept in the
+run records. The slice's measured size is at the ceiling of its limits.
 
 The sizing parameter is ``LANES``, the number of gather lanes in a slice,
-planned at 8 and set in ``sge_pkg``. After the first synthesis it may be set
-from 4 to 10 to bring the slice nearest 38,000 cells, but only among the
-values that keep 0.6 values per cycle per lane, line rate at 10% of 12-bit
-values and the 15-cycle latency. Models of the grant rule give 0.66 per lane
-at 8 lanes, 0.60 at 9 and 0.54 at 10. Below 8 lanes, FOR beats of eight
-positions accepted in consecutive cycles need more grant cycles than they
-leave, and their latency grows with no bank conflict. Only 8 and 9 therefore
-qualify, and 8 is expected to stay. If the slice
-then differs from 38,000 cells, the planned size is corrected in this
-document and no logic is added or removed to reach it.
+set in ``sge_pkg`` at 8. It may lie from 4 to 10, nearest 38,000 cells, but
+only among the values that keep 0.6 values per cycle per lane, line rate at
+10% of 12-bit values and the 15-cycle latency. Below 8 lanes, a BSS beat
+needs three grant cycles and FOR beats of eight positions accepted in
+consecutive cycles pile up without a bank conflict, so they miss the latency
+bound (section 2.8). Models of the grant rule give 0.66 values per cycle per
+lane at 8 lanes, 0.60 at 9 and 0.54 at 10. Only 8 and 9 therefore qualify,
+and 9 lies at the gather-rate limit, so ``LANES`` stays 8 (design review
+finding R6).
 
 2 Slice
 =======
@@ -49,26 +53,28 @@ document and no logic is added or removed to reach it.
 ---------
 
 The slice contains the units below, one module per file, in data-flow
-order. The cell counts are estimates at 8 lanes.
+order.
 
-==================  ======================  ==========================================================  ==========
-unit                module                  function                                                    cells
-==================  ======================  ==========================================================  ==========
-ingest              ``sge_ingest``          memory stream input register, line count, bank writes,      3,500
+==================  ======================  ==============================================================
+unit                module                  function
+==================  ======================  ==============================================================
+control             ``sge_slice_ctrl``      job register, line release, error events, stamp counter
+ingest              ``sge_ingest``          memory stream input register, line count, bank writes,
                                             header capture into the 16-entry header table
-banks               ``sge_sram_128x64``     wrapper of ``fakeregfile_128x64`` (1R1W, 128 x 64 bits)     8 macros
-mapper              ``sge_mapper``          positions to line, bank, bit offset, width and base         8,000
-gather queue        ``sge_gather_queue``    FIFO of mapped gathers, eight in, up to ``LANES`` out        2,000
-scheduler           ``sge_scheduler``       grants of the scheduling window, bank read addresses        1,500
-read crossbar       ``sge_read_xbar``       registered bank outputs to each lane's two words            5,000
-lanes               ``sge_lane``            funnel shift, width mask, base add, BSS byte assembly       7,000
-packer              ``sge_packer``          value order, 16 values per beat, result output register     7,000
-control             ``sge_slice_ctrl``      job register, line window, counters, error flags            1,500
-==================  ======================  ==========================================================  ==========
+banks               ``sge_sram_128x64``     wrapper of ``fakeregfile_128x64`` (1R1W, 128 x 64 bits)
+mapper              ``sge_mapper``          selection input buffer, order and range checks, positions to
+                                            gathers
+gather queue        ``sge_gather_queue``    16-entry FIFO of gathers, its oldest ``LANES`` the window
+scheduler           ``sge_scheduler``       grants of the window, bank read addresses
+read crossbar       ``sge_read_xbar``       bank output registers, each lane's two words
+lanes               ``sge_lane``            funnel shift, width mask, base add, BSS byte assembly
+packer              ``sge_packer``          16 values per beat in order, result output register
+==================  ======================  ==============================================================
 
-The estimates sum to 35,500 cells, below the planned 38,000. The kit's simulation model of the
-register file is single-ported and does not match its 1R1W LEF and Liberty,
-so the bank wrapper carries its own behavioural model.
+The kit's simulation model of the register file is single-ported and does
+not match its 1R1W LEF and Liberty, so the project carries its own model of
+the macro. A read of the word written at the same edge returns X in that
+model, and the design never issues one (section 2.5).
 
 2.2 Data flow
 -------------
@@ -79,17 +85,17 @@ holds word ``b`` (bits ``64b + 63`` to ``64b``) of every line. Ingest also
 follows the block layout of a FOR column and copies each block header into
 the header table.
 
-A selection beat is registered on entry and passed to the mapper, which
-turns each present position into one or more gathers. A gather names up to
-two reads, each a bank, a line and a bit or byte offset, and carries the
-value's width, base, format flags and acceptance stamp. Gathers wait in the
-gather queue and move into the scheduling window, the oldest ``LANES``
-gathers. The scheduler grants a prefix of the window, one gather per lane,
-and drives the banks' read addresses. The banks' outputs are registered, and
-the read crossbar gives each granted lane its two words in the lane input
-register. The lane shifts, masks and adds the base, or places a byte of a
-BSS value, and hands finished values to the packer, which builds result
-beats in selection order.
+A selection beat enters the mapper's input buffer. The mapper checks each
+present position, looks up its block header and turns it into one or more
+gathers. A gather names up to two reads, each a bank, a line and a bit or
+byte offset, and carries the value's width, base, format flags and
+acceptance stamp. Gathers wait in the gather queue, whose oldest ``LANES``
+entries form the scheduling window. The scheduler grants a prefix of the
+window, one gather per lane, and drives the banks' read addresses. The
+banks' outputs are registered, and the read crossbar gives each granted lane
+its two words in the lane input register. The lane shifts, masks and adds
+the base, or places a byte of a BSS value, and hands finished values to the
+packer, which builds result beats in selection order.
 
 2.3 Column formats and addressing
 ---------------------------------
@@ -108,149 +114,225 @@ corrected width to find the next block's first line. For BSS columns byte
 ``k`` of value ``i`` lies at byte address ``k * N + i``, whose line is the
 address divided by 64 and whose bank is the address divided by 8, modulo 8.
 
-2.4 Scheduler rule
-------------------
+2.4 Job start and selection input
+---------------------------------
 
-The scheduling window is the oldest ``LANES`` waiting gathers. In each cycle
-the scheduler grants the longest prefix of the window in which no bank is
-read at two different lines and no lane receives two gathers. Two reads of
-one bank at one line share the read. The prefix also ends at the first
-gather whose line, or next line for a straddling field, cannot be read yet
-(section 2.6). FOR gather ``i`` of the prefix goes to lane ``i``, and a BSS
-part goes to the lane given in section 2.5.
+The slice takes a job when ``job_valid`` and ``job_ready`` are both high.
+The job fields are registered in that cycle and the sizes derived from them
+in the next, and the units start two cycles after the handshake
+(``job_start``). Ingest can raise ``mem_tready`` from then on.
+
+The selection input is a two-entry buffer in the mapper with a registered
+``sel_ready``, so a beat can be taken every cycle without a path from the
+mapper's stall to the port. The buffer opens at ``job_start`` and closes
+when the beat with ``sel_last`` is accepted, and ``sel_ready`` is high while
+it is open and holds fewer than two beats. Each beat is stamped with the
+slice's cycle count modulo 64 as it is accepted.
+
+The first mapper stage checks the head beat's positions in order. Each
+present position is compared with the last position of the job that gave a
+value, and with every earlier present position of its beat that is below
+``job_rows``. It is an ORDER error when it is not above all of them. A
+position that is not an ORDER error and not below ``job_rows`` is a RANGE
+error. An out-of-order position is never above the last position that gave
+a value, so comparing with it gives the same verdict as comparing with
+positions that gave a value alone. An error event is raised in the cycle in
+which its position leaves the buffer, and the position gives no gather.
+
+2.5 Gather queue and scheduler rule
+-----------------------------------
+
+The gather queue holds 16 gathers, and entries 0 to ``LANES - 1`` are the
+scheduling window, read by the scheduler straight from the entry flops. The
+mapper delivers up to eight gathers a cycle, compacted towards slot 0. Its
+word is accepted whole, and only when the stored count plus the word's
+gathers is at most 16. An arriving word is placed behind the stored entries
+in the same cycle as the window advances, so when the queue is empty it is
+written straight into the window.
+
+Each entry carries a resident flag, set once its last line has been
+written. A line written to the banks in cycle ``w`` is first read in cycle
+``w + 3`` at the earliest, one cycle after the flag could first be seen, so
+a gather never reads a line in the cycle in which it is written.
+
+In each cycle the scheduler grants the longest prefix of the window in which
+every gather is resident, no bank is read at two different lines and no lane
+receives two gathers. Two reads of one bank at one line share the read. FOR
+gather ``i`` of the prefix goes to lane ``i``, and a BSS part goes to the
+lane given in section 2.6. A job-end marker that follows BSS parts is
+granted only from slot 0, after every part of its job.
 
 The decision runs from flops to the registered grant in one cycle, and the
-window advances by the grant count in the same cycle. A second cycle would
-halve issue on clustered selections. To fit the cycle, each gather's reads
-are held as one-hot bank masks, and the line-equality flags between every
-pair of window reads are computed in flops as a gather enters the window.
-The rule is then evaluated pairwise over those flags. A span test over word
+window advances by the grant count in the same cycle, because a second cycle
+would halve issue on clustered selections. To fit the cycle, each gather's
+reads are held as one-hot bank masks with their lines, and the rule is
+evaluated pairwise over every read of the window. A span test over word
 addresses is stricter than this rule, costs about 0.07 values per lane and
 delays conflict-free positions past the latency bound, so it is not used.
 
-2.5 Byte stream split gathers
+2.6 Byte stream split gathers
 -----------------------------
 
 A BSS value is issued as two half-gathers. The first reads its bytes of
 streams 0 and 1, the second its bytes of streams 2 and 3, and each byte takes
-its word from any bank. A group is the present positions of one selection
-beat. The mapper queues the first halves of the whole group, in value order,
-ahead of its second halves, so the reads of one stream share words.
+its word from any bank. The group is the positions of one selection beat
+that give a value. The mapper queues the first halves of the whole group, in
+value order, ahead of its second halves, so the reads of one stream share
+words.
 
 A half-gather whose two bytes lie in one bank at two different lines could
-never be granted. When any half-gather of a group would do so, the whole
-group is split into four byte gathers per value and queued stream by stream
-(stream 0 of every value, then stream 1, and so on). For ``N`` of 57 or more
-this happens to every value when ``N`` is a multiple of 64, and to some or all
-values whenever ``N mod 64`` is below 8 or above 56. Splitting whole groups
-keeps every value's final part (its second half, or its stream 3 byte) in
-value order, so values leave the lanes in selection order. A split group
-of eight values takes four grant cycles, although its conflicting bytes may
-never share the window. Every value of a split group therefore counts as
-meeting a bank conflict (Tamarack-SGE interface, section 4.4), and the
-latency bound does not apply to it.
+never be granted. When the byte pair of any value of the beat clashes so,
+every value of the beat becomes four one-byte gathers, queued stream by
+stream (stream 0 of every value, then stream 1, and so on), and every value
+of the beat counts as meeting a bank conflict (Tamarack-SGE interface,
+section 4.4). The two bytes of a pair are ``N`` bytes apart, so a clash
+needs ``N`` of 57 or more with ``N mod 64`` below 8 or above 56. Splitting
+whole beats keeps every value's final part (its second half, or its stream
+3 byte) in value order, so values leave the lanes in selection order.
 
 Every part of a value goes to the lane of the value's place in its group,
-counted from 0 over the beat's positions that give a value. ``LANES`` is at
-least 8 (section 1), so every place has a lane of its own. The lane holds
-the bytes of earlier parts and delivers the FP32 value with the final part.
-With the no-two-gathers-per-lane rule, a grant never holds the final parts
-of two groups, so within one cycle lane order is value order.
+counted from 0. ``LANES`` is 8, so every place has a lane of its own. The
+lane holds the bytes of earlier parts and delivers the FP32 value with the
+final part. With the no-two-gathers-per-lane rule, a grant never holds the
+final parts of two groups, so within one cycle lane order is value order.
 
-2.6 Buffer window and headers
+2.7 Buffer window and headers
 -----------------------------
 
-Lines are written at the tail of a circular window of 128 lines and retired
-from its head. A gather may read a line from the cycle after the line's
-write ends, and never in the cycle in which the same address is written. The
-head advances past a line once no waiting gather and no future position of
-the job can refer to it. Positions ascend, so the head is the lowest line
-referred to by the oldest waiting gather or by the mapper's next position.
-A position that waits for its header can only refer to lines that have not
-arrived, so it holds no line. Ingest holds ``mem_tready`` low while 128
-lines are held. A BSS job of at most 2,048 values takes at most 128 lines and
-fits the window whole.
+Lines are written at the tail of a circular window of 128 lines. For a FOR
+job, ingest takes line ``L`` only when ``L < release + 128``. The release
+line is the lowest line that a waiting or future position may still read,
+taken from the first of these that applies:
+
+#. the first line read by the oldest entry of the gather queue,
+#. the first line read by the oldest gather in the mapper's output register,
+#. the first line of the block whose addresses the mapper is computing,
+#. the lines written so far, when the next position waits for its header,
+#. the first line of the last block that the mapper has taken.
+
+Once every position of the job has been mapped and none waits, the window
+has no limit. A BSS job has no line limit either, because it is at most 128
+lines long and fits the window whole.
 
 Each gather carries its block's base and width from the mapper to the lane,
-so nothing reads the header table after mapping. A header entry is
-therefore freed once the mapper has passed every position of its block,
-that is when the mapper's next position lies in a later block or the job's
-last position has been mapped. Ingest holds ``mem_tready`` low while all 16 entries are held,
-because short blocks (one line each at ``BLOCK`` 128 and width 3) can bring a
-header with every line.
+so only the mapper reads the header table. The header of block ``b`` takes
+entry ``b mod 16``, and it is captured only when ``b < oldest + 16``. The
+oldest block is that of the first position in the mapper's address stage
+while its addresses are computed, or else that of the head beat's first
+position that can give a value, or else that of the last position passed.
+Once every position has been passed the table has no limit. Ingest holds
+``mem_tready`` low while the next header cannot be captured, because short
+blocks (one line each at ``BLOCK`` 128 and width 3) can bring a header with
+every line.
+
+When a header line is accepted, the next line's position in the block layout
+is only known a cycle later. Ingest therefore takes the next line at once
+only when the block is not the job's last and the table has room for
+another header, and otherwise leaves ``mem_tready`` low for one cycle. At
+the last block of every job this costs one cycle, and the line-rate run
+(``+test=line_rate``) currently fails on it.
 
 The mapper passes the leading positions of a beat whose headers are present
 and holds only the rest. A beat whose positions span more than 16 blocks, or
 more than the line window, then drains its leading positions, which frees
 their headers and lines, and cannot deadlock.
 
-2.7 Pipeline and latency
+2.8 Pipeline and latency
 ------------------------
 
 A position meeting no bank conflict reaches its result beat within 15
-cycles, counted at the top's ports as the Tamarack-SGE interface, section 4.4,
-defines. The slice has 12 of these cycles. Counting from acceptance on the
-slice's ``sel`` port in cycle 0, a value passes the stages below.
+cycles, counted at the top's ports as the Tamarack-SGE interface, section
+4.4, defines. The slice has 12 of these cycles. A beat accepted on the
+slice's ``sel`` port in cycle 0 passes the stages below, each of which loads
+its register at the end of the cycle given.
 
-=====  ==================================================  =========================
-cycle  stage                                               unit
-=====  ==================================================  =========================
-1      selection input register                            mapper
-2      header lookup                                       mapper
-3      address multiply and add, gather build              mapper
-4      scheduling window (queue bypassed when empty)       gather queue
-5      grant register                                      scheduler
-6      SRAM read                                           banks
-7      bank output register                                read crossbar
-8      lane input register                                 lanes
-9      funnel shift and mask                               lanes
-10     base add or byte assembly                           lanes
-11     result output register                              packer
-12     spare                                               packer
-=====  ==================================================  =========================
+=====  ===========================================================  ================
+cycle  stage                                                        unit
+=====  ===========================================================  ================
+0      selection input buffer                                       mapper
+1      order and range checks, header lookup, compaction            mapper
+2      address multiply and add, gather build, output register      mapper
+3      queue entry, straight into the window when empty             gather queue
+4      grant decision, grant register                               scheduler
+5      SRAM read                                                    banks
+6      bank output register                                         read crossbar
+7      crossbar to the lane input register                          read crossbar
+8      funnel shift and mask                                        lanes
+9      base add or byte assembly                                    lanes
+10     open beat                                                    packer
+11     spare, beat due at age 11 loads the result output register   packer
+=====  ===========================================================  ================
 
-The top adds two selection link stages ahead of the slice and one result
-register stage after it, which gives 2 + 12 + 1 = 15 cycles. The spare cycle
-serves a beat whose gathers need two grant cycles with no bank conflict. That
-is the case for FOR beats at ``LANES`` 4 to 7 and for BSS beats of eight values
-(sixteen half-gathers) at ``LANES`` 8. Below 8 lanes a BSS beat needs three or
-more grant cycles, which is one more reason to keep 8.
+The beat holding the value is presented on ``res_tvalid`` in cycle 12 at the
+latest. The top adds two selection link stages ahead of the slice and one
+result register stage after it, which gives 2 + 12 + 1 = 15 cycles. The
+spare cycle serves a beat whose gathers need two grant cycles with no bank
+conflict, whose second grant reaches the packer in cycle 11. That is the
+case for FOR beats at ``LANES`` 4 to 7 and for BSS beats of eight values
+(sixteen half-gathers) at ``LANES`` 8. A BSS beat at fewer than 8 lanes
+needs three or more grant cycles.
 
-2.8 Packer and back-pressure
+2.9 Packer and back-pressure
 ----------------------------
 
 The packer takes values in grant order, cycle by cycle and lane by lane,
-which is selection order, and packs them from value 0 upwards. It closes a
-beat when it holds 16 values, at the end of the job, or when its oldest value
-would otherwise be presented later than cycle 12 after that value's
-acceptance. Every gather carries a 6-bit stamp, the slice's cycle count
-modulo 64 when its beat was accepted, and the packer takes the age as the
-difference modulo 64. A value that bank conflicts have delayed by 64 cycles
-or more can look young. Its beat then waits at most until the age comes
-round to the deadline again, and only values outside the latency bound are
-affected.
+which is selection order, and packs them from slot 0 upwards. It holds four
+rows of 16 values and the result output register. The open row is the beat
+being filled, and values that arrive past its slot 15 spill into the next
+row. A beat is closed on one of these conditions:
 
-The packer raises ``grant_hold`` to the scheduler while its free space is
-less than the values that may already be granted and not yet delivered. That
-is ``LANES`` values for each cycle from the grant register to the packer's
-input (cycles 5 to 10) plus one for the cycle in which ``grant_hold`` takes
-effect, 56 values at 8 lanes. While ``grant_hold`` is high nothing is
-granted, the queue fills, the mapper stops and ``sel_ready`` falls. No value
-is lost or reordered, and the latency bound does not hold for values delayed
-so.
+* it holds 16 values,
+* a job-end marker arrives in any lane, which applies after that cycle's
+  values, so values that spill carry the end into the next row,
+* its oldest value's age is 11 or more.
 
-2.9 Throughput
---------------
+The age is ``now - stamp`` modulo 64, where ``now`` is the slice's cycle
+count. Ages 11 to 63 count as due, and a due flag keeps the open row due
+while it waits, so the count wrapping round does not make it young again.
+Every conflict-free value is therefore on ``res_tvalid`` by age 12. A value
+that bank conflicts have delayed by 64 cycles or more can arrive looking
+young, and its beat then closes at most 11 cycles later. Only values outside
+the latency bound are affected. A due row is closed only when it can go
+straight to the output register. While the output is stalled it keeps
+filling, so stalls leave no part-filled rows in the ring.
+
+The packer raises ``grant_hold`` to the scheduler while its buffer could
+overflow. A gather decided in cycle ``d`` reaches the packer in cycle
+``d + 6``. Suppose the occupancy first passes the hold level ``H`` in cycle
+``t``. It is then at most ``H + LANES``, and ``grant_hold``, registered at
+the end of cycle ``t``, stops decisions from cycle ``t + 1``. The decisions
+of cycles ``t - 5`` to ``t`` still arrive, six cycles of ``LANES`` values.
+Seven cycles of ``LANES`` values must therefore fit above the level, one for
+the crossing cycle, five for the pipeline and one for the hold register.
+
+::
+
+  H = 4 x 16 - 7 x LANES = 64 - 56 = 8
+
+The occupancy counts the open row's values and 16 for every closed row,
+because a row that ends a job may be short. While ``grant_hold`` is high
+nothing is granted, the queue fills, the mapper stops and ``sel_ready``
+falls. No value is lost or reordered, and the latency bound does not hold
+for values delayed so.
+
+``stat_values`` and ``end_sent`` are registered, so no path runs from
+``res_tready`` to an output. ``stat_values`` gives the number of values in
+the beat transferred in the previous cycle. ``end_sent`` follows
+the transfer of the ``tlast`` beat by one cycle, and the slice's
+``job_done`` follows it by two, once ingest has taken the job's last line.
+
+2.10 Throughput
+---------------
 
 Models of the grant rule give about 0.66 values per cycle per lane on random
-selections, and the slice must sustain at least 0.6. At 8
-lanes that is 5.3 values per cycle granted. This is a grant capacity, so the
-workload run of the testbench measures it with the lines already resident.
-It loads each job's 128 lines, then offers positions of a 12-bit FOR column
-(``BLOCK`` 1024) with independent 10% selection at full rate, and prints
-``FIGURE gather_rate X``, the lowest slice's values per cycle per lane over
-each job's steady state. Both levels hold it to the goal
-``bench_gather_rate`` of at least 0.6.
+selections, and the slice must sustain at least 0.6. At 8 lanes that is 5.3
+values per cycle granted. This is a grant capacity, so the workload run of
+the testbench measures it with the lines already resident. It loads each
+job's 128 lines, then offers positions of a 12-bit FOR column (``BLOCK``
+1024) with independent 10% selection at full rate, and prints ``FIGURE
+gather_rate X``, the lowest slice's values per cycle per lane over each
+job's steady state. Both levels hold it to the goal ``bench_gather_rate`` of
+at least 0.6.
 
 Line rate is a separate requirement. A 512-bit line holds 42.7 values of 12
 bits, so 10% selection brings 4.27 values per line. With the block format a
@@ -268,34 +350,77 @@ stays high in the steady state with lines arriving every cycle.
 The top contains the units below. The register slices hold most of its
 cells.
 
-=========================  ====================  ===========================================================
-unit                       module                function
-=========================  ====================  ===========================================================
-APB register file          ``sge_apb_regs``      control, status, per-slice counters and error flags
-clock-domain crossing      ``sge_cdc``           handshake crossings between APB and core, from ``sge_sync``
-job distributor            ``sge_job_dist``      job register, dispatch to the slices, completion
-stream register slices     ``sge_axis_slice``    two-entry skid buffer on each of the 16 wide streams
-selection link pipeline    ``sge_link_pipe``     two register stages per link, BSS throttle
-reset synchronizers        ``sge_reset_sync``    one for each clock domain
-clock gates                ``sge_clock_gate``    wrapper of the kit's ICG cell
-=========================  ====================  ===========================================================
+=========================  ======================  ===========================================================
+unit                       module or block         function
+=========================  ======================  ===========================================================
+APB register file          ``sge_apb_regs``        APB slave, ID, SCRATCH and STATUS
+clock-domain crossing      ``sge_cdc``             register access and status crossings, from ``sge_sync``
+job distributor            ``sge_job_dist``        job register and dispatch
+slice stages               ``g_slice_stage[k]``    counters, error flags, job handover, register access hop
+stream register slices     ``sge_axis_slice``      two-entry skid buffer on each of the 16 wide streams
+selection link pipeline    ``sge_link_pipe``       two register stages per link, BSS throttle
+reset synchronizers        ``sge_reset_sync``      one for each clock domain, then the core reset tree
+clock gates                ``sge_clock_gate``      wrapper of the kit's ICG cell
+=========================  ======================  ===========================================================
 
 A memory stream carries 514 data and control bits and a result stream 578.
 Two entries on all sixteen streams take about 17,400 flops. Each entry is
 behind its own clock gate and only its valid and control flops are reset,
-so a data bit needs one select cell and the top comes to about 32,000 cells
-(estimate). Ungated entries would need about 45,000.
+so a data bit needs one select cell. Ungated entries would need about
+13,000 more cells.
 
-3.2 Selection link throttle
+3.2 Slice stages and register access
+------------------------------------
+
+Each slice has a stage of its own in ``sge_top`` (``g_slice_stage[k]``),
+placed beside it, so no core path crosses the die in one cycle. The stage
+holds the slice's VALUES, JOBS and ERRORS, registers its ``stat_values``,
+``stat_errors`` and ``job_done``, keeps a copy of the job fields for the
+handover (section 3.3), and is one hop of the core-side register access.
+
+A core-side register command leaves the crossing in the west strip and moves
+east one slice stage a cycle. The stage that it addresses decodes it, and
+the answer moves back west one stage a cycle to the crossing. Only one
+access is in flight, so answers never meet. A core-side APB access takes 6
+to 7 ``apb_pclk`` cycles, within the 12 that the interface allows.
+
+VALUES adds the registered ``stat_values`` every cycle and JOBS counts the
+stage's ``job_done``. A CLEAR restarts both counters from the count of its
+own cycle, so no value is lost, and a flag of ERRORS that is set and
+cleared in one cycle stays set.
+
+3.3 Job handover and completion
+-------------------------------
+
+The job distributor holds one job. A job waits there until its slice has no
+job (``job_busy`` bit low), and is then passed to that slice's stage, which
+copies its fields. The register empties in the next cycle, so ``job_ready``
+rises as soon as the job has passed to the stage. The stage presents the job
+to its slice until the slice takes it. A job with ``job_rows`` 0, or a BSS
+job above 2,048 rows, is dropped from the register and sets ERRORS.JOB.
+
+The memory register slice accepts lines while the stage holds a job, and the
+link pipeline accepts beats while ``job_busy[i]`` is high. Their entries
+can therefore hold up to two lines and four selection beats ahead of the
+slice, as the Tamarack-SGE interface, section 2.5, allows.
+
+The slice ends its job once the ``tlast`` beat has entered the result
+register slice, which may still hold it. The stage holds the slice's
+``job_done`` until that beat has left ``res<i>``, and only then passes it
+on, so ``job_done[i]`` never runs ahead of the beat. ``job_busy[i]`` falls
+in the cycle after ``job_done[i]``.
+
+3.4 Selection link throttle
 ---------------------------
 
 A BSS beat of eight values is sixteen half-gathers and needs two grant
 cycles at 8 lanes. Beats accepted in consecutive cycles would each wait one
 cycle longer than the one before, and the second would already miss 15
-cycles with no bank conflict. While slice ``<i>`` runs a BSS job, its link
-pipeline therefore holds ``sel<i>_ready`` low for one cycle after each
-accepted beat. The job distributor gives each link the format of its slice's
-current job. FOR jobs are not throttled.
+cycles with no bank conflict. While slice ``<i>`` runs a BSS job, the port
+stage of its link pipeline (``sge_link_pipe``) therefore holds
+``sel<i>_ready`` low for one cycle after each accepted beat. The job
+distributor gives each link the format of its slice's current job. FOR jobs
+are not throttled.
 
 4 Clocks, modes and resets
 ==========================
@@ -337,16 +462,33 @@ No ASAP7 scan flop has an asynchronous reset, so every core register uses a
 synchronous reset, and only the synchronizers use asynchronous flops. They
 stay out of the scan chains, and ``test_mode`` bypasses them.
 
-The core reset reaches the slices through a pipelined reset tree whose last
-stage for slice ``<i>`` sits beside it, so the slice's ``rst_n`` is a
-synchronous input. The tree lags the asynchronous assertion at ``rst_n`` by
-its depth. To avoid a transfer in those cycles, every core ready and valid
-output of the top, ``job_busy`` and ``job_done`` are gated by the core reset
-synchronizer's output, which falls at once with ``rst_n``. After release the
-registers behind those outputs stay cleared until the tree releases them, so
-no port accepts or presents a transfer while the logic behind it is in reset.
-The synchronizer and the tree together must release the ports within the 16
-cycles that the Tamarack-SGE interface allows.
+The core reset reaches the logic through a pipelined tree, so the slice's
+``rst_n`` is a synchronous input. The stages of the tree are listed below,
+with the ``clk`` edge after which each releases, counted from the rise of
+``rst_n``.
+
+=========================================  =============================  =======
+stage                                      place                          release
+=========================================  =============================  =======
+synchronizer, two flops                    west strip                     2nd
+centre stage                               centre of the row              3rd
+slice stage, one for each slice            beside the slice               4th
+control stage                              beside the control logic       4th
+=========================================  =============================  =======
+
+The slices leave reset after the 4th edge, and the top's port handshakes can
+first rise at the 5th. The tree lags an asynchronous assertion at ``rst_n``
+by its depth. To avoid a transfer in those cycles, the port handshakes
+(``mem<i>_tready``, ``sel<i>_ready``, ``res<i>_tvalid``, ``job_ready``,
+``job_busy`` and ``job_done``) are gated by the synchronizer's output, so
+they fall at once when ``rst_n`` is asserted.
+
+On release, the gate's path from the synchronizer to those ports is a
+multicycle path of 3 cycles for setup and 2 for hold. It is a true
+multicycle, because every gated flop stays in reset for two further edges
+of the tree after the synchronizer's output rises. An assertion in
+``sge_top`` fails if a gated flop is set in the first three cycles after
+that rise.
 
 ``STATUS.CORE_READY`` is the core's out-of-reset state, synchronized into the
 APB domain. While it is 0 the APB side ends a core-side access at once with
@@ -400,10 +542,10 @@ The stream budgets are small because the top's register slice flops sit in
 the strips next to those pins, so the top's share is a clock-to-output delay
 and a few microns of wire. After 20 ps of uncertainty the slice keeps
 494 ps between a stream pin and its own register. Selection, job and reset
-signals come from the last register stage in the channel west of the slice
-and run along its west edge, so they get 300 ps and the slice keeps 394 ps.
-The minimum delays stand for the residual skew of section 4.3. The top's
-registers may clock up to 10 ps before (inputs) or after (outputs) the
+signals come from the link and slice stages in the channel west of the
+slice and run along its west edge, so they get 300 ps and the slice keeps
+394 ps. The minimum delays stand for the residual skew of section 4.3. The
+top's registers may clock up to 10 ps before (inputs) or after (outputs) the
 slice's own, and no credit is taken for the top's clock-to-output or wire
 delay.
 
@@ -444,52 +586,77 @@ from west to east, are listed below.
 =====================  =================================  ===================================================
 region                 size                               contents
 =====================  =================================  ===================================================
-west strip             25 um wide                         APB, job distributor, first link stages, clock and
-                                                          reset roots, their pins
-slice row              8 slices of 66 x 190 um            one slice per column
-channels               6 um (12 um at most)               trunk buffers, link repeaters, last link, job and
-                                                          reset stages of the slice to the east
-south strip            12 um high                         memory register slices, each under its slice
-north strip            13 um high                         result register slices, each over its slice
-east column            54 um wide                         keep-out at the north end, filler and decap below
+west strip             25 um wide                         APB, crossing, job distributor, link port stages,
+                                                          clock and reset roots, their pins
+slice row              8 slices of about 86 x 248 um      one slice per column
+channels               6 um (12 um at most)               trunk buffers, link repeaters, link and slice
+                                                          stages of the slice to the east
+south strip            about 8.6 um high                  memory register slices, each under its slice
+north strip            about 10.5 um high                 result register slices, each over its slice
+east column            one quarter of the die's height    keep-out at the north end, filler and decap below
 =====================  =================================  ===================================================
 
-The sizes follow from the contents.
+The strips are sized so that the register slices under and over each slice
+fill them to about 62%. They were first 12 and 13 um high, which left them
+near 40% and 48% under the grown slice. The die comes to about 822 x 267 um,
+a ratio of about 3.1.
 
-* A bank is 8.36 x 33.6 um, so eight take 2,247 um2. At an estimated
-  0.145 um2 per cell (about one cell in five a scan flop of 0.36 um2), 38,000
-  cells take about 5,500 um2. At 62% utilization, cells and macros over the
-  core, the slice needs about 12,500 um2, and 66 x 190 um gives 12,540 um2.
-* The die is 25 + 8 x 66 + 7 x 6 + 54 = 649 um wide and 12 + 190 + 13 = 215 um
-  high, a ratio of 3.02. The slice's 66 x 190 um is the shape of that area
-  that gives 3:1 with the strips and columns.
-* Under each slice column of 72 um, a memory register slice holds 1,028 scan
-  flops and 514 select cells, about 440 um2 (estimate), which fills the
-  864 um2 of a 12 um strip to about 51%, and to about 62% with clock gates and
-  buffers. A result register slice holds 1,156 flops and 578 select cells, so
-  the north strip is 13 um.
-* The keep-out is a square one quarter of the die's height on a side,
-  215 / 4 = 53.75 um, so the east column is 54 um wide. It costs about 8% of
-  the die, of which the keep-out itself is 2%. In return no wide stream
-  detours around it.
+The keep-out is a square one quarter of the die's height on a side, about
+67 um, and the east column takes its width. The column costs about 8% of the
+die, of which the keep-out itself is 2%, and in return no wide stream
+detours around it. No cell and no wire from M1 to M7 enters the keep-out,
+and only the M8 and M9 power mesh crosses it. The top routes on M1 to M7
+over the channels and strips, and on M6 and M7 over the slices, which are
+capped at M5. Selection links cross the slices on M6 with repeaters in the
+channels.
 
-No cell and no wire from M1 to M7 enters the keep-out, and only the M8 and M9
-power mesh crosses it. The top routes on M1 to M7 over the channels and
-strips, and on M6 and M7 over the slices, which are capped at M5. Selection
-links cross the slices on M6 with repeaters in the channels.
+6.2 Slice outline
+-----------------
 
-6.2 Slice
----------
+The slice's outline is derived from its synthesized area at the starting
+utilization of 62%, with the die kept at 3:1. The area to place is
+
+::
+
+  A = (cell area + bank area) / 0.62
+
+where the bank area is that of eight 8.36 x 33.6 um macros, 2,247 um2. With
+slice height ``H``, width ``W`` and strips ``s`` high in total, the die is
+``H + s`` high and ``25 + 8 W + 7 x 6 + (H + s) / 4`` wide, with the west
+strip, eight slices, seven channels and the east column. Setting the width
+to three times the height gives
+
+::
+
+  8 W = 2.75 (H + s) - 67
+
+The slice flow takes ``s`` as 25 um, the strips' first height, which gives
+the two equations below. With ``W H = A`` they are solved for ``H``.
+
+::
+
+  W = (2.75 H + 1.75) / 8
+  2.75 H^2 + 1.75 H - 8 A = 0
+
+``H`` is rounded up to whole rows (2.16 um) and ``W`` to whole sites
+(0.432 um). The flow writes the measured areas and the outline to
+``build/sge_slice/outline.txt``, and the run records keep each outline that
+was used. The current synthesis gives about 10,870 um2 of cells, so ``A`` is
+about 21,150 um2 and the slice about 86 x 248 um, at 61.4%. The narrower
+strips of section 6.1 leave the die slightly wider than 3:1.
+
+6.3 Slice interior
+------------------
 
 Inside a slice the eight banks stand in two columns of four against the west
 and east edges, with 1 um gaps and halos. A bank's pins lie on its west edge
 on M4, so the west column is mirrored and every bank's pins face the centre.
-A column of four is about 139 um high with its halos, which leaves about
-25 um at each end. Ingest sits at the south end under the memory stream pins and the packer at the
-north end under the result pins. Mapper, queue and scheduler sit in the
-south-west next to the selection pins, and the lanes and the read crossbar
-fill the centre band between the bank columns, which gives the crossbar its
-shortest wires.
+A column of four is about 137 um high, which leaves about 110 um of the
+slice's height. Six tenths of it lie at the south end, where
+ingest sits under the memory stream pins and the mapper, queue and scheduler
+next to the selection pins. The packer sits at the north end under the
+result pins. The lanes and the read crossbar fill the centre band between the
+bank columns, which gives the crossbar its shortest wires.
 
 The slice's pins are placed as follows.
 
@@ -498,11 +665,11 @@ edge   pins                                                              count  
 =====  ================================================================  =====  =========
 south  ``mem_*``                                                         515    M5 and M3
 north  ``res_*``                                                         579    M5 and M3
-west   ``clk``, ``rst_n``, ``scan_*``, ``job_*``, ``sel_*``, ``stat_*``  189    M4
+west   ``clk``, ``rst_n``, ``scan_*``, ``job_*``, ``sel_*``, ``stat_*``  197    M4
 =====  ================================================================  =====  =========
 
-On the north edge 579 pins over 66 um need a pitch of 0.114 um, a little over
-two M5 tracks, so the pins alternate between M5 and M3.
+The north pins alternate between M5 and M3, so each layer's pins are about
+0.3 um apart over the 86 um edge.
 
 7 Power
 =======
@@ -553,12 +720,24 @@ routing            slice on M1 to M5, top on M1 to M7
 views              GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode
 =================  ============================================================
 
-Each slice has eight scan chains of at most 1,200 flops, and the top
-exposes 16 chains. Project scripts time the flat design across the hierarchy and measure
+Project scripts time the flat design across the hierarchy and measure
 utilization, the Vt mix, skew and insertion delay, the keep-out, pin sides,
 macro orientation, routing layers and scan chains.
 
-8.2 Kit update
+8.2 Scan
+--------
+
+Each slice has twelve scan chains of at most 1,200 flops. The slice holds
+about 12,800 flops, which would need 1,600 a chain in eight. The top has
+sixteen chains. Each starts and ends on a flop in the west strip next to its
+ports, and top chain ``j`` passes through chains ``6 (j mod 2)`` to
+``6 (j mod 2) + 5`` of slice ``j div 2``, between two halves of its share of
+the top's own flops. The APB-domain flops head chain 0 behind a lockup latch
+(``DLLx1_ASAP7_75t_L``) that is open while ``apb_pclk`` is low, so no chain
+passes from one clock to the other without one. Synchronizer stages stay out
+of the chains.
+
+8.3 Kit update
 --------------
 
 The late kit update is applied by a script at build time to a run-time copy
@@ -578,11 +757,3 @@ so the SLVT bans should touch nothing. The first synthesis reports the count
 of banned cells, and the frozen design keeps setup margin at the slow corner
 for the higher capacitance, so the ECO is known to fit before the design is
 frozen.
-
-9 Measured sizes
-================
-
-The cell counts of the first synthesis, by unit at both levels, and the
-``LANES`` value chosen from them are kept in the run records of that synthesis
-and in the runs table. Where they differ from the estimates of sections 1,
-2.1 and 3.1, this document is corrected to them.
