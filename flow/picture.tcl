@@ -14,4 +14,10 @@ foreach lef [concat $kit_cell_lefs $kit_macro_lefs $extra_lefs] {
 }
 read_def $def_file
 
-save_image -resolution 0.25 $image_file
+# Cells and macros only: rails, straps and wires would hide the floorplan.
+set resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 0.25}]
+save_image -resolution $resolution \
+    -display_option {Layers/* false} \
+    -display_option {Nets/* false} \
+    -display_option {Instances/* true} \
+    $image_file

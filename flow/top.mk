@@ -7,12 +7,13 @@ TOP_DIR      := $(BUILD)/$(TOP)
 TOP_SDC      ?= constraints/sge_top.func.sdc
 TOP_FLOW     := flow/kit.tcl flow/top/config.tcl
 SLICE_LEF    ?= $(SLICE_DIR)/$(SLICE).lef
-SLICE_LIB_SS ?= $(wildcard $(SLICE_DIR)/$(SLICE)_SS.lib)
+SLICE_LIB_SS ?= $(SLICE_DIR)/$(SLICE)_SS.lib
 TOP_ENV       = BUILD_DIR=$(abspath $(TOP_DIR)) TOP_SDC=$(abspath $(TOP_SDC)) \
                 TOP_NETLIST=$(abspath $(TOP_DIR)/synth/$(TOP).v) \
                 SLICE_LEF=$(abspath $(SLICE_LEF)) SLICE_LIB_SS=$(abspath $(SLICE_LIB_SS))
 
-.PHONY: synth-top floorplan-top place-top check-floorplan-top check-floorplan-selftest
+.PHONY: synth-top floorplan-top place-top check-floorplan-top check-floorplan-slice \
+        check-floorplan-selftest
 
 synth-top:     $(TOP_DIR)/synth/$(TOP).v
 floorplan-top: $(TOP_DIR)/pdn.odb
@@ -32,24 +33,33 @@ $(TOP_DIR)/synth/$(TOP).v: $(TOP_DIR)/synth.md5
 	    $(SYNTH) 2>&1 | tee $(TOP_DIR)/logs/1_synth.log
 
 # ----------------------------------------------------------------------------
-# Floorplan with scan swap, then power grid
+# Floorplan, scan swap and power grid
 # ----------------------------------------------------------------------------
-$(TOP_DIR)/floorplan.md5: $(TOP_DIR)/synth/$(TOP).v FORCE
-	$(call stamp,$< $(TOP_SDC) $(SLICE_LEF) $(TOP_FLOW) flow/top/floorplan.tcl)
+# The slice's views are built first, one corner at a time, whenever the
+# slice has changed. They are order-only here because the stamps below
+# already hold their content.
+$(TOP_DIR)/floorplan.md5: $(TOP_DIR)/synth/$(TOP).v FORCE | views-slice
+	$(call stamp,$< $(TOP_SDC) $(SLICE_LEF) $(SLICE_LIB_SS) $(TOP_FLOW) flow/top/floorplan.tcl)
 
 $(TOP_DIR)/floorplan.odb: $(TOP_DIR)/floorplan.md5
 	$(TOP_ENV) $(PNR) flow/top/floorplan.tcl 2>&1 | tee $(TOP_DIR)/logs/2_1_floorplan.log
 
-$(TOP_DIR)/pdn.md5: $(TOP_DIR)/floorplan.odb FORCE
+$(TOP_DIR)/scan.md5: $(TOP_DIR)/floorplan.odb FORCE
+	$(call stamp,$< $(TOP_FLOW) flow/top/scan_swap.tcl)
+
+$(TOP_DIR)/scan.odb: $(TOP_DIR)/scan.md5
+	$(TOP_ENV) $(PNR) flow/top/scan_swap.tcl 2>&1 | tee $(TOP_DIR)/logs/2_2_scan.log
+
+$(TOP_DIR)/pdn.md5: $(TOP_DIR)/scan.odb FORCE
 	$(call stamp,$< $(TOP_FLOW) flow/top/pdn.tcl)
 
 $(TOP_DIR)/pdn.odb: $(TOP_DIR)/pdn.md5
-	$(TOP_ENV) $(PNR) flow/top/pdn.tcl 2>&1 | tee $(TOP_DIR)/logs/2_2_pdn.log
+	$(TOP_ENV) $(PNR) flow/top/pdn.tcl 2>&1 | tee $(TOP_DIR)/logs/2_3_pdn.log
 
 # ----------------------------------------------------------------------------
 # Placement with scan stitching
 # ----------------------------------------------------------------------------
-$(TOP_DIR)/place.md5: $(TOP_DIR)/pdn.odb FORCE
+$(TOP_DIR)/place.md5: $(TOP_DIR)/pdn.odb FORCE | views-slice
 	$(call stamp,$< $(TOP_SDC) $(SLICE_LIB_SS) $(TOP_FLOW) flow/top/place.tcl)
 
 $(TOP_DIR)/placed.odb: $(TOP_DIR)/place.md5
@@ -59,23 +69,35 @@ $(TOP_DIR)/placed.odb: $(TOP_DIR)/place.md5
 # Floorplan and scan targets
 # ----------------------------------------------------------------------------
 # Kit views come from the flow's settings, so only the slice's is named.
+# Each level is checked at the start of placement (the floorplan before the
+# scan swap) and after placement.
 CHECK        := python3 scripts/check_floorplan.py
 CASES        := tests/cases/floorplan
 
 check-floorplan-top: $(TOP_DIR)/placed.odb
-	$(CHECK) --lef $(SLICE_LEF) --def $(TOP_DIR)/placed.def \
+	$(CHECK) --lef $(SLICE_LEF) --def $(TOP_DIR)/placed.def --floorplan $(TOP_DIR)/floorplan.def \
 	    --config flow/top/config.tcl --limits signoff/sge_top.limits.toml
 
-# The good case of each level must pass and every bad case must fail.
+check-floorplan-slice: $(SLICE_DIR)/3_place.odb
+	$(CHECK) --def $(SLICE_DIR)/3_place.def --floorplan $(SLICE_DIR)/2_1_floorplan.def \
+	    --config flow/slice/config.tcl --limits signoff/sge_slice.limits.toml
+
+# Every level's good case must pass and every bad case must fail. A placed
+# case is checked with its level's good floorplan, and a floorplan case with
+# its level's good placement.
 check-floorplan-selftest:
 	@for level in top slice; do \
-	    limits=signoff/sge_$$level.limits.toml; \
-	    config=$(CASES)/$${level}_config.tcl; \
-	    $(CHECK) --lef $(CASES)/blocks.lef --config $$config --limits $$limits \
-	        --def $(CASES)/$${level}_good.def || exit 1; \
-	    for case in $(CASES)/$${level}_bad_*.def; do \
-	        if $(CHECK) --lef $(CASES)/blocks.lef --config $$config --limits $$limits --def $$case; then \
-	            echo "$$case: passed, but must fail"; exit 1; \
+	    run="$(CHECK) --lef $(CASES)/blocks.lef --config $(CASES)/$${level}_config.tcl \
+	         --limits signoff/sge_$$level.limits.toml"; \
+	    good="--def $(CASES)/$${level}_good.def --floorplan $(CASES)/$${level}_floorplan_good.def"; \
+	    $$run $$good || exit 1; \
+	    for case in $(CASES)/$${level}_bad_*.def $(CASES)/$${level}_floorplan_bad_*.def; do \
+	        [ -e $$case ] || continue; \
+	        case $$case in \
+	            *_floorplan_bad_*) arguments="--def $(CASES)/$${level}_good.def --floorplan $$case" ;; \
+	            *) arguments="--def $$case --floorplan $(CASES)/$${level}_floorplan_good.def" ;; \
+	        esac; \
+	        if $$run $$arguments; then echo "$$case: passed, but must fail"; exit 1; \
 	        else echo "$$case: fails as it must"; fi; \
 	    done; \
 	done

@@ -14,6 +14,10 @@ import tempfile
 from collections import defaultdict
 
 METAL = re.compile(r"^M(\d+)$")
+# Highest utilization at which a placed level is taken as routable
+CEILING = 0.80
+# Floorplan checkpoints of the slice and top flows, before the scan swap
+FLOORPLAN_NAMES = ("2_1_floorplan.def", "floorplan.def")
 
 
 # ============================================================================
@@ -129,6 +133,18 @@ def read_def(path):
             "net": net.group(1) if net else words[1],
         }
 
+    design["regions"] = {}
+    for statement in def_statements(path, "REGIONS"):
+        words = statement.split()
+        points = [float(v) / scale for pair in re.findall(r"\(([^)]*)\)", statement.split("+")[0])
+                  for v in pair.split()]
+        design["regions"][words[1]] = [tuple(points[i:i + 4]) for i in range(0, len(points) - 3, 4)]
+    design["groups"] = {}
+    for statement in def_statements(path, "GROUPS"):
+        words = statement.split("+")[0].split()
+        region = re.search(r"\+\s+REGION\s+(\S+)", statement)
+        design["groups"][words[1]] = {"members": words[2:], "region": region.group(1) if region else None}
+
     design["nets"] = {}
     design["wires"] = []
     for section in ("NETS", "SPECIALNETS"):
@@ -139,8 +155,17 @@ def read_def(path):
             members = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)
             if section == "NETS":
                 design["nets"][name] = members
-            for layer, body in re.findall(r"(?:ROUTED|FIXED|COVER|NEW)\s+(M\d+)\s+([^N+]*)", statement):
-                coords = [float(v) / scale for v in re.findall(r"-?\d+", body.split("(", 1)[-1]) if v != "*"]
+            # A segment runs to the next NEW. Its points may carry '*' for
+            # a value kept from the point before, and special wires put a
+            # SHAPE between the width and the points.
+            for layer, body in re.findall(r"(?:ROUTED|FIXED|COVER|NEW)\s+(M\d+)\s+(.*?)(?=\sNEW\s|$)",
+                                          statement, re.S):
+                coords, previous = [], ["0", "0"]
+                for point in re.findall(r"\(([^)]*)\)", body):
+                    values = point.split()[:2]
+                    values = [old if new == "*" else new for new, old in zip(values, previous)]
+                    previous = values
+                    coords += [float(v) / scale for v in values]
                 if len(coords) >= 2:
                     design["wires"].append((section, name, layer, coords))
     return design
@@ -189,19 +214,69 @@ def row_area(rows, box, row_height):
                for x0, y, x1, count in rows if low <= y < high)
 
 
+def master_area(masters, name):
+    width, height = masters.get(name, {"size": (0.0, 0.0)})["size"]
+    return width * height
+
+
+def is_standard_cell(masters, name):
+    """Logic cells and taps, but no filler, decap or macro."""
+    master = masters.get(name)
+    return bool(master) and master["class"] != "BLOCK" and not re.match(r"(FILLER|DECAP)", name)
+
+
 def cell_area(design, masters, box):
     left, low, right, high = box
     area = 0.0
     for entry in design["components"].values():
-        master = masters.get(entry["master"])
-        if not master or master["class"] == "BLOCK" or not entry["placed"]:
-            continue
-        if re.match(r"(FILLER|DECAP|TAPCELL)", entry["master"]):
+        if not entry["placed"] or not is_standard_cell(masters, entry["master"]):
             continue
         x, y = entry["at"]
         if left <= x < right and low <= y < high:
-            area += master["size"][0] * master["size"][1]
+            area += master_area(masters, entry["master"])
     return area
+
+
+def clipped(box, other):
+    return max(0.0, min(box[2], other[2]) - max(box[0], other[0])) * \
+        max(0.0, min(box[3], other[3]) - max(box[1], other[1]))
+
+
+def core_utilization(design, masters, row_height):
+    """Cells, taps and macros over the core, the box of the rows. A cell
+    counts whether it is placed or not, so that a floorplan can be judged."""
+    rows = design["rows"]
+    if not rows:
+        return None
+    core = (min(r[0] for r in rows), min(r[1] for r in rows), max(r[2] for r in rows),
+            max(r[1] for r in rows) + row_height)
+    used = 0.0
+    for entry in design["components"].values():
+        if is_standard_cell(masters, entry["master"]):
+            used += master_area(masters, entry["master"])
+        elif masters.get(entry["master"], {}).get("class") == "BLOCK" and entry["placed"]:
+            used += clipped(component_box(entry, masters), core)
+    area = (core[2] - core[0]) * (core[3] - core[1])
+    return used / area
+
+
+def fence_utilization(design, masters):
+    """Members' area over each fence's area, by group."""
+    figures = {}
+    for name, group in design["groups"].items():
+        boxes = design["regions"].get(group["region"], [])
+        area = sum((box[2] - box[0]) * (box[3] - box[1]) for box in boxes)
+        used = sum(master_area(masters, design["components"][member]["master"])
+                   for member in group["members"] if member in design["components"])
+        figures[name] = used / area if area else float("inf")
+    return figures
+
+
+def format_figures(figures):
+    values = [100 * v for v in figures.values() if v is not None]
+    if not values:
+        return "none measured"
+    return f"{min(values):.1f}% to {max(values):.1f}%"
 
 
 def grid_up(value, step):
@@ -285,7 +360,9 @@ def trace_chain(design, masters, index, start_pin, out_pins, limit):
 # ============================================================================
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--def", dest="def_file", required=True, help="the placed level")
+    parser.add_argument("--floorplan", help="the level's floorplan before the scan swap; by default "
+                        "the checkpoint that the flow writes beside the placed level")
     parser.add_argument("--config", required=True, help="the level's flow settings")
     parser.add_argument("--limits", required=True, help="the level's locked limits")
     parser.add_argument("--lef", action="append", default=[],
@@ -307,21 +384,44 @@ def main():
     unplaced = [name for name, entry in design["components"].items() if not entry["placed"]]
     result.check("placed", not unplaced, f"{len(unplaced)} unplaced of {len(design['components'])}")
 
-    # Utilization
+    # Utilization. The target holds at the start of placement, the floorplan
+    # before the scan swap. Swap, repair and buffers then add area, which
+    # the placed level may carry up to the routability ceiling.
     target = float(settings["target_util"])
     tolerance = float(settings["util_tolerance"])
+    ceiling = min(CEILING, float(settings.get("util_ceiling", CEILING)))
+    floorplan_file = args.floorplan or next(
+        (path for path in (os.path.join(os.path.dirname(args.def_file), name) for name in FLOORPLAN_NAMES)
+         if os.path.exists(path)), None)
+    band = f"against {100 * target:.0f}% +- {100 * tolerance:.0f}"
+    if not floorplan_file or not os.path.exists(floorplan_file):
+        result.check("start utilization", False, f"no floorplan checkpoint beside {args.def_file}")
+    else:
+        start = read_def(floorplan_file)
+        if is_top:
+            figures = fence_utilization(start, masters)
+        else:
+            figures = {"core": core_utilization(start, masters, row_height)}
+        outside = {name: used for name, used in figures.items()
+                   if used is None or abs(used - target) > tolerance + 1e-9}
+        result.check("start utilization", bool(figures) and not outside,
+                     f"{len(figures)} {'fences' if is_top else 'core'} {band}: "
+                     f"{format_figures(figures)}; outside {sorted(outside)[:4]}")
+
     if is_top and blocks:
         boxes = [component_box(entry, masters) for entry in blocks.values()]
         left, right = min(box[0] for box in boxes), max(box[2] for box in boxes)
-        strips = {"south strip": (left, die[1], right, min(box[1] for box in boxes)),
-                  "north strip": (left, max(box[3] for box in boxes), right, die[3])}
+        figures = fence_utilization(design, masters)
+        for label, box in (("south strip", (left, die[1], right, min(box[1] for box in boxes))),
+                           ("north strip", (left, max(box[3] for box in boxes), right, die[3]))):
+            rows = row_area(design["rows"], box, row_height)
+            figures[label] = cell_area(design, masters, box) / rows if rows else float("inf")
     else:
-        strips = {"core": die}
-    for label, box in strips.items():
-        rows = row_area(design["rows"], box, row_height)
-        used = cell_area(design, masters, box) / rows if rows else 0.0
-        result.check(f"utilization {label}", abs(used - target) <= tolerance,
-                     f"{100 * used:.1f}% against {100 * target:.0f}% +- {100 * tolerance:.0f}")
+        figures = {"core": core_utilization(design, masters, row_height)}
+    over = {name: used for name, used in figures.items() if used is None or used > ceiling + 1e-9}
+    result.check("placed utilization", not over,
+                 f"{len(figures)} areas at most {100 * ceiling:.0f}%: {format_figures(figures)}; "
+                 f"over {sorted(over)[:4]}")
 
     # Keep-out, with its side rounded up to whole rows as the floorplan does
     if is_top:
@@ -407,6 +507,8 @@ def main():
     longest = int(settings.get("scan_max_length", 10**9))
     excluded = settings.get("scan_exclude", "").split()
     problems, lengths = [], []
+    if is_top:
+        segments = int(settings["scan_slice_chains"]) * int(settings["slice_count"]) // count
     index = net_index(design)
     for k in range(count):
         start = f"{in_port}[{k}]"
@@ -420,8 +522,8 @@ def main():
             problems.append(f"chain {k} ends at {chain['end']} after {flops} flops")
         if flops > longest:
             problems.append(f"chain {k} has {flops} flops")
-        if is_top and len(chain["segments"]) != 4:
-            problems.append(f"chain {k} passes {len(chain['segments'])} slice chains")
+        if is_top and len(chain["segments"]) != segments:
+            problems.append(f"chain {k} passes {len(chain['segments'])} slice chains, not {segments}")
         kept = [inst for inst in chain["flops"] if any(fnmatch.fnmatch(inst, p) for p in excluded)]
         if kept:
             problems.append(f"chain {k} holds {len(kept)} synchronizer stages, first {kept[0]}")

@@ -32,14 +32,10 @@ proc read_physical {} {
 # ============================================================================
 # Floorplan
 # ============================================================================
-# Strip sizes in um, before they are rounded up to the placement grid. The
-# die follows from them and from the slice outline in its LEF.
+# Strip and column sizes in um. The south and north strips and the fences
+# in the channels are sized from the cells that they hold (section Regions).
 set slice_count     8
 set west_strip      25.0
-# The strips hold their register slices at about 62% under a slice 86.4 um
-# wide. The south strip rounds up to 8.64 um on the slice grid.
-set south_strip     8.0
-set north_strip     10.5
 set channel         6.0
 set channel_max     12.0
 set east_column     54.0
@@ -126,22 +122,26 @@ set scan_apb_chain      0
 set scan_lockup_latch   DLLx1_ASAP7_75t_L
 
 # ============================================================================
+# Regions
+# ============================================================================
+# Every fence is sized so that its cells, before the scan swap, fill its
+# rows to the target. The band and the ceiling are those that the floorplan
+# check holds the floorplan and the placed design to.
+set target_util         0.62
+set util_tolerance      0.03
+set util_ceiling        0.80
+# Nets wider than this do not pull a cell into a region.
+set adopt_fanout        16
+# Width of the link and slice stage band in each channel (um), on its east
+# side. The west side is left to repeaters and clock buffers.
+set link_width          3.024
+
+# ============================================================================
 # Placement
 # ============================================================================
 set place_density       0.62
-# Cell area over row area in the south and north strips
-set target_util         0.62
-set util_tolerance      0.10
-# Nets wider than this do not pull a cell into a region.
-set adopt_fanout        16
-# Link stage band, its reach beyond the slice's selection pins and its
-# width (um)
-set link_reach          40.0
-set link_width          3.024
 set derate_late         1.05
 set derate_early        0.95
-# Repeater spacing on the links, about one slice pitch (um)
-set max_wire_length     80.0
 # Setup slack kept at SS (ps), for the wires still to come
 set setup_margin        20.0
 set report_paths        10

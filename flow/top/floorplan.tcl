@@ -1,5 +1,5 @@
 # ============================================================================
-# floorplan.tcl: top outline, slice row, keep-out and pins
+# floorplan.tcl: top outline, slice row, fences and pins
 # ============================================================================
 
 source [file join [file dirname [info script]] config.tcl]
@@ -19,6 +19,162 @@ proc grid_up {value step} {
 }
 
 # ============================================================================
+# Regions
+# ============================================================================
+# Each control unit, link stage, slice stage and stream register slice
+# gets a fence of its own, filled before it is sized.
+set slice_index {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $slice_master} { continue }
+    if {![regexp {u_slice_(\d+)$} [$inst getName] -> index]} {
+        error "slice instance [$inst getName] has no index"
+    }
+    dict set slice_index $index $inst
+}
+if {[dict size $slice_index] != $slice_count} {
+    error "found [dict size $slice_index] slices, expected $slice_count"
+}
+
+set members {
+    west {^u_(apb_regs|cdc|job_dist|core_reset_sync|apb_reset_sync)[./]}
+    west {^u_link_pipe_\d+[./]u_port_stage[./]}
+}
+foreach index [dict keys $slice_index] {
+    lappend members link_$index  "^u_link_pipe_${index}\[./\]u_slice_stage\[./\]"
+    lappend members stage_$index "^g_slice_stage\\\\?\\\[${index}\\\\?\\\]\[./\]"
+    lappend members stage_$index "^reset_slice_n_q\\\\?\\\[${index}\\\\?\\\]"
+    lappend members mem_$index   "^u_mem_slice_${index}\[./\]"
+    lappend members res_$index   "^u_res_slice_${index}\[./\]"
+}
+foreach {name pattern} $members {
+    if {[$block findGroup $name] eq "NULL"} {
+        odb::dbGroup_create [odb::dbRegion_create $block $name] $name
+    }
+}
+foreach inst [$block getInsts] {
+    foreach {name pattern} $members {
+        if {[regexp $pattern [$inst getName]]} {
+            [$block findGroup $name] addInst $inst
+            break
+        }
+    }
+}
+
+# Cells that synthesis left outside the units (the stream selects, mostly)
+# join the region that all their neighbours share. Wide nets such as
+# clocks, resets and enables are not counted as neighbours.
+proc adopt_cells {max_fanout} {
+    set block [ord::get_db_block]
+    set adopted 0
+    foreach inst [$block getInsts] {
+        if {[$inst getGroup] ne "NULL" || [[$inst getMaster] getType] ne "CORE"} { continue }
+        set votes {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} { continue }
+            set neighbours [$net getITerms]
+            if {[llength $neighbours] > $max_fanout} { continue }
+            foreach other $neighbours {
+                set group [[$other getInst] getGroup]
+                if {$group ne "NULL"} { dict incr votes [$group getName] }
+            }
+        }
+        if {[dict size $votes] == 1} {
+            [$block findGroup [dict keys $votes]] addInst $inst
+            incr adopted
+        }
+    }
+    return $adopted
+}
+
+foreach pass {1 2 3} {
+    puts "regions: pass $pass adopted [adopt_cells $adopt_fanout] cells"
+}
+
+# A gate outside the units whose loads lie in two fences is copied, one
+# copy a fence, each driving its own fence's loads, and joins the first. Synthesis shares terms
+# such as a handshake's transfer between the two ends of a link, and one
+# shared gate would make one end's path cross the row and back in a cycle.
+proc split_shared {} {
+    set block [ord::get_db_block]
+    set split 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$inst getGroup] ne "NULL" || [$master getType] ne "CORE" || [$master isSequential]} { continue }
+        set outputs {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal]} { lappend outputs $iterm }
+        }
+        if {[llength $outputs] != 1} { continue }
+        set output [lindex $outputs 0]
+        set net [$output getNet]
+        if {$net eq "NULL" || [llength [$net getBTerms]] > 0} { continue }
+
+        set loads {}
+        set free 0
+        foreach iterm [$net getITerms] {
+            if {$iterm eq $output} { continue }
+            set group [[$iterm getInst] getGroup]
+            if {$group eq "NULL"} { incr free; continue }
+            dict lappend loads [$group getName] $iterm
+        }
+        if {[dict size $loads] < 2} { continue }
+
+        set names [dict keys $loads]
+        if {$free == 0} { [$block findGroup [lindex $names 0]] addInst $inst }
+        foreach name [lrange $names 1 end] {
+            # A later pass may find loads for a fence that has a copy already.
+            set copy [$block findInst "[$inst getName]_$name"]
+            if {$copy eq "NULL"} {
+                set copy [odb::dbInst_create $block $master "[$inst getName]_$name"]
+                foreach iterm [$inst getITerms] {
+                    if {$iterm eq $output || [$iterm getNet] eq "NULL"} { continue }
+                    [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+                }
+                [$copy findITerm [[$output getMTerm] getName]] connect \
+                    [odb::dbNet_create $block "[$net getName]_$name"]
+                [$block findGroup $name] addInst $copy
+                incr split
+            }
+            set copy_net [[$copy findITerm [[$output getMTerm] getName]] getNet]
+            foreach iterm [dict get $loads $name] {
+                $iterm disconnect
+                $iterm connect $copy_net
+            }
+        }
+    }
+    return $split
+}
+
+# Each pass reaches one gate further back from the fences. A gate whose
+# loads now lie in one fence joins it before the next pass.
+for {set pass 1} {$pass <= 6} {incr pass} {
+    set split   [split_shared]
+    set adopted [adopt_cells $adopt_fanout]
+    puts "regions: pass $pass copied $split gates into a second fence, adopted $adopted"
+    if {$split == 0 && $adopted == 0} { break }
+}
+
+proc group_area {name} {
+    set area 0.0
+    foreach inst [[[ord::get_db_block] findGroup $name] getInsts] {
+        set master [$inst getMaster]
+        set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    }
+    return $area
+}
+
+proc largest_area {prefix} {
+    set largest 0.0
+    foreach group [[ord::get_db_block] getGroups] {
+        if {[string match ${prefix}_* [$group getName]]} {
+            set largest [expr {max($largest, [group_area [$group getName]])}]
+        }
+    }
+    return $largest
+}
+
+# ============================================================================
 # Outline
 # ============================================================================
 set master       [$db findMaster $slice_master]
@@ -29,17 +185,28 @@ foreach library [$db getLibs] {
     set site [$library findSite $kit_site]
     if {$site ne "NULL"} { set site_width [ord::dbu_to_microns [$site getWidth]] }
 }
+
+# The stream fences span their slice's width, against the die edge. What
+# the south strip gains by rounding to the slice grid stays free between
+# the fence and the slice, for repeaters and clock buffers.
+set mem_height   [grid_up [expr {[largest_area mem] / ($target_util * $slice_width)}] $kit_row_height]
+set res_height   [grid_up [expr {[largest_area res] / ($target_util * $slice_width)}] $kit_row_height]
 set slice_pitch  [grid_up [expr {$slice_width + $channel}] $slice_grid_x]
 set row_x        [grid_up $west_strip $slice_grid_x]
-set row_y        [grid_up $south_strip $slice_grid_y]
+set row_y        [grid_up [expr {$mem_height + $slice_halo}] $slice_grid_y]
 set row_end      [expr {$row_x + ($slice_count - 1) * $slice_pitch + $slice_width}]
-set die_height   [grid_up [expr {$row_y + $slice_height + $north_strip}] $kit_row_height]
+set die_height   [grid_up [expr {$row_y + $slice_height + $slice_halo + $res_height}] $kit_row_height]
 set keepout_side [grid_up [expr {$die_height * $keepout_share}] $kit_row_height]
 set east_width   [grid_up [expr {max($east_column, $keepout_side + $slice_halo)}] $site_width]
 set die_width    [grid_up [expr {$row_end + $east_width}] $site_width]
+set west_width   [grid_up [expr {[group_area west] / ($target_util * $die_height)}] $site_width]
+set band_x       [expr {$row_x - $channel}]
 
 if {$slice_pitch - $slice_width > $channel_max} {
     error "channel of [expr {$slice_pitch - $slice_width}] um is over $channel_max um"
+}
+if {$west_width > $band_x} {
+    error "west fence of $west_width um does not fit the west strip"
 }
 
 initialize_floorplan -site $kit_site \
@@ -50,21 +217,12 @@ kit_make_tracks
 # ============================================================================
 # Slices
 # ============================================================================
-# Each slice is found by its master and placed by the index in its name,
-# slice 0 at the west end.
 set slice_x {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $slice_master} { continue }
-    if {![regexp {u_slice_(\d+)$} [$inst getName] -> index]} {
-        error "slice instance [$inst getName] has no index"
-    }
+dict for {index inst} $slice_index {
     set x [expr {$row_x + $index * $slice_pitch}]
     place_macro -macro_name [$inst getName] -location [list $x $row_y] -orientation R0 -exact
     $inst setPlacementStatus FIRM
     dict set slice_x $index $x
-}
-if {[dict size $slice_x] != $slice_count} {
-    error "found [dict size $slice_x] slices, expected $slice_count"
 }
 
 # ============================================================================
@@ -130,37 +288,45 @@ place_pins -hor_layers $pin_layer_we -ver_layers $pin_layer_ns \
     -exclude right:*
 
 # ============================================================================
-# Scan swap
+# Fences
 # ============================================================================
-# Every plain flop outside the synchronizers takes its scan twin. Scan
-# inputs are stitched after the first placement.
-set scan_enable [[$block findBTerm $scan_enable_port] getNet]
-set swapped 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set master_name [[$inst getMaster] getName]
-    if {![dict exists $kit_scan_twins $master_name]} { continue }
-    set skip 0
-    foreach pattern $scan_exclude {
-        if {[string match $pattern $name]} { set skip 1 }
-    }
-    if {$skip} { continue }
-    # The twin has more pins, so the flop is rebuilt under its own name.
-    set twin [$db findMaster [dict get $kit_scan_twins $master_name]]
-    $inst rename ${name}_plain
-    set scan_flop [odb::dbInst_create $block $twin $name]
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL"} { continue }
-        set pin [[$iterm getMTerm] getName]
-        $iterm disconnect
-        [$scan_flop findITerm $pin] connect $net
-    }
-    odb::dbInst_destroy $inst
-    [$scan_flop findITerm SE] connect $scan_enable
-    incr swapped
+proc fence {name box} {
+    set region [[[ord::get_db_block] findGroup $name] getRegion]
+    odb::dbBox_create $region {*}[lmap value $box {ord::microns_to_dbu $value}]
+    $region setRegionType INCLUSIVE
 }
-puts "scan swap: $swapped flops"
+
+proc band_height {name width} {
+    global target_util kit_row_height
+    return [grid_up [expr {[group_area $name] / ($target_util * $width)}] $kit_row_height]
+}
+
+fence west [list 0 0 $west_width $die_height]
+
+# The link stage's band is centred on the slice's selection pins, and the
+# slice stage's band sits right above it, next to the job and status pins.
+set pin_low  1e9
+set pin_high -1e9
+foreach mterm [$master getMTerms] {
+    if {![string match sel_* [$mterm getName]]} { continue }
+    set box [$mterm getBBox]
+    set pin_low  [expr {min($pin_low, [ord::dbu_to_microns [$box yMin]])}]
+    set pin_high [expr {max($pin_high, [ord::dbu_to_microns [$box yMax]])}]
+}
+
+dict for {index x} $slice_x {
+    set x1 [expr {$x + $slice_width}]
+    set band_right [expr {$x - $slice_halo}]
+    set band_left  [expr {$band_right - $link_width}]
+    set link_height  [band_height link_$index $link_width]
+    set stage_height [band_height stage_$index $link_width]
+    set link_low  [expr {$row_y + max(0.0, floor((($pin_low + $pin_high - $link_height) / 2) / $kit_row_height) * $kit_row_height)}]
+    set link_high [expr {$link_low + $link_height}]
+    fence link_$index  [list $band_left $link_low $band_right $link_high]
+    fence stage_$index [list $band_left $link_high $band_right [expr {$link_high + $stage_height}]]
+    fence mem_$index   [list $x 0 $x1 $mem_height]
+    fence res_$index   [list $x [expr {$die_height - $res_height}] $x1 $die_height]
+}
 
 # ============================================================================
 # Results
@@ -174,7 +340,17 @@ puts $report [format "%-16s %10.3f" north_strip    [expr {$die_height - $row_y -
 puts $report [format "%-16s %10.3f" channel        [expr {$slice_pitch - $slice_width}]]
 puts $report [format "%-16s %10.3f" east_column    [expr {$die_width - $row_end}]]
 puts $report [format "%-16s %10.3f" keepout_side   $keepout_side]
-puts $report [format "%-16s %10d"   scan_flops     $swapped]
+puts $report ""
+puts $report [format "%-10s %7s %10s %10s %6s" region cells "cell um2" "row um2" util]
+foreach group [$block getGroups] {
+    set name [$group getName]
+    set rows 0.0
+    foreach box [[$group getRegion] getBoundaries] {
+        set rows [expr {$rows + [ord::dbu_to_microns [$box getDX]] * [ord::dbu_to_microns [$box getDY]]}]
+    }
+    puts $report [format "%-10s %7d %10.1f %10.1f %5.1f%%" $name [llength [$group getInsts]] \
+        [group_area $name] $rows [expr {100.0 * [group_area $name] / $rows}]]
+}
 close $report
 
 write_db  $build_dir/floorplan.odb

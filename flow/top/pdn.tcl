@@ -5,7 +5,7 @@
 source [file join [file dirname [info script]] config.tcl]
 set_thread_count $threads
 
-read_db $build_dir/floorplan.odb
+read_db $build_dir/scan.odb
 
 set_layer_rc -layer M8 -resistance $rc_m8
 set_layer_rc -layer M9 -resistance $rc_m9

@@ -8,10 +8,22 @@ set_thread_count $threads
 read_views SS
 read_db $build_dir/pdn.odb
 read_sdc $sdc_file
-source $kit_dir/setRC.tcl
 set_dont_use $kit_dont_use
 set_timing_derate -early $derate_early
 set_timing_derate -late  $derate_late
+
+# ============================================================================
+# Wire estimates
+# ============================================================================
+# Signal wires are estimated on M6 (along the row) and M7 (across it). The
+# slices block M1 to M5, so every net that leaves a strip or a channel, the
+# links, job, reset and register access hops among them, can only cross on
+# those layers. Their capacitance per um is within 15% of the lower layers'
+# and their resistance a quarter to two thirds, so the short nets inside a
+# fence change by a few fF, while the long nets are not charged the
+# resistance of M2 to M5.
+source $kit_dir/setRC.tcl
+set_wire_rc -signal -layers {M6 M7}
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
@@ -19,17 +31,8 @@ set db    [ord::get_db]
 # ============================================================================
 # Regions
 # ============================================================================
-# Every region is a fence. Its cells stay inside, and no other cell may
-# enter, so the control units, the link stages and the stream register
-# slices each get a region of their own.
-proc fence {name box} {
-    set block  [ord::get_db_block]
-    set region [odb::dbRegion_create $block $name]
-    odb::dbBox_create $region {*}[lmap value $box {ord::microns_to_dbu $value}]
-    $region setRegionType INCLUSIVE
-    odb::dbGroup_create $region $name
-}
-
+# The fences and their members come from the floorplan. The first slice's
+# channel bounds the west strip.
 proc microns {box} {
     lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}
 }
@@ -41,123 +44,36 @@ foreach inst [$block getInsts] {
     regexp {u_slice_(\d+)$} [$inst getName] -> index
     dict set slice_boxes $index [microns [$inst getBBox]]
 }
-
-# West strip, less the band next to slice 0 that takes its link stage
 lassign [dict get $slice_boxes 0] row_x
 set band_x [expr {$row_x - $channel}]
-fence west [list 0 0 $band_x $die_height]
-set members {
-    west {^u_(apb_regs|cdc|job_dist|core_reset_sync|apb_reset_sync)[./]}
-    west {^u_link_pipe_\d+[./]u_port_stage[./]}
+
+set members {}
+foreach group [$block getGroups] {
+    foreach inst [$group getInsts] { dict set members [$inst getName] 1 }
 }
 
-# Each link stage takes a band on the east side of the channel west of its
-# slice, level with the slice's selection pins. The west side of the
-# channel is left to repeaters and clock buffers.
-set pin_low  1e9
-set pin_high -1e9
-foreach mterm [[$db findMaster $slice_master] getMTerms] {
-    if {![string match sel_* [$mterm getName]]} { continue }
-    lassign [microns [$mterm getBBox]] - y0 - y1
-    set pin_low  [expr {min($pin_low, $y0)}]
-    set pin_high [expr {max($pin_high, $y1)}]
-}
-
-dict for {index box} $slice_boxes {
-    lassign $box x0 y0 x1 y1
-    set low  [expr {max($y0, $y0 + $pin_low - $link_reach)}]
-    set high [expr {min($y1, $y0 + $pin_high + $link_reach)}]
-    fence link_$index [list [expr {$x0 - $slice_halo - $link_width}] $low [expr {$x0 - $slice_halo}] $high]
-    fence mem_$index  [list $x0 0 $x1 [expr {$y0 - $slice_halo}]]
-    fence res_$index  [list $x0 [expr {$y1 + $slice_halo}] $x1 $die_height]
-    lappend members link_$index "^u_link_pipe_${index}\[./\]u_slice_stage\[./\]"
-    lappend members mem_$index  "^u_mem_slice_${index}\[./\]"
-    lappend members res_$index  "^u_res_slice_${index}\[./\]"
-}
-
-foreach inst [$block getInsts] {
-    foreach {name pattern} $members {
-        if {[regexp $pattern [$inst getName]]} {
-            [$block findGroup $name] addInst $inst
-            break
-        }
-    }
-}
-
-# Cells that synthesis left outside the units (the stream selects, mostly)
-# join the region that all their neighbours share. Wide nets such as
-# clocks, resets and enables are not counted as neighbours.
-proc adopt_cells {max_fanout} {
-    set block [ord::get_db_block]
-    set adopted 0
-    foreach inst [$block getInsts] {
-        if {[$inst getGroup] ne "NULL" || [[$inst getMaster] getType] ne "CORE"} { continue }
-        set votes {}
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} { continue }
-            set neighbours [$net getITerms]
-            if {[llength $neighbours] > $max_fanout} { continue }
-            foreach other $neighbours {
-                set group [[$other getInst] getGroup]
-                if {$group ne "NULL"} { dict incr votes [$group getName] }
-            }
-        }
-        if {[dict size $votes] == 1} {
-            [$block findGroup [dict keys $votes]] addInst $inst
-            incr adopted
-        }
-    }
-    return $adopted
-}
-
-foreach pass {1 2 3} {
-    puts "regions: pass $pass adopted [adopt_cells $adopt_fanout] cells"
-}
-
-# A cell that repair puts inside a region joins it when one of its
-# neighbours is a member and none belongs elsewhere, since the legalizer
-# would otherwise push it out. Repeaters of the links that pass through a
-# channel have no member as neighbour and move to the free rows beside it.
-proc adopt_placed {max_fanout} {
-    set block [ord::get_db_block]
-    set boxes {}
-    foreach group [$block getGroups] {
-        foreach box [[$group getRegion] getBoundaries] {
-            lappend boxes [list [$group getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        }
-    }
-    set total 0
-    for {set pass 0} {$pass < 4} {incr pass} {
-        set adopted 0
-        foreach inst [$block getInsts] {
-            if {[$inst getGroup] ne "NULL" || [[$inst getMaster] getType] ne "CORE"} { continue }
+# Repair puts each new buffer into the fence of the cell that it is driven
+# from, wherever it stands. A repeater that repair placed outside that fence
+# is taken out of it again, because the legalizer would otherwise drag it
+# back and bunch the repeaters of a long net at its driver.
+proc release_new {members} {
+    set released 0
+    foreach group [[ord::get_db_block] getGroups] {
+        set boxes [[$group getRegion] getBoundaries]
+        foreach inst [$group getInsts] {
+            if {[dict exists $members [$inst getName]]} { continue }
             lassign [$inst getLocation] x y
-            set inside ""
-            foreach entry $boxes {
-                lassign $entry name x0 y0 x1 y1
-                if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} { set inside $name }
+            set inside 0
+            foreach box $boxes {
+                if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} { set inside 1 }
             }
-            if {$inside eq ""} { continue }
-            set votes {}
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} { continue }
-                if {[llength [$net getITerms]] > $max_fanout} { continue }
-                foreach other [$net getITerms] {
-                    set group [[$other getInst] getGroup]
-                    if {$group ne "NULL"} { dict incr votes [$group getName] }
-                }
-            }
-            if {[dict size $votes] == 1 && [dict exists $votes $inside]} {
-                [$block findGroup $inside] addInst $inst
-                incr adopted
+            if {!$inside} {
+                $group removeInst $inst
+                incr released
             }
         }
-        incr total $adopted
-        if {$adopted == 0} { break }
     }
-    return $total
+    return $released
 }
 
 # ============================================================================
@@ -385,22 +301,21 @@ foreach inst [$block getInsts] {
         odb::dbInst_destroy $inst
     }
 }
-puts "regions: after stitching adopted [adopt_placed $adopt_fanout] cells"
 
 # ============================================================================
 # Timing-driven placement and repair
 # ============================================================================
 global_placement -density $place_density -skip_io -timing_driven -incremental
 estimate_parasitics -placement
-repair_design -max_wire_length $max_wire_length
+repair_design
 repair_tie_fanout -separation 1.0 [lindex $kit_tie_low 0]/[lindex $kit_tie_low 1]
 repair_tie_fanout -separation 1.0 [lindex $kit_tie_high 0]/[lindex $kit_tie_high 1]
-puts "regions: after design repair adopted [adopt_placed $adopt_fanout] cells"
+puts "regions: [release_new $members] cells from design repair released"
 detailed_placement
 
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
-puts "regions: after timing repair adopted [adopt_placed $adopt_fanout] cells"
+puts "regions: [release_new $members] cells from timing repair released"
 detailed_placement
 check_placement -verbose
 
@@ -416,24 +331,54 @@ report_worst_slack -max  > $build_dir/place_timing.rpt
 report_tns               >> $build_dir/place_timing.rpt
 report_design_area       >> $build_dir/place_timing.rpt
 
-# Cell area over region area, by region
+# Cell area over row area, by fence and by strip
+proc cell_area {inst} {
+    set master [$inst getMaster]
+    return [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+}
+
 set report [open $build_dir/place_regions.rpt w]
-puts $report [format "%-10s %7s %10s %10s %6s" region cells "cell um2" "area um2" util]
+puts $report [format "%-12s %7s %10s %10s %6s" region cells "cell um2" "row um2" util]
 foreach group [$block getGroups] {
-    set region [$group getRegion]
     set area 0.0
-    foreach box [$region getBoundaries] {
+    foreach box [[$group getRegion] getBoundaries] {
         lassign [microns $box] x0 y0 x1 y1
         set area [expr {$area + ($x1 - $x0) * ($y1 - $y0)}]
     }
     set used 0.0
     foreach inst [$group getInsts] {
-        set master [$inst getMaster]
-        set used [expr {$used + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+        set used [expr {$used + [cell_area $inst]}]
     }
-    puts $report [format "%-10s %7d %10.1f %10.1f %5.1f%%" [$group getName] [llength [$group getInsts]] \
+    puts $report [format "%-12s %7d %10.1f %10.1f %5.1f%%" [$group getName] [llength [$group getInsts]] \
         $used $area [expr {100.0 * $used / $area}]]
 }
+
+lassign [dict get $slice_boxes 0] row_x row_y - row_top
+lassign [dict get $slice_boxes [expr {[dict size $slice_boxes] - 1}]] - - row_end
+set strips [list \
+    south_strip [list $row_x 0 $row_end [expr {$row_y - $slice_halo}]] \
+    north_strip [list $row_x [expr {$row_top + $slice_halo}] $row_end $die_height]]
+foreach {name box} $strips {
+    lassign $box x0 y0 x1 y1
+    set count 0
+    set used 0.0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getType] ni {CORE CORE_WELLTAP}} { continue }
+        lassign [$inst getLocation] x y
+        set x [ord::dbu_to_microns $x]
+        set y [ord::dbu_to_microns $y]
+        if {$x < $x0 || $x >= $x1 || $y < $y0 || $y >= $y1} { continue }
+        incr count
+        set used [expr {$used + [cell_area $inst]}]
+    }
+    set area [expr {($x1 - $x0) * ($y1 - $y0)}]
+    puts $report [format "%-12s %7d %10.1f %10.1f %5.1f%%" $name $count $used $area [expr {100.0 * $used / $area}]]
+}
+set top_cells 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK"} { incr top_cells }
+}
+puts $report [format "%-12s %7d" top_cells $top_cells]
 close $report
 
 write_db  $build_dir/placed.odb

@@ -10,7 +10,9 @@ set channel_max     12.0
 set keepout_share   0.25
 set route_top       M7
 set target_util     0.62
-set util_tolerance  0.10
+set util_tolerance  0.03
+set util_ceiling    0.80
 set scan_chains     2
+set scan_slice_chains 4
 set scan_in_port    scan_in
 set scan_out_port   scan_out
