@@ -116,6 +116,11 @@ if {[llength $reset_gate_flop] == 0} {
 }
 set reset_gate_ports [get_ports {mem*_tready sel*_ready res*_tvalid job_ready job_busy job_done}]
 
+# The assertion of rst_n reaches every gated port through the synchronizer's
+# clear and crosses the whole row. The interface gives it two core cycles,
+# which this bound holds from the pin, the port budget included.
+set_max_delay 1428 -ignore_clock_latency -from [get_ports rst_n] -to $reset_gate_ports
+
 # Every core ready and valid output, job_busy and job_done is a flop ANDed
 # with that flop's output, so the port falls at once with rst_n. On release
 # the reset tree holds every gated flop at 0 for three cycles after the

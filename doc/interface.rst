@@ -360,7 +360,9 @@ reset                clears                                               keeps
 While the core is in reset, and for the cycles that its reset tree takes
 after release, every core port accepts nothing and presents nothing:
 ``mem<i>_tready``, ``sel<i>_ready``, ``res<i>_tvalid``, ``job_ready``,
-``job_busy`` and ``job_done`` are 0. A core-side APB access then ends at
+``job_busy`` and ``job_done`` are 0. They fall within two ``clk`` cycles of
+``rst_n`` falling, since the assertion crosses the die without a clock. A
+core-side APB access then ends at
 once with ``pslverr``. While the APB domain is in reset, ``apb_pready`` is
 0. Within 16 cycles of ``clk`` after ``rst_n`` rises the core accepts
 transfers again, and an access in its first cycle of readiness behaves as
