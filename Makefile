@@ -153,9 +153,28 @@ SIM_TOP     ?= sge_tb
 lint:
 	$(LINT) $(foreach top,$(LINT_TOPS),--top $(top)) $(LINT_OURS) $(RTL)
 
-sim:
-	@mkdir -p $(BUILD)/sim
-	$(SIM) -f $(SIM_LIST) --top $(SIM_TOP) $(SIM_FLAGS) 2>&1 | tee $(BUILD)/sim/sim.log
+SIM_TESTS   ?= workload line_rate latency bss header_stall grant_rule window_edge \
+               core_reset apb_reset backpressure errors registers
+SIM_PERIOD  ?= 0.714
+KIT_SEQ_V   ?= /opt/orfs/flow/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+# The kit ships a simulation model of its clock gate only in the RVT
+# flavour. The LVT cell that the RTL names is the same logic, so a renamed
+# run-time copy of that model stands in for it.
+$(BUILD)/sim/icg_lvt.v: $(KIT_SEQ_V)
+	@mkdir -p $(@D)
+	{ echo '`timescale 1ns/10ps'; \
+	  awk '/^primitive altos_latch \(/{if(!d)p=1} p{print} /^endprimitive/{if(p){p=0;d=1}}' $<; \
+	  sed -n '/^module ICGx2_ASAP7_75t_R /,/^endmodule/p' $<; } \
+	    | sed 's/ICGx2_ASAP7_75t_R/ICGx2_ASAP7_75t_L/' > $@
+
+sim: $(BUILD)/sim/icg_lvt.v
+	@for test in $(SIM_TESTS); do \
+	    $(SIM) -f $(SIM_LIST) $(BUILD)/sim/icg_lvt.v --top $(SIM_TOP) $(SIM_FLAGS) \
+	        +test=$$test +period_ns=$(SIM_PERIOD) > $(BUILD)/sim/$$test.log 2>&1; \
+	    printf '%-14s %s\n' $$test "$$(tail -n 1 $(BUILD)/sim/$$test.log)"; \
+	done | tee $(BUILD)/sim/summary.txt
+	@! grep -qv 'BENCH PASS' $(BUILD)/sim/summary.txt
 
 .PHONY: clean-slice
 clean-slice:
