@@ -159,16 +159,35 @@ module sge_ingest
   assign table_open       = ~block_valid | ({1'b0, header_index_now} < {2'b00, block_oldest} + 11'd16);
   assign table_open_after = ~block_valid | ({1'b0, header_index_now} + 11'd1 < {2'b00, block_oldest} + 11'd16);
 
-  // The line after a header that is only now taken may itself be the next
-  // header, or lie past the job's end. It is taken only when either is
-  // safe, and otherwise the stream waits one cycle for the header.
+  // A block takes a second line when BLOCK x width exceeds 448 bits, which
+  // the width field of the line now on the stream shows in time for the
+  // next ready. Bad widths count as 32.
+  logic [5:0]                   stream_width;
+  logic                         stream_multi_line;
+
+  assign stream_width = mem_tdata[37:32];
+
+  always_comb begin
+    case (job_block)
+      2'd0:    stream_multi_line = (stream_width >= 6'd4);
+      2'd1:    stream_multi_line = (stream_width >= 6'd2);
+      default: stream_multi_line = 1'b1;
+    endcase
+    if (stream_width == 6'd0) begin
+      stream_multi_line = 1'b1;
+    end
+  end
+
+  // The line after a header that is only now taken is either more of the
+  // same block, the next header, or past the job's end. It is taken at once
+  // unless it is a header with no table entry free or lies past the end.
   always_comb begin
     for (int taken = 0; taken < 2; taken++) begin
       next_line[taken]   = accepted + 13'(taken);
       // Line L overwrites line L - 128 in every bank.
       window_open[taken] = ~release_valid | ({1'b0, next_line[taken]} < {1'b0, release_line} + 14'd128);
       if (taken == 1 && accept_header) begin
-        line_open[taken] = (header_index_now + 10'd1 != blocks_total) & table_open_after;
+        line_open[taken] = stream_multi_line | ((header_index_now + 10'd1 != blocks_total) & table_open_after);
       end else if (total_known_now) begin
         line_open[taken] = next_line[taken] < total_now;
       end else if (next_line[taken] == header_line_now) begin
