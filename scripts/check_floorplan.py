@@ -16,7 +16,10 @@ from collections import defaultdict
 METAL = re.compile(r"^M(\d+)$")
 # Highest utilization at which a placed level is taken as routable
 CEILING = 0.80
-# Floorplan checkpoints of the slice and top flows, before the scan swap
+# Floorplan checkpoints of the slice and top flows. Both come before the
+# scan swap, so the target is held to the area after the swap: every flop
+# that has a scan twin and is not excluded from the chains counts at its
+# twin's area.
 FLOORPLAN_NAMES = ("2_1_floorplan.def", "floorplan.def")
 
 
@@ -242,7 +245,20 @@ def clipped(box, other):
         max(0.0, min(box[3], other[3]) - max(box[1], other[1]))
 
 
-def core_utilization(design, masters, row_height):
+def scan_twins(settings):
+    """Plain flop to scan twin, and the instance patterns kept out of the chains."""
+    words = settings.get("kit_scan_twins", "").split()
+    return dict(zip(words[0::2], words[1::2])), settings.get("scan_exclude", "").split()
+
+
+def swapped_master(twins, name, master):
+    plain, excluded = twins
+    if master in plain and not any(fnmatch.fnmatch(name, pattern) for pattern in excluded):
+        return plain[master]
+    return master
+
+
+def core_utilization(design, masters, row_height, twins=({}, [])):
     """Cells, taps and macros over the core, the box of the rows. A cell
     counts whether it is placed or not, so that a floorplan can be judged."""
     rows = design["rows"]
@@ -251,22 +267,22 @@ def core_utilization(design, masters, row_height):
     core = (min(r[0] for r in rows), min(r[1] for r in rows), max(r[2] for r in rows),
             max(r[1] for r in rows) + row_height)
     used = 0.0
-    for entry in design["components"].values():
+    for name, entry in design["components"].items():
         if is_standard_cell(masters, entry["master"]):
-            used += master_area(masters, entry["master"])
+            used += master_area(masters, swapped_master(twins, name, entry["master"]))
         elif masters.get(entry["master"], {}).get("class") == "BLOCK" and entry["placed"]:
             used += clipped(component_box(entry, masters), core)
     area = (core[2] - core[0]) * (core[3] - core[1])
     return used / area
 
 
-def fence_utilization(design, masters):
+def fence_utilization(design, masters, twins=({}, [])):
     """Members' area over each fence's area, by group."""
     figures = {}
     for name, group in design["groups"].items():
         boxes = design["regions"].get(group["region"], [])
         area = sum((box[2] - box[0]) * (box[3] - box[1]) for box in boxes)
-        used = sum(master_area(masters, design["components"][member]["master"])
+        used = sum(master_area(masters, swapped_master(twins, member, design["components"][member]["master"]))
                    for member in group["members"] if member in design["components"])
         figures[name] = used / area if area else float("inf")
     return figures
@@ -361,7 +377,7 @@ def trace_chain(design, masters, index, start_pin, out_pins, limit):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True, help="the placed level")
-    parser.add_argument("--floorplan", help="the level's floorplan before the scan swap; by default "
+    parser.add_argument("--floorplan", help="the level's floorplan, before the scan swap; by default "
                         "the checkpoint that the flow writes beside the placed level")
     parser.add_argument("--config", required=True, help="the level's flow settings")
     parser.add_argument("--limits", required=True, help="the level's locked limits")
@@ -384,9 +400,9 @@ def main():
     unplaced = [name for name, entry in design["components"].items() if not entry["placed"]]
     result.check("placed", not unplaced, f"{len(unplaced)} unplaced of {len(design['components'])}")
 
-    # Utilization. The target holds at the start of placement, the floorplan
-    # before the scan swap. Swap, repair and buffers then add area, which
-    # the placed level may carry up to the routability ceiling.
+    # Utilization. The target holds at the floorplan with the flops counted
+    # at their scan twins' area. Repair and buffers then add area, which the
+    # placed level may carry up to the routability ceiling.
     target = float(settings["target_util"])
     tolerance = float(settings["util_tolerance"])
     ceiling = min(CEILING, float(settings.get("util_ceiling", CEILING)))
@@ -398,10 +414,11 @@ def main():
         result.check("start utilization", False, f"no floorplan checkpoint beside {args.def_file}")
     else:
         start = read_def(floorplan_file)
+        twins = scan_twins(settings)
         if is_top:
-            figures = fence_utilization(start, masters)
+            figures = fence_utilization(start, masters, twins)
         else:
-            figures = {"core": core_utilization(start, masters, row_height)}
+            figures = {"core": core_utilization(start, masters, row_height, twins)}
         outside = {name: used for name, used in figures.items()
                    if used is None or abs(used - target) > tolerance + 1e-9}
         result.check("start utilization", bool(figures) and not outside,

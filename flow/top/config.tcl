@@ -32,10 +32,9 @@ proc read_physical {} {
 # ============================================================================
 # Floorplan
 # ============================================================================
-# Strip and column sizes in um. The south and north strips and the fences
-# in the channels are sized from the cells that they hold (section Regions).
+# Column sizes in um. The strips and the fences in the channels are sized
+# from the cells that they hold (section Regions).
 set slice_count     8
-set west_strip      25.0
 set channel         6.0
 set channel_max     12.0
 set east_column     54.0
@@ -124,12 +123,20 @@ set scan_lockup_latch   DLLx1_ASAP7_75t_L
 # ============================================================================
 # Regions
 # ============================================================================
-# Every fence is sized so that its cells, before the scan swap, fill its
-# rows to the target. The band and the ceiling are those that the floorplan
-# check holds the floorplan and the placed design to.
+# Every fence is sized so that its cells, counted at their scan twins'
+# area, fill its rows to the target. The band and the ceiling are those that
+# the floorplan check holds the floorplan and the placed design to.
 set target_util         0.62
 set util_tolerance      0.03
 set util_ceiling        0.80
+# Fences whose flops drive nets out of the fence plan for those flops at the
+# largest scan flop, which repair gives most of them, and for a tenth of the
+# ceiling in new buffers. Such a fence may start below the target, down to
+# the middle of the band's lower half, so that rounding to whole rows and
+# sites stays inside the band.
+set repair_flop         SDFHx4_ASAP7_75t_L
+set repair_util         [expr {0.9 * $util_ceiling}]
+set repair_floor        [expr {$target_util - $util_tolerance / 2}]
 # Nets wider than this do not pull a cell into a region.
 set adopt_fanout        16
 # Width of the link and slice stage band in each channel (um), on its east

@@ -155,20 +155,72 @@ for {set pass 1} {$pass <= 6} {incr pass} {
     if {$split == 0 && $adopted == 0} { break }
 }
 
+# Flops are counted at their scan twin's area, because the twin takes
+# their place right after the floorplan. Synchronizer stages keep theirs.
+proc swapped_area {inst} {
+    global kit_scan_twins scan_exclude
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {[dict exists $kit_scan_twins $name]} {
+        set excluded 0
+        foreach pattern $scan_exclude {
+            if {[string match $pattern [$inst getName]]} { set excluded 1 }
+        }
+        if {!$excluded} { set master [[ord::get_db] findMaster [dict get $kit_scan_twins $name]] }
+    }
+    return [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+}
+
 proc group_area {name} {
     set area 0.0
     foreach inst [[[ord::get_db_block] findGroup $name] getInsts] {
-        set master [$inst getMaster]
-        set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+        set area [expr {$area + [swapped_area $inst]}]
     }
     return $area
+}
+
+# Repair sizes up nearly every flop whose output leaves its fence, most to
+# the largest scan flop. The growth of those flops is the fence's repair
+# reserve.
+proc repair_reserve {name} {
+    global kit_scan_twins repair_flop
+    set group [[ord::get_db_block] findGroup $name]
+    set largest [[ord::get_db] findMaster $repair_flop]
+    set largest_area [expr {[ord::dbu_to_microns [$largest getWidth]] * [ord::dbu_to_microns [$largest getHeight]]}]
+    set reserve 0.0
+    foreach inst [$group getInsts] {
+        if {![dict exists $kit_scan_twins [[$inst getMaster] getName]]} { continue }
+        set leaves 0
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} { continue }
+            set net [$iterm getNet]
+            if {[llength [$net getBTerms]] > 0} { set leaves 1 }
+            foreach other [$net getITerms] {
+                if {[[$other getInst] getGroup] ne $group} { set leaves 1 }
+            }
+        }
+        if {$leaves} {
+            set reserve [expr {$reserve + max(0.0, $largest_area - [swapped_area $inst])}]
+        }
+    }
+    return $reserve
+}
+
+# Row area of a fence. Its swapped cells fill it to the target, unless the
+# reserve would take it past the repair plan. The fence then grows, but
+# never so far that it starts under the repair floor.
+proc fence_area {name} {
+    global target_util repair_util repair_floor
+    set cells [group_area $name]
+    set area [expr {max($cells / $target_util, ($cells + [repair_reserve $name]) / $repair_util)}]
+    return [expr {min($area, $cells / $repair_floor)}]
 }
 
 proc largest_area {prefix} {
     set largest 0.0
     foreach group [[ord::get_db_block] getGroups] {
         if {[string match ${prefix}_* [$group getName]]} {
-            set largest [expr {max($largest, [group_area [$group getName]])}]
+            set largest [expr {max($largest, [fence_area [$group getName]])}]
         }
     }
     return $largest
@@ -189,24 +241,24 @@ foreach library [$db getLibs] {
 # The stream fences span their slice's width, against the die edge. What
 # the south strip gains by rounding to the slice grid stays free between
 # the fence and the slice, for repeaters and clock buffers.
-set mem_height   [grid_up [expr {[largest_area mem] / ($target_util * $slice_width)}] $kit_row_height]
-set res_height   [grid_up [expr {[largest_area res] / ($target_util * $slice_width)}] $kit_row_height]
+set mem_height   [grid_up [expr {[largest_area mem] / $slice_width}] $kit_row_height]
+set res_height   [grid_up [expr {[largest_area res] / $slice_width}] $kit_row_height]
 set slice_pitch  [grid_up [expr {$slice_width + $channel}] $slice_grid_x]
-set row_x        [grid_up $west_strip $slice_grid_x]
 set row_y        [grid_up [expr {$mem_height + $slice_halo}] $slice_grid_y]
-set row_end      [expr {$row_x + ($slice_count - 1) * $slice_pitch + $slice_width}]
 set die_height   [grid_up [expr {$row_y + $slice_height + $slice_halo + $res_height}] $kit_row_height]
+
+# The west strip is the west fence and one channel, which holds the first
+# slice's link and stage bands.
+set west_width   [grid_up [expr {[fence_area west] / $die_height}] $site_width]
+set row_x        [grid_up [expr {$west_width + $channel}] $slice_grid_x]
+set row_end      [expr {$row_x + ($slice_count - 1) * $slice_pitch + $slice_width}]
 set keepout_side [grid_up [expr {$die_height * $keepout_share}] $kit_row_height]
 set east_width   [grid_up [expr {max($east_column, $keepout_side + $slice_halo)}] $site_width]
 set die_width    [grid_up [expr {$row_end + $east_width}] $site_width]
-set west_width   [grid_up [expr {[group_area west] / ($target_util * $die_height)}] $site_width]
 set band_x       [expr {$row_x - $channel}]
 
 if {$slice_pitch - $slice_width > $channel_max} {
     error "channel of [expr {$slice_pitch - $slice_width}] um is over $channel_max um"
-}
-if {$west_width > $band_x} {
-    error "west fence of $west_width um does not fit the west strip"
 }
 
 initialize_floorplan -site $kit_site \
@@ -297,8 +349,8 @@ proc fence {name box} {
 }
 
 proc band_height {name width} {
-    global target_util kit_row_height
-    return [grid_up [expr {[group_area $name] / ($target_util * $width)}] $kit_row_height]
+    global kit_row_height
+    return [grid_up [expr {[fence_area $name] / $width}] $kit_row_height]
 }
 
 fence west [list 0 0 $west_width $die_height]
@@ -341,15 +393,26 @@ puts $report [format "%-16s %10.3f" channel        [expr {$slice_pitch - $slice_
 puts $report [format "%-16s %10.3f" east_column    [expr {$die_width - $row_end}]]
 puts $report [format "%-16s %10.3f" keepout_side   $keepout_side]
 puts $report ""
-puts $report [format "%-10s %7s %10s %10s %6s" region cells "cell um2" "row um2" util]
+
+# Cells as synthesized, after the swap and with the repair reserve
+puts $report [format "%-10s %7s %9s %9s %9s %9s %6s %6s %6s" \
+    region cells "cell um2" "scan um2" "reserve" "row um2" start scan plan]
 foreach group [$block getGroups] {
     set name [$group getName]
     set rows 0.0
     foreach box [[$group getRegion] getBoundaries] {
         set rows [expr {$rows + [ord::dbu_to_microns [$box getDX]] * [ord::dbu_to_microns [$box getDY]]}]
     }
-    puts $report [format "%-10s %7d %10.1f %10.1f %5.1f%%" $name [llength [$group getInsts]] \
-        [group_area $name] $rows [expr {100.0 * [group_area $name] / $rows}]]
+    set cells 0.0
+    foreach inst [$group getInsts] {
+        set master [$inst getMaster]
+        set cells [expr {$cells + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    }
+    set swapped [group_area $name]
+    set reserve [repair_reserve $name]
+    puts $report [format "%-10s %7d %9.1f %9.1f %9.1f %9.1f %5.1f%% %5.1f%% %5.1f%%" $name \
+        [llength [$group getInsts]] $cells $swapped $reserve $rows [expr {100.0 * $cells / $rows}] \
+        [expr {100.0 * $swapped / $rows}] [expr {100.0 * ($swapped + $reserve) / $rows}]]
 }
 close $report
 

@@ -1,5 +1,5 @@
 # ============================================================================
-# slice_floorplan_good.def: small slice floorplan at the target
+# slice_floorplan_good.def: small slice floorplan at the target after the swap
 # ============================================================================
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
@@ -7,7 +7,7 @@ BUSBITCHARS "[]" ;
 DESIGN sge_slice ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 40000 40000 ) ;
-ROW ROW_0 asap7sc7p5t 10000 0 FS DO 230 BY 1 STEP 54 0 ;
+ROW ROW_0 asap7sc7p5t 10000 0 FS DO 292 BY 1 STEP 54 0 ;
 COMPONENTS 10 ;
     - u_bank_0 fakeregfile_128x64 + FIXED ( 0 3000 ) FN ;
     - u_bank_1 fakeregfile_128x64 + FIXED ( 31640 3000 ) N ;
