@@ -9,6 +9,8 @@
     "rtl/sge_apb_regs.sv",
     "rtl/sge_job_dist.sv",
     "rtl/sge_axis_slice.sv",
+    "rtl/sge_link_port.sv",
+    "rtl/sge_link_slice.sv",
     "rtl/sge_link_pipe.sv",
     "rtl/sge_ingest.sv",
     "rtl/sge_slice_ctrl.sv",

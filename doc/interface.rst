@@ -152,7 +152,7 @@ A slice's job ends when it has taken the job's last line from the memory
 stream and sent the result beat with ``tlast``. ``job_busy[<i>]`` falls in
 the cycle after ``job_done[<i>]`` pulses. The memory stream and the
 selection link of a slice accept nothing while it has no job. While it has
-one, the top's register stages can take up to two lines and four selection
+one, the top's register stages can take up to two lines and five selection
 beats ahead of the slice. Once the slice has taken the last line or
 selection beat of its job, these can already belong to the next job. They
 are held in order and go to that job when it starts.

@@ -401,7 +401,7 @@ job above 2,048 rows, is dropped from the register and sets ERRORS.JOB.
 
 The memory register slice accepts lines while the stage holds a job, and the
 link pipeline accepts beats while ``job_busy[i]`` is high. Their entries
-can therefore hold up to two lines and four selection beats ahead of the
+can therefore hold up to two lines and five selection beats ahead of the
 slice, as the Tamarack-SGE interface, section 2.5, allows.
 
 The slice ends its job once the ``tlast`` beat has entered the result

@@ -20,45 +20,59 @@ module sge_link_pipe (
   input  logic         out_ready
 );
 
-  localparam int WIDTH = 137;
+  localparam int WIDTH   = 137;
+  localparam int CREDITS = 4;
 
-  logic [WIDTH-1:0] middle_data;
-  logic             middle_valid;
-  logic             middle_ready;
+  // The two stages lie up to a row's length apart, and every signal between
+  // them runs from a flop in one stage straight to a flop in the other. The
+  // port stage sends a beat only against a credit for a free slice stage
+  // entry. A credit comes back four cycles after it is spent, so four entries
+  // keep full rate. With the port stage's held entry, up to five beats wait
+  // ahead of the slice.
+  logic [WIDTH-1:0] link_data;
+  logic             link_valid;
+  logic             link_credit;
 
+  // ==========================================================================
   // port stage, west strip
-  sge_axis_slice #(
-    .WIDTH (WIDTH)
+  // ==========================================================================
+  sge_link_port #(
+    .WIDTH   (WIDTH),
+    .CREDITS (CREDITS)
   ) u_port_stage (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .accept    (accept),
-    .pause     (throttle),
-    .in_data   ({in_last, in_keep, in_data}),
-    .in_valid  (in_valid),
-    .in_ready  (in_ready),
-    .out_data  (middle_data),
-    .out_valid (middle_valid),
-    .out_ready (middle_ready)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .accept      (accept),
+    .throttle    (throttle),
+    .in_data     (in_data),
+    .in_keep     (in_keep),
+    .in_last     (in_last),
+    .in_valid    (in_valid),
+    .in_ready    (in_ready),
+    .link_data   (link_data),
+    .link_valid  (link_valid),
+    .link_credit (link_credit)
   );
 
-  // Both stages have a registered ready, so the long wire to the slice is a
-  // full cycle in each direction.
-  sge_axis_slice #(
-    .WIDTH (WIDTH)
+  // ==========================================================================
+  // slice stage, channel beside the slice
+  // ==========================================================================
+  sge_link_slice #(
+    .WIDTH   (WIDTH),
+    .CREDITS (CREDITS)
   ) u_slice_stage (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .accept    (1'b1),
-    .pause     (1'b0),
-    .in_data   (middle_data),
-    .in_valid  (middle_valid),
-    .in_ready  (middle_ready),
-    .out_data  ({out_last, out_keep, out_data}),
-    .out_valid (out_valid),
-    .out_ready (out_ready)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .link_data   (link_data),
+    .link_valid  (link_valid),
+    .link_credit (link_credit),
+    .out_data    (out_data),
+    .out_keep    (out_keep),
+    .out_last    (out_last),
+    .out_valid   (out_valid),
+    .out_ready   (out_ready)
   );
 
 endmodule

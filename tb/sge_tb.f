@@ -11,6 +11,8 @@ rtl/sge_ingest.sv
 rtl/sge_job_dist.sv
 rtl/sge_lane.sv
 rtl/sge_link_pipe.sv
+rtl/sge_link_port.sv
+rtl/sge_link_slice.sv
 rtl/sge_mapper.sv
 rtl/sge_packer.sv
 rtl/sge_read_xbar.sv

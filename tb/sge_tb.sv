@@ -20,7 +20,7 @@ module sge_tb;
   localparam int     RUN_LIMIT      = 400000;
   localparam int     RESIDENT_WAIT  = 8;
   localparam int     STAGE_DEPTH    = 2;    // lines a memory register stage holds ahead of its slice
-  localparam int     LINK_DEPTH     = 4;    // beats a selection link pipeline holds ahead of its slice
+  localparam int     LINK_DEPTH     = 5;    // beats a selection link pipeline holds ahead of its slice
   localparam int     APB_TIMEOUT    = 40;
   localparam real    APB_PERIOD_NS  = 10.0;
   localparam longint NEVER          = 64'h7fff_ffff_ffff_ffff;
