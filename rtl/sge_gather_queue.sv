@@ -5,7 +5,7 @@
 module sge_gather_queue
   import sge_pkg::*;
 #(
-  parameter int DEPTH = 16
+  parameter int DEPTH = 20
 )
 (
   input  logic                                  clk,
