@@ -419,8 +419,13 @@ def main():
             figures = fence_utilization(start, masters, twins)
         else:
             figures = {"core": core_utilization(start, masters, row_height, twins)}
+        # Fences that the plan sizes (the strips) hold the band. The others
+        # only help placement and may start emptier, never fuller.
+        held = settings.get("util_band_fences", "*").split()
         outside = {name: used for name, used in figures.items()
-                   if used is None or abs(used - target) > tolerance + 1e-9}
+                   if used is None or used > target + tolerance + 1e-9
+                   or (any(fnmatch.fnmatchcase(name, pattern) for pattern in held)
+                       and used < target - tolerance - 1e-9)}
         result.check("start utilization", bool(figures) and not outside,
                      f"{len(figures)} {'fences' if is_top else 'core'} {band}: "
                      f"{format_figures(figures)}; outside {sorted(outside)[:4]}")

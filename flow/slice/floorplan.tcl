@@ -21,8 +21,14 @@ set dbu   [$block getDbUnitsPerMicron]
 set cell_area  0.0
 set bank_area  0.0
 set banks      {}
+# Flops are counted at their scan twins' area, since the swap follows the
+# floorplan and the 62% start holds for the swapped netlist.
+set db [ord::get_db]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[dict exists $kit_scan_twins [$master getName]]} {
+        set master [$db findMaster [dict get $kit_scan_twins [$master getName]]]
+    }
     set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     if {[$master getName] eq $bank_master} {
         lappend banks $inst

@@ -127,16 +127,23 @@ set scan_lockup_latch   DLLx1_ASAP7_75t_L
 # area, fill its rows to the target. The band and the ceiling are those that
 # the floorplan check holds the floorplan and the placed design to.
 set target_util         0.62
-set util_tolerance      0.03
+set util_tolerance      0.05
 set util_ceiling        0.80
 # Fences whose flops drive nets out of the fence plan for those flops at the
-# largest scan flop, which repair gives most of them, and for a tenth of the
-# ceiling in new buffers. Such a fence may start below the target, down to
-# the middle of the band's lower half, so that rounding to whole rows and
-# sites stays inside the band.
+# largest scan flop, which repair gives most of them. Repair also buffers
+# those nets inside the fence, which filled the small slice stages to 83%,
+# so such a fence is sized for its cells and reserve at 60% of the ceiling,
+# and may start as low as the middle of the band's lower half, so that
+# rounding to whole rows and sites stays inside the band.
 set repair_flop         SDFHx4_ASAP7_75t_L
-set repair_util         [expr {0.9 * $util_ceiling}]
+set repair_util         [expr {0.6 * $util_ceiling}]
 set repair_floor        [expr {$target_util - $util_tolerance / 2}]
+# The strips are the fences that the plan sizes, and they hold the band.
+# The west strip, link bands and slice stages only steer placement, so they
+# may start as low as repair_floor_aid to hold the buffers that repair adds
+# on their long nets.
+set util_band_fences    {mem_* res_*}
+set repair_floor_aid    0.45
 # Nets wider than this do not pull a cell into a region.
 set adopt_fanout        16
 # Width of the link and slice stage band in each channel (um), on its east

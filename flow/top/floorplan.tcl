@@ -210,10 +210,14 @@ proc repair_reserve {name} {
 # reserve would take it past the repair plan. The fence then grows, but
 # never so far that it starts under the repair floor.
 proc fence_area {name} {
-    global target_util repair_util repair_floor
+    global target_util repair_util repair_floor repair_floor_aid util_band_fences
     set cells [group_area $name]
     set area [expr {max($cells / $target_util, ($cells + [repair_reserve $name]) / $repair_util)}]
-    return [expr {min($area, $cells / $repair_floor)}]
+    set floor $repair_floor_aid
+    foreach pattern $util_band_fences {
+        if {[string match $pattern $name]} { set floor $repair_floor }
+    }
+    return [expr {min($area, $cells / $floor)}]
 }
 
 proc largest_area {prefix} {
