@@ -176,6 +176,17 @@ sim: $(BUILD)/sim/icg_lvt.v
 	done | tee $(BUILD)/sim/summary.txt
 	@! grep -qv 'BENCH PASS' $(BUILD)/sim/summary.txt
 
+# ============================================================================
+# Layout pictures
+# ============================================================================
+.PHONY: pictures
+pictures:
+	@mkdir -p doc/images
+	PICTURE_DEF=$(SLICE_DIR)/3_place.def PICTURE_PNG=doc/images/sge_slice_placed.png PICTURE_RESOLUTION=0.4 \
+	    QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl
+	PICTURE_DEF=$(BUILD)/sge_top/placed.def PICTURE_PNG=doc/images/sge_top_placed.png PICTURE_RESOLUTION=1.0 \
+	    PICTURE_LEFS=$(SLICE_DIR)/sge_slice.lef QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl
+
 .PHONY: clean-slice
 clean-slice:
 	rm -rf $(SLICE_DIR)
