@@ -80,13 +80,18 @@ module sge_lane
 
   assign part_value = part_valid && !part_job_end;
 
+  // Each byte is decoded from its own index rather than written through a
+  // variable part select, which synthesis turns into a shift by a negative
+  // amount that Verilator misreads in the written netlist. Byte b wins a tie.
   always_comb begin
-    assembled = assembly;
-    if (part_byte_a_en) begin
-      assembled[8*part_byte_a_index +: 8] = part_field[7:0];
-    end
-    if (part_byte_b_en) begin
-      assembled[8*part_byte_b_index +: 8] = part_byte_b;
+    for (int index = 0; index < 4; index++) begin
+      if (part_byte_b_en && (part_byte_b_index == 2'(index))) begin
+        assembled[8*index +: 8] = part_byte_b;
+      end else if (part_byte_a_en && (part_byte_a_index == 2'(index))) begin
+        assembled[8*index +: 8] = part_field[7:0];
+      end else begin
+        assembled[8*index +: 8] = assembly[8*index +: 8];
+      end
     end
   end
 
