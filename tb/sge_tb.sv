@@ -434,6 +434,19 @@ module sge_tb;
     stage_beat_delay.push_back(delay);
   endfunction
 
+  // A beat with every slot's data given and any keep pattern. Slots whose
+  // keep bit is 0 carry in-range rows on purpose, so that a design which
+  // reads them as present gives a visible order error.
+  function automatic void stage_beat_slots(input position_t slots[8], input logic [7:0] keep, input int delay);
+    logic [127:0] data;
+
+    foreach (slots[k])
+      data[16 * k +: 16] = slots[k];
+    stage_beat_data.push_back(data);
+    stage_beat_keep.push_back(keep);
+    stage_beat_delay.push_back(delay);
+  endfunction
+
   // The staged positions as full beats, the last one partial.
   function automatic void stage_pack(input int delay);
     position_t beat[$];
@@ -1245,6 +1258,25 @@ module sge_tb;
     $display("CHECK latency: %0d values, worst %0d cycles, limit %0d", latency_samples, worst, LATENCY_LIMIT);
   endtask
 
+  function automatic void bss_short_beats(input int slice, input int rows, input int beat_size);
+    job_t      job;
+    position_t beat[$];
+    int        row;
+
+    job = make_job(FORMAT_BSS, 0, rows);
+    stage_bss(job);
+    row = $urandom_range(3);
+    while (row < rows) begin
+      beat = {};
+      for (int k = 0; k < beat_size && row < rows; k++) begin
+        beat.push_back(row[15:0]);
+        row += $urandom_range(3, 1);
+      end
+      stage_beat(beat, 0);
+    end
+    void'(submit(slice, job, 1'b0));
+  endfunction
+
   task automatic test_bss();
     int sizes [SLICES] = '{2048, 1024, 1000, 100, 8, 2047, 64, 1};
 
@@ -1254,7 +1286,14 @@ module sge_tb;
     for (int s = 0; s < SLICES; s++)
       void'(random_bss(s, sizes[(s + 3) % SLICES], 30, 0, 1'b0));
     drain(30000);
-    $display("CHECK bss: N = 2048, 1024, 1000, 100, 8, 2047, 64 and 1, every value and then 30%%, %0d values compared",
+
+    // Beats of one to seven values put both halves of one value, which
+    // share a lane, into one scheduler window. The lines follow the
+    // positions, so the window is full when they become resident.
+    for (int s = 0; s < SLICES; s++)
+      bss_short_beats(s, sizes[(s + 5) % SLICES] < 64 ? 300 : sizes[(s + 5) % SLICES], s % 7 + 1);
+    drain(30000);
+    $display("CHECK bss: N = 2048, 1024, 1000, 100, 8, 2047, 64 and 1, every value, then 30%%, then beats of 1 to 7 values, %0d values compared",
              values_checked);
   endtask
 
@@ -1514,12 +1553,18 @@ module sge_tb;
       void'(random_bss(s, 600, 50, 0, 1'b0));
     end
     drain(60000);
+
+    // every row selected, so that stalled beats fill all four rows and spill
+    for (int s = 0; s < SLICES; s++)
+      void'(random_for(s, 0, 1024, 2 + s, 100, 0, 1'b0));
+    drain(60000);
     for (int s = 0; s < SLICES; s++) begin
       $display("slice %0d: %0d cycles of sel_ready low behind a stalled result stream", s, sel_pushback[s]);
       if (sel_pushback[s] == 0)
         fail($sformatf("slice %0d: no selection back-pressure seen", s));
     end
-    $display("CHECK backpressure: %0d values in order under random and long res_tready stalls", values_checked);
+    $display("CHECK backpressure: %0d values in order under random and long res_tready stalls, at 25%%, 50%% and 100%% selected",
+             values_checked);
   endtask
 
   task automatic test_errors();
@@ -1539,6 +1584,17 @@ module sge_tb;
     stage_beat(beat, 0);
     beat = {22, 30, 40};
     stage_beat(beat, 0);
+    void'(submit(0, job, 1'b0));
+
+    // ORDER within one beat, with gaps in keep and beside RANGE
+    job = make_job(FORMAT_FOR, 0, 1024);
+    widths = {12};
+    stage_for(job, widths);
+    stage_beat_slots('{10, 500, 20, 600, 30, 40, 700, 50}, 8'b1011_0101, 0);
+    stage_beat_slots('{60, 55, 70, 70, 80, 2000, 90, 90}, 8'hFF, 0);
+    stage_beat_slots('{1000, 1001, 1002, 1003, 1004, 1005, 90, 1006}, 8'b0100_0000, 0);
+    stage_beat_slots('{5, 6, 7, 8, 9, 11, 88, 120}, 8'b1100_0000, 0);
+    stage_beat_slots('{130, 125, 3000, 140, 140, 150, 145, 160}, 8'hFF, 0);
     void'(submit(0, job, 1'b0));
 
     // RANGE
