@@ -4,7 +4,7 @@
 
 CI_DIR        := $(BUILD)/ci
 CI_JOBS       ?= 4
-CI_CHECKS     ?= lock,design,bench
+CI_CHECKS     ?= lock,design,bench,mutants
 SIGNOFF       ?= signoff
 SIGNOFF_RUN    = $(SIGNOFF) run -j 4
 

@@ -22,6 +22,7 @@ r03     edbe9f5  top    placement, trial       -465.4    -19,600      not run   
 r04     0cd7098  slice  placement              -15.9     -188.6       not run   not run   none   79,937
 r04     0cd7098  top    placement              +38.2     0            not run   not run   none   47,537
 r05     various  slice  testbench workload     none      none         none      none      none   none
+r06     cf8bcd1  both   mutant check           none      none         none      none      none   none
 ======  =======  =====  =====================  ========  ===========  ========  ========  =====  ======
 
 The records are:
@@ -31,3 +32,4 @@ The records are:
 - r03_top_trial_placement.rst: the top placed by data flow, first misses
 - r04_first_placed_levels.rst: both levels placed by the committed flow
 - r05_gather_rate.rst: the gather queue's depth and the gather rate
+- r06_mutants.rst: the first mutant check, its baseline fault and survivors
