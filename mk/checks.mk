@@ -2,23 +2,23 @@
 # checks.mk: equivalence and slack of the placed levels
 # ============================================================================
 
-.PHONY: eqcheck eqcheck-slice eqcheck-top slack-slice slack-top check-slack-selftest
+.PHONY: equiv equiv-slice equiv-top slack-slice slack-top check-slack-selftest
 
 # ============================================================================
 # Equivalence with the RTL
 # ============================================================================
-eqcheck-slice: $(SLICE_DIR)/3_place.odb
+equiv-slice: $(SLICE_DIR)/3_place.odb
 	$(EQUIV_SLICE)
 
-eqcheck-top: $(TOP_DIR)/placed.odb
+equiv-top: $(TOP_DIR)/placed.odb
 	$(EQUIV_TOP)
 
 # The top is tried even when the slice fails, and the target fails unless
 # both prove.
-eqcheck:
+equiv:
 	@rm -f $(EQUIV_ROOT)/$(SLICE)/result.txt $(EQUIV_ROOT)/$(TOP)/result.txt
 	@status=0; \
-	for level in slice top; do $(MAKE) --no-print-directory eqcheck-$$level || status=1; done; \
+	for level in slice top; do $(MAKE) --no-print-directory equiv-$$level || status=1; done; \
 	cat $(EQUIV_ROOT)/$(SLICE)/result.txt $(EQUIV_ROOT)/$(TOP)/result.txt 2>/dev/null; \
 	exit $$status
 

@@ -143,5 +143,5 @@ ci-floorplan-top: ci-place-top
 # ============================================================================
 # Both levels are proved, and the step fails unless both pass.
 ci-equivalence: ci-place-slice ci-place-top
-	$(MAKE) --no-print-directory eqcheck > $(CI_DIR)/equivalence.log 2>&1
+	$(MAKE) --no-print-directory equiv > $(CI_DIR)/equivalence.log 2>&1
 	@touch $(CI_DIR)/equivalence.pass
