@@ -136,13 +136,13 @@ value, and with every earlier present position of its beat that is below
 position that is not an ORDER error and not below ``job_rows`` is a RANGE
 error. An out-of-order position is never above the last position that gave
 a value, so comparing with it gives the same verdict as comparing with
-positions that gave a value alone. An error event is raised in the cycle in
-which its position leaves the buffer, and the position gives no gather.
+positions that gave a value alone. An error event is raised in the cycle after the one in which
+its position leaves the buffer, and the position gives no gather.
 
 2.5 Gather queue and scheduler rule
 -----------------------------------
 
-The gather queue holds 16 gathers, and entries 0 to ``LANES - 1`` are the
+The gather queue holds 20 gathers, and entries 0 to ``LANES - 1`` are the
 scheduling window, read by the scheduler straight from the entry flops. The
 mapper delivers up to eight gathers a cycle, compacted towards slot 0. Its
 word is accepted whole, and only when the stored count plus the word's

@@ -53,6 +53,7 @@ module sge_gather_queue
     logic [12:0]                  last_line;
     logic [$clog2(LANES)-1:0]     lane;
     logic                         resident;
+    logic                         valid;
   } entry_t;
 
   entry_t [DEPTH-1:0]    entry;
@@ -66,6 +67,8 @@ module sge_gather_queue
 
   logic   [3:0]          in_count;
   logic                  accept;
+  logic   [COUNT_BITS:0] filled;
+  logic   [12:0]         lines_seen;
   logic   [COUNT_BITS-1:0] taken;
   logic   [COUNT_BITS-1:0] count_next;
 
@@ -73,12 +76,21 @@ module sge_gather_queue
   // Residency
   // ==========================================================================
 
-  // A line counts as resident one cycle after lines_done covers it, so a
-  // gather never reads a bank in the cycle its line is written.
+  // A line counts as resident two cycles after lines_done covers it, so a
+  // gather never reads a bank in the cycle its line is written. The local
+  // copy of the line count keeps ingest's counter off the window's inputs.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lines_seen <= '0;
+    end else begin
+      lines_seen <= lines_done;
+    end
+  end
+
   always_comb begin
     for (int e = 0; e < DEPTH; e++) begin
       held[e]          = entry[e];
-      held[e].resident = entry[e].resident | (entry[e].last_line < lines_done);
+      held[e].resident = entry[e].resident | (entry[e].last_line < lines_seen);
     end
     for (int j = 0; j < 8; j++) begin
       arriving[j].gather    = in_gather[j];
@@ -88,7 +100,8 @@ module sge_gather_queue
       arriving[j].line_b    = in_line_b[j];
       arriving[j].last_line = in_last_line[j];
       arriving[j].lane      = in_lane[j];
-      arriving[j].resident  = in_gather[j].job_end | (in_last_line[j] < lines_done);
+      arriving[j].resident  = in_gather[j].job_end | (in_last_line[j] < lines_seen);
+      arriving[j].valid     = 1'b1;
     end
   end
 
@@ -103,8 +116,20 @@ module sge_gather_queue
     end
   end
 
-  assign accept   = (|in_valid) & ((COUNT_BITS+1)'(count) + (COUNT_BITS+1)'(in_count) <= (COUNT_BITS+1)'(DEPTH));
-  assign in_ready = accept | ~(|in_valid);
+  // The mapper is offered room for a whole beat from a flop, so the grant
+  // count never reaches the mapper's enables in the same cycle.
+  logic                  room;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      room <= 1'b1;
+    end else begin
+      room <= count_next <= COUNT_BITS'(DEPTH - 8);
+    end
+  end
+
+  assign accept   = (|in_valid) & room;
+  assign in_ready = room;
 
   // Rotate the arrivals by the stored count in three steps, so that slot
   // count + j of the extended list holds arrival j.
@@ -122,6 +147,10 @@ module sge_gather_queue
     end
   end
 
+  // Valid flags follow the filled length, so the window's valid bits come
+  // straight from flops and no count compare sits in the grant loop.
+  assign filled = (COUNT_BITS+1)'(count) + (accept ? (COUNT_BITS+1)'(in_count) : '0);
+
   always_comb begin
     for (int e = 0; e < SPAN; e++) begin
       if (e < DEPTH && COUNT_BITS'(e) < count) begin
@@ -129,6 +158,7 @@ module sge_gather_queue
       end else begin
         extended[e] = rotated[e % 8];
       end
+      extended[e].valid = (COUNT_BITS+1)'(e) < filled;
     end
   end
 
@@ -168,6 +198,11 @@ module sge_gather_queue
 
   always_ff @(posedge clk) begin
     entry <= entry_next;
+    if (!rst_n) begin
+      for (int e = 0; e < DEPTH; e++) begin
+        entry[e].valid <= 1'b0;
+      end
+    end
   end
 
   // ==========================================================================
@@ -176,7 +211,7 @@ module sge_gather_queue
 
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
-      window_valid[i]    = COUNT_BITS'(i) < count;
+      window_valid[i]    = entry[i].valid;
       window_resident[i] = entry[i].resident;
       window_gather[i]   = entry[i].gather;
       window_mask_a[i]   = entry[i].mask_a;

@@ -54,6 +54,7 @@ module sge_ingest
   logic [LINE_BITS-1:0]         in_data;
   logic                         in_tlast;
   logic [12:0]                  in_line;
+  logic [ADDR_BITS-1:0]         in_address;
   logic                         in_header;
 
   logic                         active;
@@ -73,10 +74,11 @@ module sge_ingest
 
   always_ff @(posedge clk) begin
     if (accept) begin
-      in_data   <= mem_tdata;
-      in_tlast  <= mem_tlast;
-      in_line   <= accepted;
-      in_header <= accept_header;
+      in_data    <= mem_tdata;
+      in_tlast   <= mem_tlast;
+      in_line    <= accepted;
+      in_address <= accepted[ADDR_BITS-1:0];
+      in_header  <= accept_header;
     end
   end
 
@@ -99,6 +101,12 @@ module sge_ingest
   logic [9:0]                   header_index_now;
   logic                         total_known_now;
   logic [12:0]                  total_now;
+  logic [10:0]                  table_limit;
+  logic [1:0]                   table_open_at;
+  logic                         last_block_held;
+  logic                         last_block_after;
+  logic                         header_single;
+  logic                         header_double;
 
   assign width_raw  = in_data[37:32];
   assign width_bad  = (width_raw == 6'd0) | (width_raw > 6'd32);
@@ -118,7 +126,7 @@ module sge_ingest
     if (header_now) begin
       header_line_now  = in_line + 13'(block_lines);
       header_index_now = header_index + 10'd1;
-      if (header_index + 10'd1 == blocks_total) begin
+      if (last_block_held) begin
         total_known_now = 1'b1;
         total_now       = in_line + 13'(block_lines);
       end
@@ -139,7 +147,6 @@ module sge_ingest
     end
   end
 
-  assign accept_header = (job_format == FORMAT_FOR) & (accepted == header_line_now) & (header_index_now != blocks_total);
 
   // ==========================================================================
   // Stream ready
@@ -155,9 +162,32 @@ module sge_ingest
   logic                         table_open_after;
   logic                         ready_next;
 
-  // A header of block b takes table entry b mod 16 from block b - 16.
-  assign table_open       = ~block_valid | ({1'b0, header_index_now} < {2'b00, block_oldest} + 11'd16);
-  assign table_open_after = ~block_valid | ({1'b0, header_index_now} + 11'd1 < {2'b00, block_oldest} + 11'd16);
+  // A header of block b takes table entry b mod 16 from block b - 16. Each
+  // test is made for the index as held and as advanced by a header in the
+  // input register, so the header's own decode stays off the compare.
+
+  assign table_limit      = {2'b00, block_oldest} + 11'd16;
+  assign table_open_at[0] = ~block_valid | ({1'b0, header_index} + 11'd1 < table_limit);
+  assign table_open_at[1] = ~block_valid | ({1'b0, header_index} + 11'd2 < table_limit);
+  assign table_open       = header_now ? table_open_at[0] : (~block_valid | ({1'b0, header_index} < table_limit));
+  assign table_open_after = header_now ? table_open_at[1] : table_open_at[0];
+
+  assign last_block_held  = (header_index + 10'd1 == blocks_total);
+  assign last_block_after = (header_index + 10'd2 == blocks_total);
+
+  // While a header sits in the input register, accepted is in_line + 1, so
+  // every compare against the next header or the job's end reduces to the
+  // block's line count.
+  assign header_single = (block_lines == 8'd1);
+  assign header_double = (block_lines == 8'd2);
+
+  always_comb begin
+    if (header_now) begin
+      accept_header = (job_format == FORMAT_FOR) & header_single & ~last_block_held;
+    end else begin
+      accept_header = (job_format == FORMAT_FOR) & (accepted == header_line) & (header_index != blocks_total);
+    end
+  end
 
   // A block takes a second line when BLOCK x width exceeds 448 bits, which
   // the width field of the line now on the stream shows in time for the
@@ -186,14 +216,26 @@ module sge_ingest
       next_line[taken]   = accepted + 13'(taken);
       // Line L overwrites line L - 128 in every bank.
       window_open[taken] = ~release_valid | ({1'b0, next_line[taken]} < {1'b0, release_line} + 14'd128);
-      if (taken == 1 && accept_header) begin
-        line_open[taken] = stream_multi_line | ((header_index_now + 10'd1 != blocks_total) & table_open_after);
-      end else if (total_known_now) begin
-        line_open[taken] = next_line[taken] < total_now;
-      end else if (next_line[taken] == header_line_now) begin
-        line_open[taken] = table_open;
+      if (header_now) begin
+        if (taken == 1 && job_format == FORMAT_FOR && header_single && !last_block_held) begin
+          line_open[taken] = stream_multi_line | (~last_block_after & table_open_at[1]);
+        end else if (last_block_held) begin
+          line_open[taken] = 8'(taken + 1) < block_lines;
+        end else if (taken == 0 ? header_single : header_double) begin
+          line_open[taken] = table_open_at[0];
+        end else begin
+          line_open[taken] = 1'b1;
+        end
       end else begin
-        line_open[taken] = 1'b1;
+        if (taken == 1 && accept_header) begin
+          line_open[taken] = stream_multi_line | (~last_block_held & table_open_at[0]);
+        end else if (total_known) begin
+          line_open[taken] = next_line[taken] < total;
+        end else if (next_line[taken] == header_line) begin
+          line_open[taken] = table_open;
+        end else begin
+          line_open[taken] = 1'b1;
+        end
       end
     end
   end
@@ -236,7 +278,9 @@ module sge_ingest
   logic                         last_expected;
 
   assign write_en   = in_valid;
-  assign write_addr = in_line[ADDR_BITS-1:0];
+  // The banks' write address has its own copy of the line's low bits, so the
+  // macro pins do not load the header arithmetic.
+  assign write_addr = in_address;
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
@@ -244,7 +288,13 @@ module sge_ingest
     end
   end
 
-  assign last_expected = total_known_now & (in_line + 13'd1 == total_now);
+  always_comb begin
+    if (header_now && last_block_held) begin
+      last_expected = header_single;
+    end else begin
+      last_expected = total_known & (in_line + 13'd1 == total);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

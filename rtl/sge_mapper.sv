@@ -66,6 +66,10 @@ module sge_mapper
   logic [1:0][7:0]              beat_keep;
   logic [1:0]                   beat_last;
   logic [1:0][STAMP_BITS-1:0]   beat_stamp;
+  logic [1:0][7:0][8:0]         beat_block;
+  logic [1:0][7:0][9:0]         beat_index;
+  logic [7:0][8:0]              sel_block;
+  logic [7:0][9:0]              sel_index;
   logic [1:0]                   beat_count;
   logic                         link_open;
 
@@ -76,6 +80,15 @@ module sge_mapper
   logic [7:0]                   passed;
 
   assign beat_accept = sel_valid & sel_ready;
+
+  // Block and index within the block are split off as a beat is taken, so
+  // the block size select stays off the header lookup.
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      sel_block[k] = 9'(sel_data[16*k +: 16] >> (7 + job_block));
+      sel_index[k] = sel_data[16*k +: 10] & ((10'd128 << job_block) - 10'd1);
+    end
+  end
 
   always_comb begin
     beat_count_next = beat_count - {1'b0, beat_pop} + {1'b0, beat_accept};
@@ -106,6 +119,8 @@ module sge_mapper
       beat_keep[0]  <= beat_keep[1];
       beat_last[0]  <= beat_last[1];
       beat_stamp[0] <= beat_stamp[1];
+      beat_block[0] <= beat_block[1];
+      beat_index[0] <= beat_index[1];
     end else begin
       beat_keep[0]  <= beat_keep[0] & ~passed;
     end
@@ -115,11 +130,15 @@ module sge_mapper
         beat_keep[0]  <= sel_keep;
         beat_last[0]  <= sel_last;
         beat_stamp[0] <= now;
+        beat_block[0] <= sel_block;
+        beat_index[0] <= sel_index;
       end else begin
         beat_data[1]  <= sel_data;
         beat_keep[1]  <= sel_keep;
         beat_last[1]  <= sel_last;
         beat_stamp[1] <= now;
+        beat_block[1] <= sel_block;
+        beat_index[1] <= sel_index;
       end
     end
   end
@@ -151,10 +170,14 @@ module sge_mapper
   logic [7:0][2:0]              rank;
   logic [7:0][9:0]              index;
   logic [7:0][5:0]              width;
+  logic [7:0][12:0]             product_low;
+  logic [7:0][11:0]             product_high;
+  logic [7:0]                   split_pair;
   logic [7:0]                   slot_valid_next;
   logic [7:0][15:0]             slot_position_next;
   logic [7:0][3:0]              slot_entry_next;
-  logic [7:0][9:0]              slot_index_next;
+  logic [7:0][12:0]             slot_low_next;
+  logic [7:0][11:0]             slot_high_next;
   logic [7:0][5:0]              slot_width_next;
 
   assign head_valid = (beat_count != 2'd0);
@@ -164,9 +187,43 @@ module sge_mapper
       position[k] = beat_data[0][16*k +: 16];
       present[k]  = head_valid & beat_keep[0][k];
       in_range[k] = position[k] < job_rows;
-      block[k]    = 9'(position[k] >> (7 + job_block));
-      index[k]    = position[k][9:0] & ((10'd128 << job_block) - 10'd1);
+      block[k]    = beat_block[0][k];
+      index[k]    = beat_index[0][k];
       width[k]    = header_width[block[k][3:0]];
+    end
+  end
+
+  // FOR bit offset within the block, as two partial products of the low
+  // and high width bits. They are formed before compaction, beside the
+  // order checks, and summed with the block's start in stage B.
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      product_low[k]  = 13'd64 + 13'(index[k]) * 13'(width[k][2:0]);
+      product_high[k] = 12'(index[k]) * 12'(width[k][5:3]);
+    end
+  end
+
+  // BSS split test on the low six address bits. Two bytes N apart share a
+  // bank at two lines when the distance carries them into another line and
+  // their bank bits agree.
+  logic       stride_high;
+  logic [5:0] stride_low;
+
+  assign stride_high = |stride_1[12:6];
+  assign stride_low  = stride_1[5:0];
+
+  always_comb begin
+    logic [5:0] first_low;
+    logic [5:0] third_low;
+    logic [6:0] second_sum;
+    logic [6:0] fourth_sum;
+    for (int k = 0; k < 8; k++) begin
+      first_low     = position[k][5:0];
+      third_low     = position[k][5:0] + stride_2[5:0];
+      second_sum    = {1'b0, first_low} + {1'b0, stride_low};
+      fourth_sum    = {1'b0, third_low} + {1'b0, stride_low};
+      split_pair[k] = ((second_sum[6] | stride_high) & (second_sum[5:3] == first_low[5:3]))
+                    | ((fourth_sum[6] | stride_high) & (fourth_sum[5:3] == third_low[5:3]));
     end
   end
 
@@ -214,8 +271,23 @@ module sge_mapper
   assign beat_pop   = head_valid & beat_clear;
   assign load_a     = stage_a_free & head_valid & ((|forward) | (beat_clear & beat_last[0]));
 
-  assign err_order = |(passed & order_error);
-  assign err_range = |(passed & ~order_error & ~in_range);
+  // The error events are counted a cycle late, from registered copies of
+  // each position's verdict, to keep the header lookup off their path.
+  logic [7:0]                   passed_order;
+  logic [7:0]                   passed_range;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      passed_order <= '0;
+      passed_range <= '0;
+    end else begin
+      passed_order <= passed & order_error;
+      passed_range <= passed & ~order_error & ~in_range;
+    end
+  end
+
+  assign err_order = |passed_order;
+  assign err_range = |passed_range;
 
   always_comb begin
     logic [2:0] seen;
@@ -231,14 +303,16 @@ module sge_mapper
       slot_valid_next[s]    = 1'b0;
       slot_position_next[s] = '0;
       slot_entry_next[s]    = '0;
-      slot_index_next[s]    = '0;
+      slot_low_next[s]      = '0;
+      slot_high_next[s]     = '0;
       slot_width_next[s]    = '0;
       for (int k = 0; k < 8; k++) begin
         if (forward[k] && rank[k] == 3'(s)) begin
           slot_valid_next[s]    = 1'b1;
           slot_position_next[s] = slot_position_next[s] | position[k];
           slot_entry_next[s]    = slot_entry_next[s] | block[k][3:0];
-          slot_index_next[s]    = slot_index_next[s] | index[k];
+          slot_low_next[s]      = slot_low_next[s] | product_low[k];
+          slot_high_next[s]     = slot_high_next[s] | product_high[k];
           slot_width_next[s]    = slot_width_next[s] | width[k];
         end
       end
@@ -284,8 +358,10 @@ module sge_mapper
   logic [7:0]                   a_slot_valid;
   logic [7:0][15:0]             a_position;
   logic [7:0][3:0]              a_entry;
-  logic [7:0][9:0]              a_index;
+  logic [7:0][12:0]             a_low;
+  logic [7:0][11:0]             a_high;
   logic [7:0][5:0]              a_width;
+  logic                         a_split;
   logic                         a_last;
   logic [STAMP_BITS-1:0]        a_stamp;
   logic [2:0]                   a_phase;
@@ -306,8 +382,10 @@ module sge_mapper
       a_slot_valid <= slot_valid_next;
       a_position   <= slot_position_next;
       a_entry      <= slot_entry_next;
-      a_index      <= slot_index_next;
+      a_low        <= slot_low_next;
+      a_high       <= slot_high_next;
       a_width      <= slot_width_next;
+      a_split      <= (job_format == FORMAT_BSS) & (|(forward & split_pair));
       a_last       <= beat_clear & beat_last[0];
       a_stamp      <= beat_stamp[0];
       a_phase      <= '0;
@@ -324,24 +402,24 @@ module sge_mapper
   logic [7:0][31:0]             for_base;
   logic [7:0][5:0]              for_width;
   logic [7:0][12:0]             for_start;
-  logic [7:0][15:0]             for_bit;
+  logic [7:0][21:0]             for_bit;
+  logic [7:0][21:0]             for_bit_next;
   logic [7:0][12:0]             for_line;
   logic [7:0][12:0]             for_line_next;
   logic [7:0]                   for_cross;
   logic [7:0][2:0]              for_bank;
 
-  // The width was looked up in stage A, so the product starts from a
-  // register while the base and start line are looked up beside it.
   always_comb begin
     for (int s = 0; s < 8; s++) begin
       for_base[s]      = header_base[a_entry[s]];
       for_width[s]     = a_width[s];
       for_start[s]     = header_start[a_entry[s]];
-      for_bit[s]       = 16'd64 + a_index[s] * for_width[s];
-      for_line[s]      = for_start[s] + 13'(for_bit[s][15:9]);
+      for_bit[s]       = {for_start[s], 9'd0} + 22'(a_low[s]) + 22'({a_high[s], 3'd0});
+      for_bit_next[s]  = {for_start[s], 9'd0} + 22'(a_low[s]) + 22'({a_high[s], 3'd0}) + 22'd64;
+      for_line[s]      = for_bit[s][21:9];
       for_bank[s]      = for_bit[s][8:6];
       for_cross[s]     = (7'(for_bit[s][5:0]) + 7'(for_width[s])) > 7'd64;
-      for_line_next[s] = for_start[s] + 13'(for_bit[s][15:9]) + 13'(for_bank[s] == 3'd7);
+      for_line_next[s] = for_bit_next[s][21:9];
     end
   end
 
@@ -354,8 +432,9 @@ module sge_mapper
   logic [7:0][3:0][2:0]         byte_bank;
   logic [7:0][3:0][6:0]         byte_line;
 
+  assign split = a_split;
+
   always_comb begin
-    split = 1'b0;
     for (int s = 0; s < 8; s++) begin
       byte_address[s][0] = a_position[s][12:0];
       byte_address[s][1] = a_position[s][12:0] + stride_1;
@@ -364,12 +443,6 @@ module sge_mapper
       for (int b = 0; b < 4; b++) begin
         byte_bank[s][b] = byte_address[s][b][5:3];
         byte_line[s][b] = byte_address[s][b][12:6];
-      end
-      if (a_slot_valid[s] && byte_bank[s][0] == byte_bank[s][1] && byte_line[s][0] != byte_line[s][1]) begin
-        split = 1'b1;
-      end
-      if (a_slot_valid[s] && byte_bank[s][2] == byte_bank[s][3] && byte_line[s][2] != byte_line[s][3]) begin
-        split = 1'b1;
       end
     end
   end
@@ -536,16 +609,32 @@ module sge_mapper
 
   assign a_block = 9'(a_position[0] >> (7 + job_block));
 
-  // Oldest block that a waiting or future position may still look up.
+  // Oldest block that a waiting or future position may still look up. It
+  // is registered, so the header table is released a cycle late. Positions
+  // ascend, so the late value is never above the true one, and a new job
+  // starts from block 0.
+  logic                         block_valid_now;
+  logic [8:0]                   block_oldest_now;
+
   always_comb begin
-    block_valid  = 1'b1;
-    block_oldest = last_block;
+    block_valid_now  = 1'b1;
+    block_oldest_now = last_block;
     if (a_valid && a_slot_valid[0] && a_phase == 3'd0) begin
-      block_oldest = a_block;
+      block_oldest_now = a_block;
     end else if (head_has_good) begin
-      block_oldest = first_good_block;
+      block_oldest_now = first_good_block;
     end else if (positions_done) begin
-      block_valid  = 1'b0;
+      block_valid_now  = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || job_start) begin
+      block_valid  <= 1'b1;
+      block_oldest <= '0;
+    end else begin
+      block_valid  <= block_valid_now;
+      block_oldest <= block_oldest_now;
     end
   end
 

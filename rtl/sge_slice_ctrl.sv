@@ -117,17 +117,32 @@ module sge_slice_ctrl
 
   // Positions ascend, so the oldest waiting gather or position holds the
   // lowest line that may still be read. A BSS job fits the window whole.
+  // The release is registered and so frees lines a cycle late, which only
+  // holds ingest back. A new job starts with nothing released.
+  logic                         release_valid_now;
+  logic [12:0]                  release_line_now;
+
   always_comb begin
-    release_valid = 1'b0;
-    release_line  = '0;
+    release_valid_now = 1'b0;
+    release_line_now  = '0;
     if (format == FORMAT_FOR) begin
       if (queue_floor_valid) begin
-        release_valid = 1'b1;
-        release_line  = queue_floor_line;
+        release_valid_now = 1'b1;
+        release_line_now  = queue_floor_line;
       end else if (mapper_floor_valid) begin
-        release_valid = 1'b1;
-        release_line  = mapper_floor_line;
+        release_valid_now = 1'b1;
+        release_line_now  = mapper_floor_line;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || job_start) begin
+      release_valid <= 1'b1;
+      release_line  <= '0;
+    end else begin
+      release_valid <= release_valid_now;
+      release_line  <= release_line_now;
     end
   end
 
