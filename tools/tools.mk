@@ -21,7 +21,8 @@ LINT            = gatesyn lint --rules chip
 LINT_OURS       = $(foreach file,$(LINT_MODELS),--ours $(file))
 SIM             = poppy sim
 SIM_SEED       ?= 1
-SIM_FLAGS       = --seed $(SIM_SEED)
+SIM_THREADS    ?= 4
+SIM_FLAGS       = --seed $(SIM_SEED) --threads $(SIM_THREADS) --build-threads $(SIM_THREADS)
 
 # ----------------------------------------------------------------------------
 # Equivalence (eqcheck)
