@@ -1,5 +1,5 @@
 # ============================================================================
-# equiv.mk: eqcheck jobs for the placed netlists
+# equiv.mk: eqcheck jobs for the layout netlists
 # ============================================================================
 
 # eqcheck refuses a path through a symbolic link, and build is one, so every
@@ -15,7 +15,7 @@ EQUIV_REF      = gatesyn ref $(addprefix --lib ,$(EQUIV_LIBS)) -I $(dir $(RTL_PK
 # ----------------------------------------------------------------------------
 # One level
 # ----------------------------------------------------------------------------
-# Arguments: module, placed netlist, synthesis stages, clocks, control rule,
+# Arguments: module, layout netlist, synthesis stages, clocks, control rule,
 # reference options, netlist options.
 #
 # Scan outputs are taken off both sides, because the RTL ties them to zero
@@ -50,11 +50,14 @@ space := $(empty) $(empty)
 # ----------------------------------------------------------------------------
 # Levels
 # ----------------------------------------------------------------------------
-EQUIV_SLICE = $(call equiv_level,$(SLICE),$(SLICE_DIR)/3_place.v,$(SLICE_DIR)/synth/stages,clk,on,,)
+EQUIV_SLICE_NETLIST ?= $(SLICE_DIR)/6_final.v
+EQUIV_TOP_NETLIST   ?= $(TOP_DIR)/6_final.v
+
+EQUIV_SLICE = $(call equiv_level,$(SLICE),$(EQUIV_SLICE_NETLIST),$(SLICE_DIR)/synth/stages,clk,on,,)
 
 # The slices are boxes, compared at their pins. Their scan inputs carry the
 # top's chains in the netlist and zero in the RTL, so the netlist copy holds
 # them at zero. The slice's own proof, with scan_in free, shows that a slice
 # ignores them while scan_en is 0.
-EQUIV_TOP   = $(call equiv_level,$(TOP),$(TOP_DIR)/placed.v,$(TOP_DIR)/synth/stages,clk apb_pclk,off,\
+EQUIV_TOP   = $(call equiv_level,$(TOP),$(EQUIV_TOP_NETLIST),$(TOP_DIR)/synth/stages,clk apb_pclk,off,\
                   --blackbox $(SLICE),--tie-cell $(SLICE) --tie-pin scan_in)

@@ -23,6 +23,8 @@ SIM             = poppy sim
 SIM_SEED       ?= 1
 SIM_THREADS    ?= 4
 SIM_FLAGS       = --seed $(SIM_SEED) --threads $(SIM_THREADS) --build-threads $(SIM_THREADS)
+# Netlists run at zero delay, without their timing checks
+SIM_NETLIST_FLAGS = -nospecify
 
 # ----------------------------------------------------------------------------
 # Equivalence (eqcheck)
