@@ -1,16 +1,19 @@
 # ============================================================================
-# checks.mk: equivalence and slack of the placed levels
+# checks.mk: equivalence, slack and router checks of the levels
 # ============================================================================
 
-.PHONY: equiv equiv-slice equiv-top slack-slice slack-top check-slack-selftest
+.PHONY: equiv equiv-slice equiv-top slack-slice slack-top slack-routed-slice slack-routed-top \
+        check-slack-selftest
 
 # ============================================================================
 # Equivalence with the RTL
 # ============================================================================
-equiv-slice: $(SLICE_DIR)/3_place.odb
+# The routed netlists by default; EQUIV_SLICE_NETLIST and EQUIV_TOP_NETLIST
+# name another.
+equiv-slice: $(EQUIV_SLICE_NETLIST)
 	$(EQUIV_SLICE)
 
-equiv-top: $(TOP_DIR)/placed.odb
+equiv-top: $(EQUIV_TOP_NETLIST)
 	$(EQUIV_TOP)
 
 # The top is tried even when the slice fails, and the target fails unless
@@ -34,13 +37,49 @@ slack-slice:
 slack-top:
 	$(CHECK_SLACK) --level $(TOP) --report $(TOP_DIR)/place_timing.rpt
 
-# Each case is a report, a pending list and the exit that it must give.
+# Routed levels: setup at SS and hold at SS and FF, on extracted wires
+slack-routed-slice:
+	$(CHECK_SLACK) --level $(SLICE) --report $(SLICE_DIR)/reports/6_final_timing.rpt --checks setup,hold
+
+slack-routed-top:
+	$(CHECK_SLACK) --level $(TOP) --report $(TOP_DIR)/final_timing.rpt --checks setup,hold
+
+# Each case is a report, a pending list, the checks and the exit that it
+# must give.
 check-slack-selftest:
-	@for case in "met.rpt pending_other 0" "missed.rpt pending_listed 0" \
-	             "missed.rpt pending_other 1" "unconstrained.rpt pending_listed 1" \
-	             "truncated.rpt pending_listed 1" "absent.rpt pending_listed 1"; do \
+	@for case in "met.rpt pending_other setup 0" "missed.rpt pending_listed setup 0" \
+	             "missed.rpt pending_other setup 1" "unconstrained.rpt pending_listed setup 1" \
+	             "truncated.rpt pending_listed setup 1" "absent.rpt pending_listed setup 1" \
+	             "routed_met.rpt pending_other setup,hold 0" "hold_missed.rpt pending_other setup,hold 1" \
+	             "hold_missed.rpt pending_listed setup,hold 0" "no_hold.rpt pending_listed setup,hold 1"; do \
 	    set -- $$case; \
-	    $(CHECK_SLACK) --level $(SLICE) --report $(SLACK_CASES)/$$1 --pending $(SLACK_CASES)/$$2; \
+	    $(CHECK_SLACK) --level $(SLICE) --report $(SLACK_CASES)/$$1 --pending $(SLACK_CASES)/$$2 --checks $$3; \
+	    status=$$?; \
+	    if [ $$status -ne $$4 ]; then echo "$$1 with $$2 ($$3): exit $$status, but must be $$4"; exit 1; fi; \
+	    echo "$$1 with $$2 ($$3): exit $$status as it must"; \
+	done
+
+# ============================================================================
+# Router violations of the routed levels
+# ============================================================================
+CHECK_ROUTE  := python3 scripts/check_route_drc.py
+ROUTE_CASES  := tests/cases/check_route
+
+.PHONY: route-drc-slice route-drc-top check-route-selftest
+
+route-drc-slice:
+	$(CHECK_ROUTE) --level $(SLICE) --report $(SLICE_DIR)/reports/5_route_drc.rpt
+
+route-drc-top:
+	$(CHECK_ROUTE) --level $(TOP) --report $(TOP_DIR)/route_drc.rpt
+
+# Each case is a report, a pending list and the exit that it must give.
+check-route-selftest:
+	@for case in "clean.rpt pending_other 0" "violations.rpt pending_other 1" \
+	             "violations.rpt pending_listed 0" "garbled.rpt pending_listed 1" \
+	             "absent.rpt pending_listed 1"; do \
+	    set -- $$case; \
+	    $(CHECK_ROUTE) --level $(SLICE) --report $(ROUTE_CASES)/$$1 --pending $(ROUTE_CASES)/$$2; \
 	    status=$$?; \
 	    if [ $$status -ne $$3 ]; then echo "$$1 with $$2: exit $$status, but must be $$3"; exit 1; fi; \
 	    echo "$$1 with $$2: exit $$status as it must"; \

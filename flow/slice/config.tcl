@@ -42,6 +42,10 @@ set bank_master     fakeregfile_128x64
 set bank_gap        1.0
 set bank_halo       1.0
 set bank_south_room 0.6
+# Depth of the bank's pins from its edge, and the period over which the M3
+# and M5 tracks repeat (lcm of 0.036 and 0.048)
+set bank_pin_depth    0.024
+set bank_track_period 0.144
 
 # Pins by edge. West pins stay below the west bank column, where M4 is free.
 set pin_layer_ns    {M3 M5}
@@ -49,6 +53,8 @@ set pin_layer_we    {M4}
 set pin_west_low    2.0
 set pin_bank_gap    2.0
 set pin_corner_gap  1.0
+# Pins two tracks apart on M5 got vias whose M4 pads touched at the edge.
+set pin_min_tracks  4
 set clock_pin_layer M4
 
 # Taps
@@ -95,3 +101,26 @@ set place_density       0.70
 # and on these deep mapper paths a larger aim left more failing.
 set setup_margin        40.0
 set report_paths        10
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+# LVT buffers only, as for the flops and clock gates. Skew is bounded for the
+# port registers, which must stay within 30 ps of the mean arrival.
+set bank_clock_pins     {rclk wclk}
+set cts_root_buffer     BUFx12_ASAP7_75t_L
+set cts_buffers         {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts_max_skew        25.0
+set cts_max_slew        45.0
+set cts_setup_margin    20.0
+# Hold is aimed past zero because the slice's hold inside the top, timed
+# flat, came out some picoseconds worse than alone.
+set hold_margin         8.0
+
+# ============================================================================
+# Routing
+# ============================================================================
+set route_threads       8
+set clock_route_bottom  M4
+set route_adjustment    0.25
+set route_seed          1

@@ -115,13 +115,20 @@ set stack_height [expr {4 * $bank_height + 3 * $bank_gap}]
 set bank_bottom  [expr {$core_lly + $bank_south_room * ($core_ury - $core_lly - $stack_height)}]
 set bank_bottom  [expr {round($bank_bottom / $kit_row_height) * $kit_row_height}]
 
+# The mirrored column is moved east until its pins stand on the M3 and M5
+# tracks exactly as the east column's do. At the core's edge the pins next
+# to the bank's M4 supply bars could only be reached with a wire end inside
+# the bank, which broke the M4 spacing rules.
+set east_x  [expr {$core_urx - $bank_width}]
+set west_x  [expr {$core_llx + fmod($east_x - ($core_llx + $bank_width - $bank_pin_depth), $bank_track_period)}]
+
 foreach inst $banks index {0 1 2 3 4 5 6 7} {
     set row [expr {$index % 4}]
     set y [expr {$bank_bottom + $row * ($bank_height + $bank_gap)}]
     if {$index < 4} {
-        place_macro -macro_name [$inst getName] -location [list $core_llx $y] -orientation MY
+        place_macro -macro_name [$inst getName] -location [list $west_x $y] -orientation MY
     } else {
-        place_macro -macro_name [$inst getName] -location [list [expr {$core_urx - $bank_width}] $y] -orientation R0
+        place_macro -macro_name [$inst getName] -location [list $east_x $y] -orientation R0
     }
     $inst setPlacementStatus FIRM
     puts [format "floorplan: %-28s %s at (%.3f, %.3f)" [$inst getName] [$inst getOrient] \
@@ -164,7 +171,7 @@ set_io_pin_constraint -pin_names [port_names mem_*] -region bottom:*
 set_io_pin_constraint -pin_names [port_names res_*] -region top:*
 set_io_pin_constraint -pin_names $west_ports -region left:$pin_west_low-$pin_west_high
 place_pins -hor_layers $pin_layer_we -ver_layers $pin_layer_ns -corner_avoidance $pin_corner_gap \
-    -exclude right:*
+    -min_distance $pin_min_tracks -min_distance_in_tracks -exclude right:*
 
 # ============================================================================
 # Routing layers

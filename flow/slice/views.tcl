@@ -15,13 +15,21 @@ read_db $database
 read_views $corner
 
 # The constraints leave out the port driver in a view, since the model
-# would count its delay into every arc.
+# would count its delay into every arc. Behind a clock tree the port delays
+# follow the tree and the clock is propagated.
 set ::timing_view 1
+set routed [info exists ::env(VIEW_SPEF)]
+if {$routed} { set ::clock_tree_built 1 }
 read_sdc $sdc_file
 
 source $kit_dir/setRC.tcl
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+if {$routed} {
+    set_propagated_clock [all_clocks]
+    read_spef $::env(VIEW_SPEF)
+} else {
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+}
 
 # ============================================================================
 # Views
