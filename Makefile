@@ -9,6 +9,25 @@ SHELL       := /bin/bash
 include tools/tools.mk
 
 BUILD       := build
+
+# ============================================================================
+# Kit views for streaming
+# ============================================================================
+KIT_DIR      ?= /opt/orfs/flow/platforms/asap7
+KIT_LEFS     := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
+                $(KIT_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                $(KIT_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+                $(KIT_DIR)/lef/fakeregfile_128x64.lef
+KIT_GDS      := $(KIT_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+                $(KIT_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+# The register file has no layout in the kit and stays a black box.
+KIT_GDS_ARGS  = $(addprefix --lef ,$(KIT_LEFS)) $(addprefix --gds ,$(KIT_GDS)) \
+                --allow-empty 'fakeregfile_*'
+GDS_MERGE     = python3 flow/gds_merge.py --tech $(KIT_DIR)/KLayout/asap7.lyt
+
+# ============================================================================
+# Sources
+# ============================================================================
 RTL_PKG     := rtl/sge_pkg.sv
 RTL         := $(RTL_PKG) $(filter-out $(RTL_PKG),$(sort $(wildcard rtl/*.sv)))
 
@@ -37,11 +56,14 @@ SLICE_FLOW  := flow/kit.tcl flow/slice/config.tcl
 SLICE_ENV    = BUILD_DIR=$(abspath $(SLICE_DIR)) SLICE_SDC=$(abspath $(SLICE_SDC))
 SLICE_CORNERS := SS TT FF
 
-.PHONY: synth-slice floorplan-slice place-slice views-slice
+.PHONY: synth-slice floorplan-slice place-slice cts-slice route-slice gds-slice views-slice
 
 synth-slice:     $(SLICE_DIR)/synth/$(SLICE).v
 floorplan-slice: $(SLICE_DIR)/2_3_pdn.odb
 place-slice:     $(SLICE_DIR)/3_place.odb
+cts-slice:       $(SLICE_DIR)/4_cts.odb
+route-slice:     $(SLICE_DIR)/6_final.odb
+gds-slice:       $(SLICE_DIR)/6_final.gds
 views-slice:     $(SLICE_DIR)/$(SLICE).lef $(foreach corner,$(SLICE_CORNERS),$(SLICE_DIR)/$(SLICE)_$(corner).lib)
 
 # ----------------------------------------------------------------------------
@@ -87,26 +109,47 @@ $(SLICE_DIR)/3_place.odb: $(SLICE_DIR)/place.md5
 	$(SLICE_ENV) $(PNR) flow/slice/place.tcl 2>&1 | tee $(SLICE_DIR)/logs/3_place.log
 
 # ----------------------------------------------------------------------------
+# Clock tree, routing and GDS
+# ----------------------------------------------------------------------------
+$(SLICE_DIR)/cts.md5: $(SLICE_DIR)/3_place.odb FORCE
+	$(call stamp,$< $(SLICE_SDC) $(SLICE_FLOW) flow/slice/cts.tcl)
+
+$(SLICE_DIR)/4_cts.odb: $(SLICE_DIR)/cts.md5
+	$(SLICE_ENV) $(PNR) flow/slice/cts.tcl 2>&1 | tee $(SLICE_DIR)/logs/4_cts.log
+
+$(SLICE_DIR)/route.md5: $(SLICE_DIR)/4_cts.odb FORCE
+	$(call stamp,$< $(SLICE_SDC) $(SLICE_FLOW) flow/slice/route.tcl)
+
+$(SLICE_DIR)/6_final.odb $(SLICE_DIR)/6_final.def $(SLICE_DIR)/6_final.v $(SLICE_DIR)/6_final.spef &: $(SLICE_DIR)/route.md5
+	$(SLICE_ENV) $(PNR) flow/slice/route.tcl 2>&1 | tee $(SLICE_DIR)/logs/5_route.log
+
+$(SLICE_DIR)/6_final.gds: $(SLICE_DIR)/6_final.def flow/gds_merge.py
+	$(GDS_MERGE) --def $< --top $(SLICE) --out $@ $(KIT_GDS_ARGS) 2>&1 | tee $(SLICE_DIR)/logs/6_gds.log
+
+# ----------------------------------------------------------------------------
 # Abstract and timing views
 # ----------------------------------------------------------------------------
 # One session per corner, one after the other. The abstract comes from the
-# SS session. The views are taken from the placed layout until the slice is
-# routed.
-SLICE_VIEW_DB ?= $(SLICE_DIR)/3_place.odb
+# SS session. The views are taken from the routed slice with its extracted
+# parasitics; SLICE_VIEW_DB=build/sge_slice/3_place.odb takes them from the
+# placement instead, with estimated wires and ideal clocks.
+SLICE_VIEW_DB   ?= $(SLICE_DIR)/6_final.odb
+SLICE_VIEW_SPEF  = $(if $(findstring 6_final,$(SLICE_VIEW_DB)),$(SLICE_DIR)/6_final.spef)
+SLICE_VIEW_ENV   = VIEW_DB=$(abspath $(SLICE_VIEW_DB)) $(if $(SLICE_VIEW_SPEF),VIEW_SPEF=$(abspath $(SLICE_VIEW_SPEF)))
 
 .NOTPARALLEL: views-slice
 
 $(SLICE_DIR)/views.md5: $(SLICE_VIEW_DB) FORCE
-	$(call stamp,$< $(SLICE_SDC) $(SLICE_FLOW) flow/slice/views.tcl)
+	$(call stamp,$< $(SLICE_VIEW_SPEF) $(SLICE_SDC) $(SLICE_FLOW) flow/slice/views.tcl)
 
 $(SLICE_DIR)/$(SLICE).lef $(SLICE_DIR)/$(SLICE)_SS.lib &: $(SLICE_DIR)/views.md5
 	@mkdir -p $(SLICE_DIR)/logs
-	$(SLICE_ENV) VIEW_CORNER=SS VIEW_DB=$(abspath $(SLICE_VIEW_DB)) VIEW_LEF=$(abspath $(SLICE_DIR)/$(SLICE).lef) \
+	$(SLICE_ENV) VIEW_CORNER=SS $(SLICE_VIEW_ENV) VIEW_LEF=$(abspath $(SLICE_DIR)/$(SLICE).lef) \
 	    $(PNR) flow/slice/views.tcl 2>&1 | tee $(SLICE_DIR)/logs/4_views_SS.log
 
 $(SLICE_DIR)/$(SLICE)_%.lib: $(SLICE_DIR)/views.md5
 	@mkdir -p $(SLICE_DIR)/logs
-	$(SLICE_ENV) VIEW_CORNER=$* VIEW_DB=$(abspath $(SLICE_VIEW_DB)) \
+	$(SLICE_ENV) VIEW_CORNER=$* $(SLICE_VIEW_ENV) \
 	    $(PNR) flow/slice/views.tcl 2>&1 | tee $(SLICE_DIR)/logs/4_views_$*.log
 
 # ============================================================================
@@ -192,6 +235,9 @@ clean-slice:
 	rm -rf $(SLICE_DIR)
 
 include mk/checks.mk
+include mk/reset_x.mk
+include mk/signoff.mk
+include mk/scan.mk
 
 # ============================================================================
 # Continuous integration
