@@ -235,6 +235,7 @@ clean-slice:
 	rm -rf $(SLICE_DIR)
 
 include mk/checks.mk
+include mk/timing.mk
 include mk/reset_x.mk
 include mk/signoff.mk
 include mk/scan.mk
