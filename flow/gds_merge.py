@@ -71,18 +71,22 @@ def main():
 
     missing = []
     kept = []
+    drawn_index = {}
     for name, index in abstracts.items():
         drawn = layout.cell(name)
-        if drawn is None:
-            if any(fnmatch.fnmatch(name, pattern) for pattern in args.allow_empty):
-                layout.rename_cell(index, name)
-                kept.append(name)
-                continue
+        if drawn is not None:
+            drawn_index[index] = drawn.cell_index()
+        elif any(fnmatch.fnmatch(name, pattern) for pattern in args.allow_empty):
+            layout.rename_cell(index, name)
+            kept.append(name)
+        else:
             missing.append(name)
-            continue
-        for instance in list(top.each_inst()):
-            if instance.cell_index == index:
-                instance.cell_index = drawn.cell_index()
+
+    for instance in list(top.each_inst()):
+        index = drawn_index.get(instance.cell_index)
+        if index is not None:
+            instance.cell_index = index
+    for index in drawn_index:
         layout.delete_cell(index)
 
     if missing:
