@@ -12,7 +12,10 @@ SYNTH           = gatesyn tools/synth.tcl
 # ----------------------------------------------------------------------------
 # Layout (laypnr, which runs OpenROAD Tcl)
 # ----------------------------------------------------------------------------
-PNR             = laypnr -exit
+# The stage scripts source PNR_SETTINGS, when it is set, once the design is
+# loaded.
+PNR_SETTINGS    = $(CURDIR)/tools/pnr_settings.tcl
+PNR             = PNR_SETTINGS=$(PNR_SETTINGS) laypnr -exit
 
 # ----------------------------------------------------------------------------
 # Lint and simulation (gatesyn lint, Poppy)
