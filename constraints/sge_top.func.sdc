@@ -70,11 +70,16 @@ set_input_delay  {*}$core_edge -min 0   $job_in
 set_output_delay {*}$core_edge -max 357 $job_out
 set_output_delay {*}$core_edge -min 0   $job_out
 
-# scan chain ends, west edge
-set scan_in_ports  [get_ports {scan_in}]
+# scan chain ends, west edge. Chain 0 starts on the APB flops, so its input
+# is timed against apb_pclk and does not cross clocks.
+set scan_in_apb    [get_ports {scan_in[0]}]
+set scan_in_core   {}
+for {set chain 1} {$chain < [llength [get_ports {scan_in[*]}]]} {incr chain} {
+    lappend scan_in_core [get_ports "scan_in\[$chain\]"]
+}
 set scan_out_ports [get_ports {scan_out}]
-set_input_delay  {*}$core_edge -max 357 $scan_in_ports
-set_input_delay  {*}$core_edge -min 0   $scan_in_ports
+set_input_delay  {*}$core_edge -max 357 $scan_in_core
+set_input_delay  {*}$core_edge -min 0   $scan_in_core
 set_output_delay {*}$core_edge -max 357 $scan_out_ports
 set_output_delay {*}$core_edge -min 0   $scan_out_ports
 
@@ -87,6 +92,8 @@ set apb_in  [get_ports {apb_paddr apb_psel apb_penable apb_pwrite apb_pwdata}]
 set apb_out [get_ports {apb_prdata apb_pready apb_pslverr}]
 set_input_delay  {*}$apb_edge -max 4000 $apb_in
 set_input_delay  {*}$apb_edge -min 0    $apb_in
+set_input_delay  {*}$apb_edge -max 357  $scan_in_apb
+set_input_delay  {*}$apb_edge -min 0    $scan_in_apb
 set_output_delay {*}$apb_edge -max 4000 $apb_out
 set_output_delay {*}$apb_edge -min 0    $apb_out
 

@@ -39,7 +39,7 @@ set_timing_derate -late  -net_delay  1.05
 # rst_n bypasses its synchronizer here, so it is timed as a plain input.
 set core_edge [at_mean_arrival clk]
 
-set core_in [get_ports {rst_n scan_in
+set core_in [get_ports {rst_n
                         mem*_tdata mem*_tvalid mem*_tlast res*_tready
                         sel*_data sel*_keep sel*_last sel*_valid
                         job_valid job_slice job_format job_block job_rows}]
@@ -48,6 +48,15 @@ set core_out [get_ports {scan_out mem*_tready
                          sel*_ready job_ready job_busy job_done}]
 set_input_delay  {*}$core_edge -max 4000 $core_in
 set_input_delay  {*}$core_edge -min 0    $core_in
+
+# Chain 0 starts on the APB flops and the others on core flops.
+set scan_in_apb  [get_ports {scan_in[0]}]
+set scan_in_core {}
+for {set chain 1} {$chain < [llength [get_ports {scan_in[*]}]]} {incr chain} {
+    lappend scan_in_core [get_ports "scan_in\[$chain\]"]
+}
+set_input_delay  {*}$core_edge -max 4000 $scan_in_core
+set_input_delay  {*}$core_edge -min 0    $scan_in_core
 set_output_delay {*}$core_edge -max 4000 $core_out
 set_output_delay {*}$core_edge -min 0    $core_out
 
@@ -60,6 +69,8 @@ set apb_in  [get_ports {apb_presetn apb_paddr apb_psel apb_penable apb_pwrite ap
 set apb_out [get_ports {apb_prdata apb_pready apb_pslverr}]
 set_input_delay  {*}$apb_edge -max 4000 $apb_in
 set_input_delay  {*}$apb_edge -min 0    $apb_in
+set_input_delay  {*}$apb_edge -max 4000 $scan_in_apb
+set_input_delay  {*}$apb_edge -min 0    $scan_in_apb
 set_output_delay {*}$apb_edge -max 4000 $apb_out
 set_output_delay {*}$apb_edge -min 0    $apb_out
 
@@ -71,7 +82,8 @@ set_output_delay {*}$apb_edge -min 0    $apb_out
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk]      -to [get_clocks apb_pclk]
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks apb_pclk] -to [get_clocks clk]
 
-# Hold has no meaning between unrelated edges. Chains are kept within one
-# clock, so no shift path crosses here.
+# Hold has no meaning between unrelated edges. Chain 0 passes from the APB
+# flops to the core flops through a lockup latch, which holds the shifted
+# bit for half a cycle, so no other shift path crosses here.
 set_false_path -hold -from [get_clocks clk]      -to [get_clocks apb_pclk]
 set_false_path -hold -from [get_clocks apb_pclk] -to [get_clocks clk]

@@ -5,19 +5,25 @@
 TOP          := sge_top
 TOP_DIR      := $(BUILD)/$(TOP)
 TOP_SDC      ?= constraints/sge_top.func.sdc
-TOP_FLOW     := flow/kit.tcl flow/top/config.tcl
+TOP_FLOW     := flow/kit.tcl flow/top/config.tcl $(PNR_SETTINGS)
 SLICE_LEF    ?= $(SLICE_DIR)/$(SLICE).lef
 SLICE_LIB_SS ?= $(SLICE_DIR)/$(SLICE)_SS.lib
+SLICE_LIB_FF ?= $(SLICE_DIR)/$(SLICE)_FF.lib
+SLICE_GDS    ?= $(SLICE_DIR)/6_final.gds
 TOP_ENV       = BUILD_DIR=$(abspath $(TOP_DIR)) TOP_SDC=$(abspath $(TOP_SDC)) \
                 TOP_NETLIST=$(abspath $(TOP_DIR)/synth/$(TOP).v) \
-                SLICE_LEF=$(abspath $(SLICE_LEF)) SLICE_LIB_SS=$(abspath $(SLICE_LIB_SS))
+                SLICE_LEF=$(abspath $(SLICE_LEF)) SLICE_LIB_SS=$(abspath $(SLICE_LIB_SS)) \
+                SLICE_LIB_FF=$(abspath $(SLICE_LIB_FF))
 
-.PHONY: synth-top floorplan-top place-top check-floorplan-top check-floorplan-slice \
+.PHONY: synth-top floorplan-top place-top cts-top route-top gds-top check-floorplan-top check-floorplan-slice \
         check-floorplan-selftest
 
 synth-top:     $(TOP_DIR)/synth/$(TOP).v
 floorplan-top: $(TOP_DIR)/pdn.odb
 place-top:     $(TOP_DIR)/placed.odb
+cts-top:       $(TOP_DIR)/cts.odb
+route-top:     $(TOP_DIR)/6_final.odb
+gds-top:       $(TOP_DIR)/6_final.gds
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -64,6 +70,26 @@ $(TOP_DIR)/place.md5: $(TOP_DIR)/pdn.odb FORCE | views-slice
 
 $(TOP_DIR)/placed.odb: $(TOP_DIR)/place.md5
 	$(TOP_ENV) $(PNR) flow/top/place.tcl 2>&1 | tee $(TOP_DIR)/logs/3_place.log
+
+# ----------------------------------------------------------------------------
+# Clock tree, routing and GDS
+# ----------------------------------------------------------------------------
+$(TOP_DIR)/cts.md5: $(TOP_DIR)/placed.odb FORCE | views-slice
+	$(call stamp,$< $(TOP_SDC) $(SLICE_LIB_SS) $(SLICE_LIB_FF) $(TOP_FLOW) flow/top/cts.tcl)
+
+$(TOP_DIR)/cts.odb: $(TOP_DIR)/cts.md5
+	$(TOP_ENV) $(PNR) flow/top/cts.tcl 2>&1 | tee $(TOP_DIR)/logs/4_cts.log
+
+$(TOP_DIR)/route.md5: $(TOP_DIR)/cts.odb FORCE
+	$(call stamp,$< $(TOP_SDC) $(SLICE_LIB_SS) $(SLICE_LIB_FF) $(TOP_FLOW) flow/top/route.tcl)
+
+$(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.spef &: $(TOP_DIR)/route.md5
+	$(TOP_ENV) $(PNR) flow/top/route.tcl 2>&1 | tee $(TOP_DIR)/logs/5_route.log
+
+# The slice's own layout takes the place of its abstract.
+$(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.def $(SLICE_GDS) flow/gds_merge.py
+	$(GDS_MERGE) --def $< --top $(TOP) --out $@ $(KIT_GDS_ARGS) --lef $(SLICE_LEF) --gds $(SLICE_GDS) \
+	    2>&1 | tee $(TOP_DIR)/logs/6_gds.log
 
 # ----------------------------------------------------------------------------
 # Floorplan and scan targets

@@ -19,10 +19,12 @@ CI_SLICE_DEF  ?= $(BUILD)/sge_slice/3_place.def
 CI_TOP_DEF    ?= $(BUILD)/sge_top/placed.def
 CI_SLICE_LEF  ?= $(BUILD)/sge_slice/sge_slice.lef
 
-CI_STEPS      := tools \
+CI_STEPS      := tools selftests reset-x \
                  signoff-slice signoff-top \
                  place-slice place-top \
+                 route-slice route-top \
                  slack-slice slack-top \
+                 route-drc-slice route-drc-top \
                  early-slice early-top \
                  floorplan-slice floorplan-top \
                  equivalence
@@ -87,28 +89,59 @@ ci-signoff-top:
 	@touch $(CI_DIR)/signoff-top.pass
 
 # ============================================================================
+# Project checks on their own cases, and the four-state reset check
+# ============================================================================
+ci-selftests:
+	$(MAKE) --no-print-directory check-slack-selftest check-route-selftest check-floorplan-selftest \
+	    cell-mix-selftest > $(CI_DIR)/selftests.log 2>&1
+	@touch $(CI_DIR)/selftests.pass
+
+ci-reset-x:
+	$(MAKE) --no-print-directory reset-x-selftest > $(CI_DIR)/reset-x.log 2>&1
+	@touch $(CI_DIR)/reset-x.pass
+
+# ============================================================================
 # Flow at full size
 # ============================================================================
-# The top reads the slice's views, so the two levels are built one after
-# the other.
+# The top reads the slice's views, which come from the routed slice, so the
+# two levels are built one after the other. The placed stages are steps of
+# their own so that their checks start early.
 ci-place-slice:
 	$(MAKE) --no-print-directory place-slice > $(CI_DIR)/place-slice.log 2>&1
 	@touch $(CI_DIR)/place-slice.pass
 
-ci-place-top: ci-place-slice
+ci-route-slice: ci-place-slice
+	$(MAKE) --no-print-directory route-slice views-slice > $(CI_DIR)/route-slice.log 2>&1
+	@touch $(CI_DIR)/route-slice.pass
+
+ci-place-top: ci-route-slice
 	$(MAKE) --no-print-directory place-top > $(CI_DIR)/place-top.log 2>&1
 	@touch $(CI_DIR)/place-top.pass
 
+ci-route-top: ci-place-top
+	$(MAKE) --no-print-directory route-top > $(CI_DIR)/route-top.log 2>&1
+	@touch $(CI_DIR)/route-top.pass
+
 # ============================================================================
-# Setup slack on the placed levels
+# Slack and router violations on the routed levels
 # ============================================================================
-ci-slack-slice: ci-place-slice
-	$(MAKE) --no-print-directory slack-slice > $(CI_DIR)/slack-slice.log 2>&1
+# Negative slack or a router violation fails unless signoff/pending lists
+# the level's item.
+ci-slack-slice: ci-route-slice
+	$(MAKE) --no-print-directory slack-routed-slice > $(CI_DIR)/slack-slice.log 2>&1
 	@touch $(CI_DIR)/slack-slice.pass
 
-ci-slack-top: ci-place-top
-	$(MAKE) --no-print-directory slack-top > $(CI_DIR)/slack-top.log 2>&1
+ci-slack-top: ci-route-top
+	$(MAKE) --no-print-directory slack-routed-top > $(CI_DIR)/slack-top.log 2>&1
 	@touch $(CI_DIR)/slack-top.pass
+
+ci-route-drc-slice: ci-route-slice
+	$(MAKE) --no-print-directory route-drc-slice > $(CI_DIR)/route-drc-slice.log 2>&1
+	@touch $(CI_DIR)/route-drc-slice.pass
+
+ci-route-drc-top: ci-route-top
+	$(MAKE) --no-print-directory route-drc-top > $(CI_DIR)/route-drc-top.log 2>&1
+	@touch $(CI_DIR)/route-drc-top.pass
 
 # ============================================================================
 # Constraints on the placed levels
@@ -141,7 +174,7 @@ ci-floorplan-top: ci-place-top
 # ============================================================================
 # Equivalence of the last netlist
 # ============================================================================
-# Both levels are proved, and the step fails unless both pass.
-ci-equivalence: ci-place-slice ci-place-top
+# Both routed levels are proved, and the step fails unless both pass.
+ci-equivalence: ci-route-slice ci-route-top
 	$(MAKE) --no-print-directory equiv > $(CI_DIR)/equivalence.log 2>&1
 	@touch $(CI_DIR)/equivalence.pass

@@ -22,6 +22,56 @@ proc read_views {corner} {
     }
 }
 
+# Settings of the layout tool itself, kept outside the flow
+proc apply_tool_settings {} {
+    if {[info exists ::env(PNR_SETTINGS)] && $::env(PNR_SETTINGS) ne ""} {
+        source $::env(PNR_SETTINGS)
+    }
+}
+
+# Memory streams enter under their slice and results leave over it. All
+# other ports are on the west edge. No pin goes to the keep-out or the east.
+proc place_top_pins {} {
+    global slice_master pin_corner_gap pin_layer_we pin_layer_ns pin_min_tracks keepout_share kit_row_height
+    set block  [ord::get_db_block]
+    set die    [$block getDieArea]
+    set width  [ord::dbu_to_microns [$die xMax]]
+    set height [ord::dbu_to_microns [$die yMax]]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $slice_master} continue
+        regexp {u_slice_(\d+)$} [$inst getName] -> index
+        set box  [$inst getBBox]
+        set low  [expr {[ord::dbu_to_microns [$box xMin]] + $pin_corner_gap}]
+        set high [expr {[ord::dbu_to_microns [$box xMax]] - $pin_corner_gap}]
+        set_io_pin_constraint -pin_names [get_ports mem${index}_*] -region bottom:$low-$high
+        set_io_pin_constraint -pin_names [get_ports res${index}_*] -region top:$low-$high
+    }
+    set west_ports {}
+    foreach port [get_ports *] {
+        if {![regexp {^(mem|res)\d+_} [get_name $port]]} { lappend west_ports $port }
+    }
+    set_io_pin_constraint -pin_names $west_ports -region left:*
+    set keepout_x [expr {$width - ceil($keepout_share * $height / $kit_row_height) * $kit_row_height}]
+    place_pins -hor_layers $pin_layer_we -ver_layers $pin_layer_ns \
+        -corner_avoidance $pin_corner_gap \
+        -min_distance $pin_min_tracks -min_distance_in_tracks \
+        -exclude top:$keepout_x-$width \
+        -exclude right:*
+}
+
+# Several corners in one session, for repair at SS and FF
+proc read_corner_views {corners} {
+    define_corners {*}$corners
+    foreach corner $corners {
+        foreach file [kit_liberty $corner] { read_liberty -corner $corner $file }
+        set key SLICE_LIB_$corner
+        if {![info exists ::env($key)] || $::env($key) eq ""} {
+            error "read_corner_views: no slice view for $corner ($key)"
+        }
+        read_liberty -corner $corner $::env($key)
+    }
+}
+
 proc read_physical {} {
     global kit_tech_lef kit_cell_lefs slice_lef
     read_lef $kit_tech_lef
@@ -54,9 +104,11 @@ set keepout_share   0.25
 set keepout_layers  {M1 M2 M3 M4 M5 M6 M7}
 
 # Pins by edge
-set pin_layer_ns    {M5}
+set pin_layer_ns    {M3 M5}
 set pin_layer_we    {M4}
 set pin_corner_gap  1.0
+# Pins two tracks apart on M5 got vias whose M4 pads touched, as in the slice.
+set pin_min_tracks  4
 
 # Taps
 set tap_distance    25.0
@@ -160,3 +212,26 @@ set derate_early        0.95
 set setup_margin        20.0
 set report_paths        10
 set report_endpoints    40
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+# LVT buffers, a strong root in the west strip, and the trunk estimated on
+# M7, which it takes over the slices.
+set clock_estimate_layer M7
+set cts_root_buffer     BUFx16f_ASAP7_75t_L
+set cts_buffers         {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set cts_max_skew        25.0
+set cts_max_slew        45.0
+set cts_setup_margin    20.0
+set hold_margin         5.0
+# Hold repair may use the kit's delay cells, which are barred elsewhere for
+# their crowded pins. One of them stands for several buffers on the port
+# and slice interface paths, which miss hold by up to about 110 ps.
+set hold_cells          {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# ============================================================================
+# Routing
+# ============================================================================
+set route_threads       8
+set route_adjustment    0.25

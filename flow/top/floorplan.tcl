@@ -9,6 +9,7 @@ read_physical
 read_views SS
 read_verilog $netlist
 link_design $design
+apply_tool_settings
 read_sdc $sdc_file
 
 set block [ord::get_db_block]
@@ -324,24 +325,7 @@ tapcell -distance $tap_distance \
 # ============================================================================
 # Pins
 # ============================================================================
-# Memory streams enter under their slice and results leave over it. All
-# other ports are on the west edge.
-dict for {index x} $slice_x {
-    set low  [expr {$x + $pin_corner_gap}]
-    set high [expr {$x + $slice_width - $pin_corner_gap}]
-    set_io_pin_constraint -pin_names [get_ports mem${index}_*] -region bottom:$low-$high
-    set_io_pin_constraint -pin_names [get_ports res${index}_*] -region top:$low-$high
-}
-set west_ports {}
-foreach port [get_ports *] {
-    if {![regexp {^(mem|res)\d+_} [get_name $port]]} { lappend west_ports $port }
-}
-set_io_pin_constraint -pin_names $west_ports -region left:*
-
-place_pins -hor_layers $pin_layer_we -ver_layers $pin_layer_ns \
-    -corner_avoidance $pin_corner_gap \
-    -exclude top:$keepout_x-$die_width \
-    -exclude right:*
+place_top_pins
 
 # ============================================================================
 # Fences

@@ -6,6 +6,7 @@ source [file join [file dirname [info script]] config.tcl]
 set_thread_count $threads
 
 read_db $build_dir/scan.odb
+apply_tool_settings
 
 set_layer_rc -layer M8 -resistance $rc_m8
 set_layer_rc -layer M9 -resistance $rc_m9
@@ -53,6 +54,13 @@ define_pdn_grid -macro -name slices -cells $slice_master -voltage_domains CORE \
 add_pdn_connect -grid slices -layers {M5 M6}
 
 pdngen
+
+# ============================================================================
+# Pins
+# ============================================================================
+# The pins are placed again now that the straps stand, so that none is left
+# on a strap of its layer.
+place_top_pins
 
 # ============================================================================
 # Checks and results

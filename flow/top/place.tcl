@@ -7,6 +7,7 @@ set_thread_count $threads
 
 read_views SS
 read_db $build_dir/pdn.odb
+apply_tool_settings
 read_sdc $sdc_file
 set_dont_use $kit_dont_use
 set_timing_derate -early $derate_early

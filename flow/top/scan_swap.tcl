@@ -6,6 +6,7 @@ source [file join [file dirname [info script]] config.tcl]
 set_thread_count $threads
 
 read_db $build_dir/floorplan.odb
+apply_tool_settings
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
