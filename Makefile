@@ -123,8 +123,12 @@ $(SLICE_DIR)/route.md5: $(SLICE_DIR)/4_cts.odb FORCE
 $(SLICE_DIR)/6_final.odb $(SLICE_DIR)/6_final.def $(SLICE_DIR)/6_final.v $(SLICE_DIR)/6_final.spef &: $(SLICE_DIR)/route.md5
 	$(SLICE_ENV) $(PNR) flow/slice/route.tcl 2>&1 | tee $(SLICE_DIR)/logs/5_route.log
 
-$(SLICE_DIR)/6_final.gds: $(SLICE_DIR)/6_final.def flow/gds_merge.py
-	$(GDS_MERGE) --def $< --top $(SLICE) --out $@ $(KIT_GDS_ARGS) 2>&1 | tee $(SLICE_DIR)/logs/6_gds.log
+$(SLICE_DIR)/gds.md5: $(SLICE_DIR)/6_final.def FORCE
+	$(call stamp,$< flow/gds_merge.py)
+
+$(SLICE_DIR)/6_final.gds: $(SLICE_DIR)/gds.md5
+	$(GDS_MERGE) --def $(SLICE_DIR)/6_final.def --top $(SLICE) --out $@ $(KIT_GDS_ARGS) 2>&1 \
+	    | tee $(SLICE_DIR)/logs/6_gds.log
 
 # ----------------------------------------------------------------------------
 # Abstract and timing views

@@ -98,7 +98,10 @@ def main():
         if cell.cell_index() != top.cell_index():
             layout.prune_cell(cell.cell_index(), -1)
 
-    layout.write(args.out)
+    # No time stamps, so that the same database always gives the same file
+    save = db.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
+    layout.write(args.out, save)
     cells = sum(1 for _ in top.each_inst())
     print(f"gds_merge: {args.top} with {cells} instances, {len(abstracts)} cell types, "
           f"{len(kept)} kept as abstracts ({' '.join(sorted(kept))}), written to {args.out}")

@@ -87,9 +87,12 @@ $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v $(TOP_DIR)/6_
 	$(TOP_ENV) $(PNR) flow/top/route.tcl 2>&1 | tee $(TOP_DIR)/logs/5_route.log
 
 # The slice's own layout takes the place of its abstract.
-$(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.def $(SLICE_GDS) flow/gds_merge.py
-	$(GDS_MERGE) --def $< --top $(TOP) --out $@ $(KIT_GDS_ARGS) --lef $(SLICE_LEF) --gds $(SLICE_GDS) \
-	    2>&1 | tee $(TOP_DIR)/logs/6_gds.log
+$(TOP_DIR)/gds.md5: $(TOP_DIR)/6_final.def $(SLICE_GDS) FORCE
+	$(call stamp,$< $(SLICE_GDS) $(SLICE_LEF) flow/gds_merge.py)
+
+$(TOP_DIR)/6_final.gds: $(TOP_DIR)/gds.md5
+	$(GDS_MERGE) --def $(TOP_DIR)/6_final.def --top $(TOP) --out $@ $(KIT_GDS_ARGS) --lef $(SLICE_LEF) \
+	    --gds $(SLICE_GDS) 2>&1 | tee $(TOP_DIR)/logs/6_gds.log
 
 # ----------------------------------------------------------------------------
 # Floorplan and scan targets
@@ -100,12 +103,17 @@ $(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.def $(SLICE_GDS) flow/gds_merge.py
 CHECK        := python3 scripts/check_floorplan.py
 CASES        := tests/cases/floorplan
 
-check-floorplan-top: $(TOP_DIR)/placed.odb
-	$(CHECK) --lef $(SLICE_LEF) --def $(TOP_DIR)/placed.def --floorplan $(TOP_DIR)/floorplan.def \
+# The routed levels by default, so that their wires are held to the layers
+# and the keep-out too; CHECK_TOP_DEF and CHECK_SLICE_DEF name another.
+CHECK_TOP_DEF   ?= $(TOP_DIR)/6_final.def
+CHECK_SLICE_DEF ?= $(SLICE_DIR)/6_final.def
+
+check-floorplan-top: $(CHECK_TOP_DEF)
+	$(CHECK) --lef $(SLICE_LEF) --def $(CHECK_TOP_DEF) --floorplan $(TOP_DIR)/floorplan.def \
 	    --config flow/top/config.tcl --limits signoff/sge_top.limits.toml
 
-check-floorplan-slice: $(SLICE_DIR)/3_place.odb
-	$(CHECK) --def $(SLICE_DIR)/3_place.def --floorplan $(SLICE_DIR)/2_1_floorplan.def \
+check-floorplan-slice: $(CHECK_SLICE_DEF)
+	$(CHECK) --def $(CHECK_SLICE_DEF) --floorplan $(SLICE_DIR)/2_1_floorplan.def \
 	    --config flow/slice/config.tcl --limits signoff/sge_slice.limits.toml
 
 # Every level's good case must pass and every bad case must fail. A placed

@@ -4,20 +4,12 @@
 
 CI_DIR        := $(BUILD)/ci
 CI_JOBS       ?= 4
-CI_CHECKS     ?= lock,design,bench,mutants
+CI_CHECKS     ?= lock,design,bench,coverage,mutants
 SIGNOFF       ?= signoff
 SIGNOFF_RUN    = $(SIGNOFF) run -j 4
 
-FLOW_HOME     ?= /opt/orfs/flow
-CI_LEF_DIR    := $(FLOW_HOME)/platforms/asap7/lef
-CI_LEFS       := $(CI_LEF_DIR)/asap7_tech_1x_201209.lef \
-                 $(CI_LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
-                 $(CI_LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef \
-                 $(CI_LEF_DIR)/fakeregfile_128x64.lef
-
 CI_SLICE_DEF  ?= $(BUILD)/sge_slice/3_place.def
 CI_TOP_DEF    ?= $(BUILD)/sge_top/placed.def
-CI_SLICE_LEF  ?= $(BUILD)/sge_slice/sge_slice.lef
 
 CI_STEPS      := tools selftests reset-x \
                  signoff-slice signoff-top \
@@ -27,6 +19,7 @@ CI_STEPS      := tools selftests reset-x \
                  route-drc-slice route-drc-top \
                  early-slice early-top \
                  floorplan-slice floorplan-top \
+                 scan-slice scan-top \
                  equivalence
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
@@ -93,7 +86,7 @@ ci-signoff-top:
 # ============================================================================
 ci-selftests:
 	$(MAKE) --no-print-directory check-slack-selftest check-route-selftest check-floorplan-selftest \
-	    cell-mix-selftest > $(CI_DIR)/selftests.log 2>&1
+	    cell-mix-selftest timing-selftest > $(CI_DIR)/selftests.log 2>&1
 	@touch $(CI_DIR)/selftests.pass
 
 ci-reset-x:
@@ -157,19 +150,27 @@ ci-early-top: ci-place-top
 	@touch $(CI_DIR)/early-top.pass
 
 # ============================================================================
-# Floorplan and scan targets on the placed levels
+# Floorplan, layer and scan targets on the routed levels
 # ============================================================================
-ci-floorplan-slice: ci-place-slice
-	python3 scripts/check_floorplan.py --def $(CI_SLICE_DEF) \
-	    --config flow/slice/config.tcl --limits signoff/sge_slice.limits.toml \
-	    $(addprefix --lef ,$(CI_LEFS)) > $(CI_DIR)/floorplan-slice.log 2>&1
+ci-floorplan-slice: ci-route-slice
+	$(MAKE) --no-print-directory check-floorplan-slice > $(CI_DIR)/floorplan-slice.log 2>&1
 	@touch $(CI_DIR)/floorplan-slice.pass
 
-ci-floorplan-top: ci-place-top
-	python3 scripts/check_floorplan.py --def $(CI_TOP_DEF) \
-	    --config flow/top/config.tcl --limits signoff/sge_top.limits.toml \
-	    $(addprefix --lef ,$(CI_LEFS) $(CI_SLICE_LEF)) > $(CI_DIR)/floorplan-top.log 2>&1
+ci-floorplan-top: ci-route-top
+	$(MAKE) --no-print-directory check-floorplan-top > $(CI_DIR)/floorplan-top.log 2>&1
 	@touch $(CI_DIR)/floorplan-top.pass
+
+# ============================================================================
+# Scan shift through the routed netlists
+# ============================================================================
+# The self-test breaks a chain in a copy of the routed slice netlist.
+ci-scan-slice: ci-route-slice
+	$(MAKE) --no-print-directory scan-shift-slice scan-shift-selftest > $(CI_DIR)/scan-slice.log 2>&1
+	@touch $(CI_DIR)/scan-slice.pass
+
+ci-scan-top: ci-route-top
+	$(MAKE) --no-print-directory scan-shift-top > $(CI_DIR)/scan-top.log 2>&1
+	@touch $(CI_DIR)/scan-top.pass
 
 # ============================================================================
 # Equivalence of the last netlist

@@ -20,9 +20,9 @@ signoff-top: signoff-slice gds-top
 	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/sge_top.toml 2>&1 | tee $(TOP_DIR)/logs/signoff.log
 
 # The feed points follow the top's M9 straps, so they are written again
-# whenever the top's grid moves.
-bump-sources: $(TOP_DIR)/6_final.def
-	python3 scripts/bump_sources.py --def $< --config signoff/sge_top.toml
+# whenever the top's grid moves. The routed top is read as it stands.
+bump-sources:
+	python3 scripts/bump_sources.py --def $(TOP_DIR)/6_final.def --config signoff/sge_top.toml
 
 # Own checks of what the sign-off does not measure
 signoff-own: signoff-slice signoff-top

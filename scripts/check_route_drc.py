@@ -13,7 +13,7 @@ from collections import Counter
 # '#' are comments of the test cases; the router writes none.
 TYPE = re.compile(r"^violation type:\s*(.+?)\s*$")
 SOURCES = re.compile(r"^\s+srcs:")
-BOX = re.compile(r"^\s+bbox = \(\s*[-\d.]+,\s*[-\d.]+\) - \(\s*[-\d.]+,\s*[-\d.]+\) on Layer (\S+)\s*$")
+BOX = re.compile(r"^\s+bbox = \(\s*[-\d.]+,\s*[-\d.]+\s*\) - \(\s*[-\d.]+,\s*[-\d.]+\s*\) on Layer (\S+)\s*$")
 
 
 def read_violations(path):

@@ -229,6 +229,9 @@ set hold_margin         5.0
 # their crowded pins. One of them stands for several buffers on the port
 # and slice interface paths, which miss hold by up to about 110 ps.
 set hold_cells          {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+# The ports and the slices' interface need hold cells on about 30,000
+# ends, which the repair's default cap of a fifth of the instances stops.
+set hold_buffer_percent 100
 
 # ============================================================================
 # Routing

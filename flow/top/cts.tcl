@@ -42,7 +42,7 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $cts_setup_margin
 unset_dont_use [get_lib_cells $hold_cells]
-repair_timing -hold  -hold_margin  $hold_margin
+repair_timing -hold  -hold_margin  $hold_margin -max_buffer_percent $hold_buffer_percent
 set_dont_use [get_lib_cells $hold_cells]
 detailed_placement
 check_placement -verbose

@@ -31,7 +31,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0
 unset_dont_use [get_lib_cells $hold_cells]
-repair_timing -hold  -hold_margin  $hold_margin
+repair_timing -hold  -hold_margin  $hold_margin -max_buffer_percent $hold_buffer_percent
 set_dont_use [get_lib_cells $hold_cells]
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/congestion_repair.rpt
