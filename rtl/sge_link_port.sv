@@ -125,8 +125,16 @@ module sge_link_port #(
   assign link_valid = launch_valid_q;
   assign in_ready   = ready_q;
 
+`ifndef SYNTHESIS
+  // The checks start once this stage has seen its reset. Registers power up
+  // in any state, and the pipelined reset reaches the stage some cycles
+  // after the core reset, so its rst_n can read high before then.
+  logic reset_seen = 1'b0;
+  always @(posedge clk) if (rst_n == 1'b0) reset_seen <= 1'b1;
+
   // A beat accepted with the held entry full and no credit would be lost.
-  held_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  held_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     !(accepted && held_valid_q && !has_credit));
+`endif
 
 endmodule

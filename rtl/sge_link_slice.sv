@@ -102,7 +102,15 @@ module sge_link_slice #(
   assign out_valid   = occupied_q | arrived_q;
   assign link_credit = credit_q;
 
-  credit_overrun: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+`ifndef SYNTHESIS
+  // The checks start once this stage has seen its reset. Registers power up
+  // in any state, and the pipelined reset reaches the stage some cycles
+  // after the core reset, so its rst_n can read high before then.
+  logic reset_seen = 1'b0;
+  always @(posedge clk) if (rst_n == 1'b0) reset_seen <= 1'b1;
+
+  credit_overrun: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     !(link_valid && full));
+`endif
 
 endmodule

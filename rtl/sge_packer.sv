@@ -326,7 +326,16 @@ module sge_packer
     end
   end
 
+`ifndef SYNTHESIS
+  // The checks start once this stage has seen its reset. Registers power up
+  // in any state, and the pipelined reset reaches the stage some cycles
+  // after the core reset, so its rst_n can read high before then.
+  logic reset_seen = 1'b0;
+  always @(posedge clk) if (rst_n == 1'b0) reset_seen <= 1'b1;
+
   // No value may be left without a slot.
-  overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) open_done || (merged_count <= 5'(SLOTS)));
+  overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+    open_done || (merged_count <= 5'(SLOTS)));
+`endif
 
 endmodule

@@ -188,6 +188,8 @@ module sge_top (
   logic                reset_control_n_q;
   logic [7:0]          reset_slice_n_q;
   logic                apb_reset_n;
+  logic                apb_reset_n_q;
+  logic                regs_pready;
 
   logic [7:0]          mem_ready;
   logic [7:0]          sel_ready;
@@ -264,6 +266,15 @@ module sge_top (
     .rst_sync_n (apb_reset_n)
   );
 
+  // The APB reset reaches its registers through one register stage, so that
+  // the synchronizer's output feeds a single flop, as the core reset does.
+  // The synchronizer's output still gates pready, which falls at once.
+  always_ff @(posedge apb_pclk) begin
+    apb_reset_n_q <= apb_reset_n;
+  end
+
+  assign apb_pready = regs_pready & apb_reset_n;
+
   // Two register stages carry the core reset, one at the centre of the row
   // and one beside each slice and beside the control logic. The copies are
   // equal on purpose and must not be merged.
@@ -337,14 +348,14 @@ module sge_top (
 
   sge_apb_regs u_apb_regs (
     .clk          (apb_pclk),
-    .rst_n        (apb_reset_n),
+    .rst_n        (apb_reset_n_q),
     .apb_paddr    (apb_paddr),
     .apb_psel     (apb_psel),
     .apb_penable  (apb_penable),
     .apb_pwrite   (apb_pwrite),
     .apb_pwdata   (apb_pwdata),
     .apb_prdata   (apb_prdata),
-    .apb_pready   (apb_pready),
+    .apb_pready   (regs_pready),
     .apb_pslverr  (apb_pslverr),
     .core_start   (cdc_start),
     .core_write   (cdc_write),
@@ -359,7 +370,7 @@ module sge_top (
 
   sge_cdc u_cdc (
     .apb_clk         (apb_pclk),
-    .apb_rst_n       (apb_reset_n),
+    .apb_rst_n       (apb_reset_n_q),
     .apb_start       (cdc_start),
     .apb_write       (cdc_write),
     .apb_address     (cdc_address),
