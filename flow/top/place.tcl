@@ -180,6 +180,27 @@ proc nearest {entries bterm} {
     return $best
 }
 
+# A net that nothing reads goes with the buffers and ties that drive it
+proc remove_unread {net} {
+    while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+        set driver ""
+        set loads  0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } else { incr loads }
+        }
+        if {$loads || $driver eq ""} return
+        set master [[$driver getMaster] getName]
+        if {![string match BUF* $master] && ![string match TIE* $master]} return
+        set input "NULL"
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal]} { set input [$iterm getNet] }
+        }
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        set net $input
+    }
+}
+
 set west_limit [ord::microns_to_dbu $band_x]
 set west_flops {}
 set column_flops {}
@@ -274,9 +295,15 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     }
 
     # The chain's last net drives the scan output through a buffer of its
-    # own when it has other loads.
+    # own when it has other loads. The port's old net keeps the port's name
+    # and its tie and buffer from synthesis, which would drive the port a
+    # second time in the written netlist, so all three go.
     set out_port [$block findBTerm "$scan_out_port\[$chain\]"]
-    if {[$out_port getNet] ne "NULL"} { $out_port disconnect }
+    set old_net  [$out_port getNet]
+    if {$old_net ne "NULL"} {
+        $out_port disconnect
+        remove_unread $old_net
+    }
     if {[llength [$current getBTerms]] > 0 || [llength [$current getITerms]] > 1} {
         set buffer [new_cell $kit_hold_buffer scan_out_buffer_$chain $previous]
         [$buffer findITerm A] connect $current
