@@ -110,15 +110,15 @@ CHECK_SLICE_DEF ?= $(SLICE_DIR)/6_final.def
 
 check-floorplan-top: $(CHECK_TOP_DEF)
 	$(CHECK) --lef $(SLICE_LEF) --def $(CHECK_TOP_DEF) --floorplan $(TOP_DIR)/floorplan.def \
-	    --config flow/top/config.tcl --limits signoff/sge_top.limits.toml
+	    --config flow/top/config.tcl --limits signoff/sge_top.limits.toml --pending signoff/pending
 
 check-floorplan-slice: $(CHECK_SLICE_DEF)
 	$(CHECK) --def $(CHECK_SLICE_DEF) --floorplan $(SLICE_DIR)/2_1_floorplan.def \
-	    --config flow/slice/config.tcl --limits signoff/sge_slice.limits.toml
+	    --config flow/slice/config.tcl --limits signoff/sge_slice.limits.toml --pending signoff/pending
 
 # Every level's good case must pass and every bad case must fail. A placed
 # case is checked with its level's good floorplan, and a floorplan case with
-# its level's good placement.
+# its level's good placement. A pending row excuses only its own target.
 check-floorplan-selftest:
 	@for level in top slice; do \
 	    run="$(CHECK) --lef $(CASES)/blocks.lef --config $(CASES)/$${level}_config.tcl \
@@ -135,3 +135,10 @@ check-floorplan-selftest:
 	        else echo "$$case: fails as it must"; fi; \
 	    done; \
 	done
+	@slice="$(CHECK) --lef $(CASES)/blocks.lef --config $(CASES)/slice_config.tcl \
+	        --limits signoff/sge_slice.limits.toml --floorplan $(CASES)/slice_floorplan_good.def \
+	        --pending $(CASES)/pending_crowded"; \
+	$$slice --def $(CASES)/slice_bad_crowded.def || { echo "crowded case with its row: failed, but must pass"; exit 1; }; \
+	echo "crowded case with its row: passes as it must"; \
+	if $$slice --def $(CASES)/slice_bad_rotated_bank.def; then echo "rotated bank with the crowded row: passed, but must fail"; exit 1; \
+	else echo "rotated bank with the crowded row: fails as it must"; fi

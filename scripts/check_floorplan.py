@@ -381,6 +381,7 @@ def main():
                         "the checkpoint that the flow writes beside the placed level")
     parser.add_argument("--config", required=True, help="the level's flow settings")
     parser.add_argument("--limits", required=True, help="the level's locked limits")
+    parser.add_argument("--pending", help="pending list whose LEVEL_TARGET rows excuse a failed target")
     parser.add_argument("--lef", action="append", default=[],
                         help="LEF files beyond the kit's, which come from the settings")
     args = parser.parse_args()
@@ -557,8 +558,34 @@ def main():
                  f"{len(lengths)} of {count}, lengths {min(lengths, default=0)}-{max(lengths, default=0)}; "
                  f"{problems[:4]}")
 
-    print("floorplan check:", "FAIL" if result.failures else "PASS", design["name"])
-    return 1 if result.failures else 0
+    # A failed target is excused only by a row of its own in the pending
+    # list, named LEVEL_TARGET with the target's words joined by '_'.
+    listed = []
+    if result.failures and args.pending:
+        try:
+            keys = pending_keys(args.pending)
+        except OSError as error:
+            print(f"floorplan check: FAIL, cannot read {args.pending}: {error.strerror}")
+            return 1
+        for name in result.failures:
+            key = f"{design['name']}_{name.replace(' ', '_')}"
+            if key in keys:
+                listed.append(name)
+                print(f"      {name}: listed in {args.pending} as {key}")
+    unlisted = [name for name in result.failures if name not in listed]
+    print("floorplan check:", "FAIL" if unlisted else "PASS", design["name"],
+          f"({len(listed)} listed in pending)" if listed else "")
+    return 1 if unlisted else 0
+
+
+def pending_keys(path):
+    keys = set()
+    with open(path) as pending:
+        for line in pending:
+            line = line.strip()
+            if line and not line.startswith("#"):
+                keys.add(line.split()[0])
+    return keys
 
 
 if __name__ == "__main__":
