@@ -6,11 +6,11 @@
 Runs
 ===========
 
-Each run that decided something is listed below with its record. Timing
-is setup at SS with 5% derates and 20 ps uncertainty, before any clock tree,
-so hold is not yet timed. No run has reached global or detailed routing, so
-overflow and router DRC counts do not exist yet. Cells are those of
-synthesis, the level's own (the top's without its slices).
+Each run that decided something is listed below with its record. Until
+r06, timing is setup at SS with 5% derates and 20 ps uncertainty before any
+clock tree, so hold is not timed. From r07 on, timing is on extracted wires
+with propagated clocks, setup at SS and hold at SS and FF. Cells are those
+of synthesis, the level's own (the top's without its slices).
 
 ======  =======  =====  =====================  ========  ===========  ========  ========  =====  ======
 run     commit   level  stage reached          WNS (ps)  TNS (ps)     hold      overflow  DRC    cells
@@ -23,6 +23,12 @@ r04     0cd7098  slice  placement              -15.9     -188.6       not run   
 r04     0cd7098  top    placement              +38.2     0            not run   not run   none   47,537
 r05     various  slice  testbench workload     none      none         none      none      none   none
 r06     cf8bcd1  both   mutant check           none      none         none      none      none   none
+r07     f2d1abf  slice  routed, GDS            +7.8      0            +8.5      none      0      79,875
+r08     408331a  slice  whole sign-off         +18.9     0            +7.5      none      0      79,867
+r08     408331a  top    whole sign-off         see r08   see r08      see r08   none      0      47,547
+r09     408331a  top    routed, GDS            -98.7     -54,323      -37.2     none      0      47,547
+r09     06aee69  top    routed, GDS            -90.7     -17,343      -170.8    none      0      46,862
+r09     06aee69  top    flat timing, func SS   -26.4     -654         -181.1    none      none   none
 ======  =======  =====  =====================  ========  ===========  ========  ========  =====  ======
 
 The records are:
@@ -33,3 +39,16 @@ The records are:
 - r04_first_placed_levels.rst: both levels placed by the committed flow
 - r05_gather_rate.rst: the gather queue's depth and the gather rate
 - r06_mutants.rst: the first mutant check, its baseline fault and survivors
+- r07_slice_routed.rst: the slice through clock tree, routing and GDS
+- r08_first_signoff_runs.rst: the first whole sign-off run of each level
+- r09_top_clock_and_hold.rst: the top's clock tree and its hold misses
+
+RTL freeze
+==========
+
+The RTL is frozen at commit 48684ce, after the runs of r08 called for its
+last two changes (power-up-safe link assertions, one register stage on the
+APB reset). The slice rebuilt from it gives the same netlist and the same
+routed DEF as commit 408331a. The outlines at the freeze are those of r07
+(slice, 91.584 x 265.680 um, 62.1% at start) and r09 (top, 862.920 x
+286.740 um).
