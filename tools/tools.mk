@@ -15,7 +15,8 @@ SYNTH           = gatesyn tools/synth.tcl
 # The stage scripts source PNR_SETTINGS, when it is set, once the design is
 # loaded.
 PNR_SETTINGS    = $(CURDIR)/tools/pnr_settings.tcl
-PNR             = PNR_SETTINGS=$(PNR_SETTINGS) laypnr -exit
+PNR_TOOL        = laypnr
+PNR             = PNR_SETTINGS=$(PNR_SETTINGS) $(PNR_TOOL) -exit
 
 # ----------------------------------------------------------------------------
 # Lint and simulation (gatesyn lint, Poppy)
