@@ -61,7 +61,7 @@ ci:
 # ============================================================================
 # An empty name means that the tool settings are missing, which fails too.
 ci-tools:
-	@for tool in "$(SIGNOFF)" "$(firstword $(SYNTH))" "$(firstword $(PNR))" \
+	@for tool in "$(SIGNOFF)" "$(firstword $(SYNTH))" "$(PNR_TOOL)" \
 	             "$(firstword $(SIM))" "$(firstword $(EQUIV))" python3; do \
 	    if [ -n "$$tool" ] && command -v "$$tool"; then continue; fi; \
 	    echo "missing tool: '$$tool'"; exit 1; \
