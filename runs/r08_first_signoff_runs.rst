@@ -24,7 +24,7 @@ that did not pass are listed below.
 check         result   reason
 ============  =======  ==========================================================
 gatesim       fail     all 24 runs: the top's link stage asserted at the first
-                       clock edge (section 4)
+                       clock edge (section 4); passes since 48684ce
 ir            fail     2.40% on VDD and 2.20% on VSS (16.8 mV), at most 1.0%
 drc           fail     88 markers of V1.S.3 in 54 of 270 windows
 clocks        error    the timing audit had not finished after 60 minutes
@@ -83,4 +83,10 @@ Every gate-level run failed at time 0 on ``credit_overrun`` in the top's
 link stage. The gate-level runs start all registers at 1, so the top's
 reset tree reads as released for the cycles that the reset takes to reach
 the stage, and the assertion fired on the power-up state. The link, port
-and packer assertions now wait until their stage has seen its reset.
+and packer assertions now wait until their stage has seen its reset
+(commit 48684ce). The sign-off's gate-level check, run alone on the same
+slice, then passed all 24 runs:
+
+::
+
+  PASS  gatesim      24 of 24 items passed, 2686 s
