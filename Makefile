@@ -200,8 +200,11 @@ SIM_TOP     ?= sge_tb
 lint:
 	$(LINT) $(foreach top,$(LINT_TOPS),--top $(top)) $(LINT_OURS) $(RTL)
 
-SIM_TESTS   ?= workload line_rate latency bss header_stall grant_rule window_edge \
-               core_reset apb_reset backpressure errors registers
+# The twelve runs of the sign-off's bench, several tests to a run
+SIM_TESTS   ?= workload line_rate,sparse_tail latency,word_edge bss,lane_clash \
+               header_stall,held_results grant_rule,slow_lines window_edge,job_chain \
+               core_reset,reset_access apb_reset backpressure,spill errors \
+               registers,register_writes
 SIM_PERIOD  ?= 0.714
 KIT_SEQ_V   ?= /opt/orfs/flow/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 

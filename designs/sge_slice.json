@@ -48,17 +48,17 @@
     "instance": "dut.u_slice_0",
     "plusargs": [
       "+test=workload",
-      "+test=line_rate",
-      "+test=latency",
-      "+test=bss",
-      "+test=header_stall",
-      "+test=grant_rule",
-      "+test=window_edge",
-      "+test=core_reset",
+      "+test=line_rate,sparse_tail",
+      "+test=latency,word_edge",
+      "+test=bss,lane_clash",
+      "+test=header_stall,held_results",
+      "+test=grant_rule,slow_lines",
+      "+test=window_edge,job_chain",
+      "+test=core_reset,reset_access",
       "+test=apb_reset",
-      "+test=backpressure",
+      "+test=backpressure,spill",
       "+test=errors",
-      "+test=registers"
+      "+test=registers,register_writes"
     ],
     "timescale": "1ns/1ps"
   },

@@ -4,6 +4,11 @@
 
 package sge_model_pkg;
 
+  // The larger functions are kept out of line in Verilator by a pragma.
+  // Inlined into every call site, they made the testbench's main process
+  // several hundred thousand lines of C++, which took some 40 minutes to
+  // compile.
+
   // ==========================================================================
   // Sizes and codes
   // ==========================================================================
@@ -71,6 +76,7 @@ package sge_model_pkg;
 
   function automatic value_t read_bits(ref line_t lines[$], input longint unsigned address,
                                        input int unsigned width);
+    /* verilator no_inline_task */
     logic [1023:0] pair;
     logic [63:0]   chunk;
     longint unsigned line;
@@ -98,6 +104,7 @@ package sge_model_pkg;
 
   function automatic void write_bits(ref line_t lines[$], input longint unsigned address,
                                      input int unsigned width, input value_t value);
+    /* verilator no_inline_task */
     longint unsigned bit_address;
 
     for (int unsigned k = 0; k < width; k++) begin
@@ -107,6 +114,7 @@ package sge_model_pkg;
   endfunction
 
   function automatic line_t random_line();
+    /* verilator no_inline_task */
     line_t line;
 
     for (int k = 0; k < 16; k++)
@@ -122,6 +130,7 @@ package sge_model_pkg;
   // every block (rows past job.rows fill the last block). Unused bits are random.
   function automatic void build_for(input job_t job, ref value_t base[$], ref int unsigned width[$],
                                     ref value_t field[$], output line_t lines[$], output bit tlast[$]);
+    /* verilator no_inline_task */
     longint unsigned line;
     longint unsigned address;
     int unsigned     bits;
@@ -154,6 +163,7 @@ package sge_model_pkg;
   // BSS: byte k of value i is byte k * N + i of the job's data.
   function automatic void build_bss(input job_t job, ref value_t value[$],
                                     output line_t lines[$], output bit tlast[$]);
+    /* verilator no_inline_task */
     int unsigned rows;
 
     rows  = job.rows;
@@ -178,6 +188,7 @@ package sge_model_pkg;
                                      output longint unsigned block_line[$], output value_t block_base[$],
                                      output int unsigned block_width[$], output bit width_error,
                                      output int unsigned line_count);
+    /* verilator no_inline_task */
     longint unsigned line;
     logic [63:0]     header;
     int unsigned     width;
@@ -211,6 +222,7 @@ package sge_model_pkg;
                                      ref position_t positions[$], output value_t values[$],
                                      output bit gives_value[$], output errors_t errors,
                                      output int unsigned line_count);
+    /* verilator no_inline_task */
     longint unsigned block_line[$];
     value_t          block_base[$];
     int unsigned     block_width[$];
@@ -280,6 +292,7 @@ package sge_model_pkg;
   // line w / 8). Any run of LANES consecutive gathers that reads one bank at
   // two lines is a conflict, which covers every window the scheduler can see.
   function automatic bit window_conflict(ref longint unsigned word_a[$], ref longint unsigned word_b[$]);
+    /* verilator no_inline_task */
     longint unsigned reads[$];
     int              last;
 
@@ -299,6 +312,7 @@ package sge_model_pkg;
   endfunction
 
   function automatic bit for_conflict(input job_t job, ref line_t lines[$], ref position_t positions[$]);
+    /* verilator no_inline_task */
     longint unsigned block_line[$];
     value_t          block_base[$];
     int unsigned     block_width[$];
@@ -319,10 +333,107 @@ package sge_model_pkg;
     return window_conflict(word_a, word_b);
   endfunction
 
+  // ==========================================================================
+  // Grant rule on the gathers of one group
+  // ==========================================================================
+
+  // The gathers of one BSS group in queue order, as word addresses and the
+  // lane of each. A group whose byte pair shares a bank at two lines is
+  // issued stream by stream, one byte a gather.
+  function automatic void bss_parts(input job_t job, ref position_t positions[$],
+                                    output longint unsigned word_a[$], output longint unsigned word_b[$],
+                                    output int lane[$]);
+    /* verilator no_inline_task */
+    longint unsigned first;
+    longint unsigned second;
+    bit              split;
+
+    word_a = {};
+    word_b = {};
+    lane   = {};
+    split  = 1'b0;
+    foreach (positions[k])
+      for (int half = 0; half < 2; half++) begin
+        first  = (2 * half * job.rows + positions[k]) / 8;
+        second = ((2 * half + 1) * job.rows + positions[k]) / 8;
+        if (first % BANKS == second % BANKS && first / BANKS != second / BANKS)
+          split = 1'b1;
+      end
+
+    if (split) begin
+      for (int stream = 0; stream < 4; stream++)
+        foreach (positions[k]) begin
+          word_a.push_back((stream * job.rows + positions[k]) / 8);
+          word_b.push_back((stream * job.rows + positions[k]) / 8);
+          lane.push_back(k);
+        end
+    end else begin
+      for (int half = 0; half < 2; half++)
+        foreach (positions[k]) begin
+          word_a.push_back((2 * half * job.rows + positions[k]) / 8);
+          word_b.push_back(((2 * half + 1) * job.rows + positions[k]) / 8);
+          lane.push_back(k);
+        end
+    end
+  endfunction
+
+  function automatic bit reads_clash(input longint unsigned a, input longint unsigned b);
+    return a % BANKS == b % BANKS && a / BANKS != b / BANKS;
+  endfunction
+
+  // Slot i of the window may join the grant when it reads no bank at a line
+  // other than an older slot does, and its lane is free.
+  function automatic bit slot_blocked(ref longint unsigned word_a[$], ref longint unsigned word_b[$],
+                                      ref int lane[$], input int first, input int i, input bit lanes);
+    /* verilator no_inline_task */
+    for (int j = first; j < i; j++) begin
+      if (reads_clash(word_a[j], word_a[i]) || reads_clash(word_a[j], word_b[i]) ||
+          reads_clash(word_b[j], word_a[i]) || reads_clash(word_b[j], word_b[i]))
+        return 1'b1;
+      if (lanes && lane[j] == lane[i])
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // Grants the gathers of one group alone in the queue, with every line
+  // held, and reports whether some window holds two gathers of one lane at
+  // slots 0 and 6 that only their lane keeps apart. That lane is returned,
+  // or -1.
+  function automatic int far_lane_pair(ref longint unsigned word_a[$], ref longint unsigned word_b[$],
+                                       ref int lane[$]);
+    /* verilator no_inline_task */
+    int first;
+    int size;
+    bit others_free;
+
+    first = 0;
+    while (first < word_a.size()) begin
+      if (first + 6 < word_a.size() && lane[first] == lane[first + 6]) begin
+        others_free = 1'b1;
+        for (int i = first + 1; i <= first + 6; i++)
+          if (slot_blocked(word_a, word_b, lane, first, i, i < first + 6))
+            others_free = 1'b0;
+        for (int j = first + 1; j < first + 6; j++)
+          if (lane[j] == lane[first + 6])
+            others_free = 1'b0;
+        if (others_free)
+          return lane[first];
+      end
+      size = 1;
+      while (size < LANES && first + size < word_a.size() &&
+             !slot_blocked(word_a, word_b, lane, first, first + size, 1'b1))
+        size++;
+      first += size;
+    end
+    return -1;
+  endfunction
+
   // BSS gathers of one group (a selection beat): first halves (bytes 0 and 1)
   // of every value, then second halves (bytes 2 and 3). A half that would be
   // split is reported as a conflict.
   function automatic bit bss_conflict(input job_t job, ref position_t positions[$], ref int unsigned group_size[$]);
+    /* verilator no_inline_task */
     longint unsigned word_a[$];
     longint unsigned word_b[$];
     longint unsigned first;

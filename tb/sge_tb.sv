@@ -25,6 +25,14 @@ module sge_tb;
   localparam real    APB_PERIOD_NS  = 10.0;
   localparam longint NEVER          = 64'h7fff_ffff_ffff_ffff;
 
+  // rows whose fields end just short of a word boundary, exactly on one, or
+  // cross it into the next word or line, lines 127 and 255 among them, in
+  // blocks 12 bits wide and, from row 10240, 31 bits wide
+  localparam int     WORD_EDGE_ROWS [9] = '{10, 15, 31, 37, 5242, 10270, 10303, 10336, 10337};
+
+  // BSS sizes at which the model finds groups for the lane clash case often
+  localparam int     LANE_CLASH_ROWS [8] = '{1286, 901, 775, 1734, 1223, 838, 1349, 1594};
+
   localparam logic [11:0] ADDRESS_ID      = 12'h000;
   localparam logic [11:0] ADDRESS_SCRATCH = 12'h004;
   localparam logic [11:0] ADDRESS_STATUS  = 12'h008;
@@ -289,7 +297,8 @@ module sge_tb;
   int     ready_percent;
   int     stall_start_percent;
   int     stall_max;
-  bit     check_latency;
+  int     mem_period;
+  logic [SLICES-1:0] check_latency;
   logic [SLICES-1:0] sel_hold;
 
   // jobs by number
@@ -670,6 +679,8 @@ module sge_tb;
 
       // memory stream
       if (mem_tvalid[s] && mem_tready[s] && !in_reset) begin
+        if (!job_busy[s])
+          fail($sformatf("slice %0d took a line with no job running", s));
         id = mem_job_q[s].pop_front();
         void'(mem_line_q[s].pop_front());
         void'(mem_last_q[s].pop_front());
@@ -696,7 +707,8 @@ module sge_tb;
         mem_stall_run[s] = 0;
       end
       if (!(mem_tvalid[s] && !mem_tready[s])) begin
-        if (mem_line_q[s].size() > 0 && $urandom_range(99) >= mem_gap_percent) begin
+        if (mem_line_q[s].size() > 0 && $urandom_range(99) >= mem_gap_percent &&
+            (mem_period == 0 || cycle % mem_period == 0)) begin
           mem_tvalid[s] <= 1'b1;
           mem_tdata[s]  <= mem_line_q[s][0];
           mem_tlast[s]  <= mem_last_q[s][0];
@@ -707,6 +719,8 @@ module sge_tb;
 
       // selection link
       if (sel_valid[s] && sel_ready[s] && !in_reset) begin
+        if (!job_busy[s])
+          fail($sformatf("slice %0d took a selection beat with no job running", s));
         id    = sel_job_q[s].pop_front();
         count = sel_count_q[s].pop_front();
         void'(sel_data_q[s].pop_front());
@@ -766,7 +780,7 @@ module sge_tb;
             latency_samples++;
             if (latency > max_latency[s])
               max_latency[s] = latency;
-            if (check_latency && latency > LATENCY_LIMIT)
+            if (check_latency[s] && latency > LATENCY_LIMIT)
               fail($sformatf("slice %0d: value %0d of the beat presented %0d cycles after its selection beat",
                              s, k, latency));
           end
@@ -1239,7 +1253,7 @@ module sge_tb;
     int worst;
 
     set_traffic(0, 0, 100, 0, 0);
-    check_latency = 1'b1;
+    check_latency = '1;
     latency_job(0, make_job(FORMAT_FOR, 3, 5120));
     latency_job(1, make_job(FORMAT_FOR, 3, 4000));
     latency_job(2, make_job(FORMAT_FOR, 3, 2048));
@@ -1326,7 +1340,7 @@ module sge_tb;
     int unsigned widths[$];
 
     set_traffic(0, 0, 100, 0, 0);
-    check_latency = 1'b1;
+    check_latency = '1;
     widths.push_back(12);
     for (int s = 0; s < SLICES; s++) begin
       job = make_job(FORMAT_FOR, 3, 3072);
@@ -1733,6 +1747,371 @@ module sge_tb;
              job_total, first + 1);
   endtask
 
+  // Jobs follow each other on every slice with their lines back to back, so
+  // a slice that takes one line too many takes the next job's first line.
+  // Blocks of BLOCK 128 at widths 1 to 3 take one line each. The BSS jobs
+  // have N of 2 above a multiple of 64, so their beats are split.
+  task automatic test_job_chain();
+    job_t        job;
+    int unsigned widths[$];
+
+    set_traffic(0, 0, 100, 0, 0);
+    for (int round = 0; round < 4; round++)
+      for (int s = 0; s < SLICES; s++) begin
+        if ((s + round) % 4 == 3) begin
+          void'(random_bss(s, 130 + 64 * s, 30, 0, 1'b0));
+        end else begin
+          job    = make_job(FORMAT_FOR, 0, 128 * (1 + (s + round) % 6) - 5 * (s % 2));
+          widths = {1 + (s + round) % 3, 3, 2};
+          stage_for(job, widths);
+          stage_random_positions(0, job.rows, 20);
+          stage_pack(0);
+          void'(submit(s, job, 1'b0));
+        end
+      end
+    drain(20000);
+    $display("CHECK job_chain: %0d jobs back to back, blocks of one line at their ends, %0d values", job_total, values_checked);
+  endtask
+
+  // Lines arrive seldom while positions run ahead, so the gather queue fills
+  // with gathers that wait for their lines, a line or two apart.
+  task automatic test_slow_lines();
+    set_traffic(85, 0, 100, 0, 0);
+    for (int s = 0; s < SLICES; s++)
+      if (s == 3)
+        void'(random_bss(s, 500, 60, 0, 1'b0));
+      else
+        void'(random_for(s, 3, 2048, 32 - s, 12 + 2 * s, 0, 1'b0));
+    drain(30000);
+    $display("CHECK slow_lines: a line in about seven cycles with positions ahead, %0d values", values_checked);
+  endtask
+
+  // Fields that end on a word boundary read one word only. In each pair of
+  // beats every 32-bit field reads its own bank, and the second beat's first
+  // field shares a bank with the first beat's last, so a false read of the
+  // next word would hold the second beat back past the latency bound. Other
+  // slices take single fields at word and line boundaries, lines 127 and
+  // 255 among them. The first four also take single BSS values, each of
+  // which reaches the packer at the age at which its beat is due.
+  task automatic test_word_edge();
+    job_t        job;
+    position_t   beat[$];
+    int unsigned widths[$];
+    int unsigned sizes[$];
+    int          row;
+
+    set_traffic(0, 0, 100, 0, 0);
+    check_latency = 8'b0000_1111;
+    for (int s = 0; s < SLICES; s++) begin
+      if (s < 4) begin
+        job    = make_job(FORMAT_FOR, 3, 1024);
+        widths = {32};
+        stage_for(job, widths);
+        for (int pair = 0; pair < 3; pair++)
+          for (int half = 0; half < 2; half++) begin
+            beat = {};
+            for (int k = 0; k < 8; k++)
+              beat.push_back(16'(1 + 2 * s + 288 * pair + 142 * half + 18 * k));
+            if (for_conflict(job, stage_lines, beat))
+              fail("word edge beat has a bank conflict in the model");
+            stage_beat(beat, half ? 0 : 30);
+          end
+        void'(submit(s, job, 1'b1));
+
+        // single BSS values, which reach the packer already due
+        job = make_job(FORMAT_BSS, 0, 700 + 300 * s);
+        stage_bss(job);
+        row = 0;
+        for (int k = 0; k < 12; k++) begin
+          row  += $urandom_range(40, 1);
+          beat  = {};
+          beat.push_back(16'(row));
+          sizes = {1};
+          if (!bss_conflict(job, beat, sizes))
+            stage_beat(beat, 30);
+        end
+      end else begin
+        job    = make_job(FORMAT_FOR, 3, 11 * 1024);
+        widths = {12, 12, 12, 12, 12, 12, 12, 12, 12, 12, 31};
+        stage_for(job, widths);
+        foreach (WORD_EDGE_ROWS[k]) begin
+          row  = WORD_EDGE_ROWS[k];
+          beat = {};
+          beat.push_back(16'(row));
+          stage_beat(beat, 30);
+        end
+      end
+      void'(submit(s, job, s < 4));
+    end
+    drain(20000);
+    $display("CHECK word_edge: fields ending short of, on and past a word boundary, across lines 127 and 255, %0d values within %0d cycles",
+             latency_samples, LATENCY_LIMIT);
+  endtask
+
+  // BSS groups of six values, chosen with the model so that some window
+  // holds both halves of value 4 or 5 at slots 0 and 6, with nothing else
+  // to keep them apart. They must go to the lane in two cycles.
+  task automatic test_lane_clash();
+    job_t            job;
+    position_t       beat[$];
+    longint unsigned word_a[$];
+    longint unsigned word_b[$];
+    int              lane[$];
+    int              found;
+    int              first;
+    int              start;
+    int              span;
+    int              row;
+
+    set_traffic(0, 0, 100, 0, 0);
+    for (int s = 0; s < SLICES; s++) begin
+      job = make_job(FORMAT_BSS, 0, LANE_CLASH_ROWS[s]);
+      stage_bss(job);
+      found = 0;
+      first = 0;
+      for (int attempt = 0; attempt < 4000 && found < 6; attempt++) begin
+        span  = $urandom_range(1) ? 64 : 128;
+        start = first + $urandom_range(127);
+        if (start + span > job.rows)
+          break;
+        beat = {};
+        while (beat.size() < 6) begin
+          row = start + $urandom_range(span - 1);
+          if (!(row inside {beat}))
+            beat.push_back(16'(row));
+        end
+        beat.sort();
+        bss_parts(job, beat, word_a, word_b, lane);
+        if (far_lane_pair(word_a, word_b, lane) >= 4) begin
+          stage_beat(beat, 30);
+          found++;
+          first = beat[5] + 1;
+        end
+      end
+      if (found == 0)
+        fail($sformatf("slice %0d: no group found with a lane pair six slots apart", s));
+      void'(submit(s, job, 1'b1));
+    end
+    drain(20000);
+    $display("CHECK lane_clash: BSS groups with both halves of one value six slots apart in a window, %0d values", values_checked);
+  endtask
+
+  // Narrow fields in beats of one to eight positions, and a result stream
+  // that is often not ready, fill the packer's rows to the brim, so values
+  // spill into the next row from every lane.
+  task automatic test_spill();
+    job_t        job;
+    position_t   beat[$];
+    int unsigned widths[$];
+    int          size;
+
+    for (int round = 0; round < 2; round++) begin
+      if (round == 0)
+        set_traffic(0, 0, 30, 0, 0);
+      else
+        set_traffic(0, 0, 50, 5, 8);
+      for (int s = 0; s < SLICES; s++) begin
+        job    = make_job(FORMAT_FOR, 3, 2048);
+        widths = {1 + (s + round) % 4};
+        stage_for(job, widths);
+        size = 0;
+        for (int row = 0; row < job.rows; row++) begin
+          if (size == 0)
+            size = $urandom_range(8, 1);
+          beat.push_back(16'(row));
+          if (beat.size() == size || row == job.rows - 1) begin
+            stage_beat(beat, 0);
+            beat = {};
+            size = 0;
+          end
+        end
+        void'(submit(s, job, 1'b1));
+      end
+      drain(30000);
+    end
+    $display("CHECK spill: beats of one to eight values behind a result stream ready 30%% and 50%% of cycles, %0d values", values_checked);
+  endtask
+
+  // A job's positions end in its fifth block and its last beat, with keep
+  // zero, comes late, while lines still arrive every cycle. Then a job of
+  // 60 blocks of one or two lines has positions in its first three blocks
+  // only. The memory stream must stay ready throughout both.
+  task automatic test_sparse_tail();
+    job_t        job;
+    position_t   none[$];
+    int unsigned widths[$];
+
+    set_traffic(0, 0, 100, 0, 0);
+    for (int s = 0; s < SLICES; s++) begin
+      mem_steady_stalls[s] = 0;
+      job    = make_job(FORMAT_FOR, 3, 12 * 1024);
+      widths = {12};
+      stage_for(job, widths);
+      stage_random_positions(0, 5 * 1024, 10);
+      stage_pack(0);
+      stage_beat(none, 35 + 8 * s);
+      void'(submit(s, job, 1'b0));
+
+      // blocks of one or two lines, positions in the first three
+      job    = make_job(FORMAT_FOR, 0, 128 * 60);
+      widths = {s % 2 ? 6 : 3};
+      stage_for(job, widths);
+      stage_random_positions(0, 3 * 128, 10);
+      stage_pack(0);
+      void'(submit(s, job, 1'b0));
+    end
+    drain(20000);
+    for (int s = 0; s < SLICES; s++)
+      if (mem_steady_stalls[s] != 0)
+        fail($sformatf("slice %0d: mem_tready fell %0d times after the positions ended", s, mem_steady_stalls[s]));
+    $display("CHECK sparse_tail: lines at one per cycle past a late empty last beat and past early positions, no stall");
+  endtask
+
+  // Every line of BLOCK 128 at width 3 is a header, and a line arrives every
+  // eighth cycle. The selection waits until the slice holds 16 headers, then
+  // positions in blocks 12 to 14 arrive one a beat, and the last beat, with
+  // keep zero, follows them while the result stream is held. Once a position
+  // has passed, only headers from its block on may still be used, so the
+  // slice must take the lines up to block 27 before the results move again.
+  // The number of beats differs by slice, so that on some slice the gather
+  // queue fills just as the last beat arrives.
+  task automatic test_held_results();
+    job_t        job;
+    position_t   beat[$];
+    position_t   none[$];
+    int unsigned widths[$];
+    int          id[SLICES];
+    bit          waiting;
+
+    set_traffic(0, 0, 0, 0, 0);
+    mem_period = 8;
+    sel_hold   = '1;
+    for (int s = 0; s < SLICES; s++) begin
+      job    = make_job(FORMAT_FOR, 0, 128 * 40);
+      widths = {3};
+      stage_for(job, widths);
+      for (int k = 0; k < 30 + s; k++) begin
+        beat = {};
+        beat.push_back(16'(1536 + 12 * k));
+        stage_beat(beat, 0);
+      end
+      stage_beat(none, 0);
+      id[s] = submit(s, job, 1'b0);
+    end
+    for (int k = 0; k < 4000; k++) begin
+      waiting = 1'b0;
+      for (int s = 0; s < SLICES; s++)
+        waiting |= job_lines_in[id[s]] < HEADERS;
+      if (!waiting)
+        break;
+      clocks(1);
+    end
+    sel_hold = '0;
+    clocks(600);
+    for (int s = 0; s < SLICES; s++)
+      if (job_lines_in[id[s]] < 28)
+        fail($sformatf("slice %0d: %0d lines taken with the results held, at least 28 expected", s, job_lines_in[id[s]]));
+    mem_period = 0;
+    set_traffic(0, 0, 100, 0, 0);
+    drain(20000);
+    $display("CHECK held_results: positions passed behind held results, lines up to block 27 taken, %0d values", values_checked);
+  endtask
+
+  // A core reset that falls in a core-side access ends it with pslverr and
+  // read data 0. In test mode the reset synchronizers are bypassed, so the
+  // core is ready two cycles sooner after the release.
+  task automatic test_reset_access();
+    logic [31:0] data;
+    bit          error;
+    int          waits;
+    bit          aborted;
+    int          ready_func;
+    int          ready_test;
+
+    reset_checks = 1'b1;
+    set_traffic(0, 0, 100, 0, 0);
+    for (int s = 0; s < SLICES; s++)
+      void'(random_for(s, 2, 4096, 9, 10, 0, 1'b0));
+    clocks(100);
+
+    fork
+      apb_access(1'b0, ADDRESS_VALUES + 12'h20, '0, data, error, waits, aborted);
+      begin
+        @(posedge apb_pclk);
+        core_reset_assert();
+      end
+    join
+    if (!error || aborted || data !== 32'd0)
+      fail($sformatf("core reset in a core-side read: pslverr %0d, prdata %h, aborted %0d", error, data, aborted));
+    $display("core-side read cut by the core reset ended after %0d wait states", waits);
+    repeat (4) @(posedge apb_pclk);
+    core_reset_release(ready_func);
+    wait_core_ready_apb();
+    apb_expect(ADDRESS_VALUES + 12'h20, 32'd0, "after the cut read: VALUES of slice 2");
+
+    test_mode = 1'b1;
+    core_reset_assert();
+    repeat (4) @(posedge apb_pclk);
+    core_reset_release(ready_test);
+    test_mode = 1'b0;
+    $display("job_ready %0d cycles after the release, %0d in test mode", ready_func, ready_test);
+    if (ready_test != ready_func - 2)
+      fail($sformatf("test mode release: ready after %0d cycles, expected %0d", ready_test, ready_func - 2));
+    wait_core_ready_apb();
+    void'(random_bss(3, 300, 30, 0, 1'b0));
+    drain(20000);
+    check_counters("after the test mode reset");
+    $display("CHECK reset_access: a core reset cuts a core-side read with pslverr, test mode bypasses the synchronizer");
+  endtask
+
+  // Writes to read-only registers, and a CLEAR with bit 0 at 0, change
+  // nothing and end without error.
+  task automatic test_register_writes();
+    set_traffic(0, 0, 100, 0, 0);
+    for (int s = 0; s < SLICES; s++)
+      void'(random_for(s, 1, 1024, 5 + s, 20, 0, 1'b0));
+    drain(20000);
+    check_counters("before writes to read-only registers");
+    apb_write(ADDRESS_ID, 32'hFFFF_FFFF);
+    apb_write(ADDRESS_STATUS, 32'hFFFF_FFFF);
+    for (int s = 0; s < SLICES; s++) begin
+      apb_write(ADDRESS_VALUES + 12'h10 * s, 32'hFFFF_FFFF);
+      apb_write(ADDRESS_JOBS + 12'h10 * s, 32'hFFFF_FFFF);
+      apb_write(ADDRESS_CLEAR + 12'h10 * s, 32'hFFFF_FFFE);
+    end
+    apb_expect(ADDRESS_ID, ID_VALUE, "ID after a write");
+    apb_expect(ADDRESS_STATUS, 32'h1, "STATUS after a write");
+    check_counters("after writes to read-only registers");
+    $display("CHECK register_writes: ID, STATUS, VALUES and JOBS written with ones, CLEAR with bit 0 at 0, nothing changed");
+  endtask
+
+  task automatic run_test(input string name);
+    case (name)
+      "workload":       test_workload();
+      "line_rate":      test_line_rate();
+      "latency":        test_latency();
+      "bss":            test_bss();
+      "header_stall":   test_header_stall();
+      "grant_rule":     test_grant_rule();
+      "window_edge":    test_window_edge();
+      "core_reset":     test_core_reset();
+      "apb_reset":      test_apb_reset();
+      "backpressure":   test_backpressure();
+      "errors":         test_errors();
+      "registers":      test_registers();
+      "job_chain":      test_job_chain();
+      "slow_lines":     test_slow_lines();
+      "word_edge":      test_word_edge();
+      "lane_clash":     test_lane_clash();
+      "spill":          test_spill();
+      "sparse_tail":    test_sparse_tail();
+      "reset_access":   test_reset_access();
+      "held_results":   test_held_results();
+      "register_writes":test_register_writes();
+      default:          fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
   // ==========================================================================
   // Main sequence
   // ==========================================================================
@@ -1747,8 +2126,9 @@ module sge_tb;
     in_reset        = 1'b0;
     reset_checks    = 1'b0;
     apb_checks      = 1'b0;
-    check_latency   = 1'b0;
+    check_latency   = '0;
     sel_hold        = '0;
+    mem_period      = 0;
     job_total       = 0;
     latency_samples = 0;
     values_checked  = 0;
@@ -1819,21 +2199,24 @@ module sge_tb;
     if (ready_after < 0)
       fail("job_ready never rose after the power-up reset");
 
-    case (test)
-      "workload":     test_workload();
-      "line_rate":    test_line_rate();
-      "latency":      test_latency();
-      "bss":          test_bss();
-      "header_stall": test_header_stall();
-      "grant_rule":   test_grant_rule();
-      "window_edge":  test_window_edge();
-      "core_reset":   test_core_reset();
-      "apb_reset":    test_apb_reset();
-      "backpressure": test_backpressure();
-      "errors":       test_errors();
-      "registers":    test_registers();
-      default:        fail($sformatf("unknown test %s", test));
-    endcase
+    // A run may name several tests, separated by commas, which then follow
+    // each other on the running design.
+    begin
+      string name;
+      int    start;
+
+      start = 0;
+      for (int k = 0; k <= test.len(); k++)
+        if (k == test.len() || test[k] == ",") begin
+          name = test.substr(start, k - 1);
+          start = k + 1;
+          check_latency = '0;
+          sel_hold      = '0;
+          mem_period    = 0;
+          run_test(name);
+          drain(20000);
+        end
+    end
 
     // end of run
     drain(20000);
