@@ -90,3 +90,37 @@ slice, then passed all 24 runs:
 ::
 
   PASS  gatesim      24 of 24 items passed, 2686 s
+
+5 Top
+=====
+
+The top's first whole run, on the routed top of commit 408331a, was
+stopped in its DRC step: the flow's deck runs on 505 windows of 10 um (a
+fifth of the die), and two windows took about 9 minutes each, some 19
+hours in all with four jobs. Up to then it had failed structure (the lockup
+latch, the unread byte offset bits and the scan outputs driven twice) and
+crossings (the APB reset reaching its registers from the synchronizer's
+asynchronous clear), which commits 48684ce and 06aee69 mend. Every check
+but DRC was then run on the routed top of commit 06aee69, with the results
+listed below.
+
+============  =======  ==========================================================
+check         result   figure or reason
+============  =======  ==========================================================
+structure     pass     7 of 7
+crossings     pass     10 of 10
+equiv         pass     with the slices' scan inputs held at 0
+lvs           pass     traced to the slices' and cells' pins
+power         pass     all pins annotated
+slack         open     setup -63.1 ps (func SS); hold -146.8 ps at SS, -92.2 ps
+                       at FF; removal -149.7 ps in shift at the synchronizer
+electrical    fail     66 pins over 0.32 ns of slew at SS; 7,332 ports with no
+                       buffer
+corners       pass     11 of 11
+============  =======  ==========================================================
+
+::
+
+  OPEN  slack        35 of 45 items passed, 2448 s
+          fail setup/func/SS: -0.063139 ns (at least 0), mem6_tdata[115] to u_mem_slice_6.entry_1_q[115]$_DFF_P_/D
+          fail hold/func/SS: -0.14683 ns (at least 0), sel2_data[117] to u_link_pipe_2.u_port_stage.held_q[117]$_DFF_P_/D

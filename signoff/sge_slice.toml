@@ -71,3 +71,11 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "flops are swapped to scan flops after the floorplan and stitched after placement"
+
+# ============================================================================
+# Coverage
+# ============================================================================
+[[coverage.exclude]]
+module = "sge_mapper"
+text   = ["b_last_line[s] = 13'(b_line_a[s] > b_line_b[s] ? b_line_a[s] : b_line_b[s]);"]
+reason = "the second byte of a BSS pair lies N bytes after the first within a job of 13 address bits, so its line is never the lower one"
