@@ -29,6 +29,7 @@ r08     408331a  top    whole sign-off         see r08   see r08      see r08   
 r09     408331a  top    routed, GDS            -98.7     -54,323      -37.2     none      0      47,547
 r09     06aee69  top    routed, GDS            -90.7     -17,343      -170.8    none      0      46,862
 r09     06aee69  top    flat timing, func SS   -26.4     -654         -181.1    none      none   none
+r10     e7568bc  both   mutant check           none      none         none      none      none   none
 ======  =======  =====  =====================  ========  ===========  ========  ========  =====  ======
 
 The records are:
@@ -42,6 +43,7 @@ The records are:
 - r07_slice_routed.rst: the slice through clock tree, routing and GDS
 - r08_first_signoff_runs.rst: the first whole sign-off run of each level
 - r09_top_clock_and_hold.rst: the top's clock tree and its hold misses
+- r10_tests_for_survivors.rst: directed tests for mutants and coverage
 
 RTL freeze
 ==========
