@@ -117,6 +117,12 @@ slack         open     setup -63.1 ps (func SS); hold -146.8 ps at SS, -92.2 ps
 electrical    fail     66 pins over 0.32 ns of slew at SS; 7,332 ports with no
                        buffer
 corners       pass     11 of 11
+bench         pass     16 of 16, gather rate 0.649
+coverage      pass     3 of 3
+ir            pass     VDD 6.7 mV (0.96%), VSS 5.6 mV (0.80%) at the 66 and 64
+                       bump feed points, read from the run's voltage files
+routing       pass     6 of 6, no router marker, no open or short
+gatesim       pass     24 of 24, with the slices as RTL
 ============  =======  ==========================================================
 
 ::
