@@ -247,6 +247,7 @@ include mk/timing.mk
 include mk/reset_x.mk
 include mk/signoff.mk
 include mk/scan.mk
+include mk/eco.mk
 
 # ============================================================================
 # Continuous integration
