@@ -20,20 +20,21 @@ visible behaviour are defined in the Tamarack-SGE interface, which this
 specification does not repeat.
 
 The design has two levels. Their names are those of the locked sign-off
-limits. The table gives each level's own cells as planned and as measured
-by synthesis, and the ceiling of its limits, which is twice the planned
-size.
+limits. The table gives each level's own cells as first estimated, as
+planned and as measured by synthesis. The planned count is that of the
+locked limits, twice the first estimate, because synthesis settings alone
+move the count by half. The sign-off's size check allows 1.5 times the
+planned count, and that is the only bar on the cell count.
 
-=====  =============  ======================  =======  ===============  ============
-level  module         placed                  planned  measured, about  cell ceiling
-=====  =============  ======================  =======  ===============  ============
-slice  ``sge_slice``  8 copies of one block   38,000   76,000           76,000
-top    ``sge_top``    once                    32,000   43,000           64,000
-=====  =============  ======================  =======  ===============  ============
+=====  =============  ======================  ==============  =======  ===============  ==========
+level  module         placed                  first estimate  planned  measured, about  size bar
+=====  =============  ======================  ==============  =======  ===============  ==========
+slice  ``sge_slice``  8 copies of one block   38,000          76,000   80,000           114,000
+top    ``sge_top``    once                    32,000          64,000   47,000           96,000
+=====  =============  ======================  ==============  =======  ===============  ==========
 
-The measured sizes replace the planned ones in this document. No logic is
-added or removed to reach a size. The exact counts, by unit, are kept in the
-run records. The slice's measured size is at the ceiling of its limits.
+No logic is added or removed to reach a size. The exact counts, by unit,
+are kept in the run records.
 
 The sizing parameter is ``LANES``, the number of gather lanes in a slice,
 set in ``sge_pkg`` at 8. It may lie from 4 to 10, nearest 38,000 cells, but
@@ -495,24 +496,71 @@ APB domain. While it is 0 the APB side ends a core-side access at once with
 ``pslverr``, so a core reset in mid-access never leaves the APB waiting.
 Each side of a crossing is cleared by its own reset.
 
-4.3 Clock tree
---------------
+4.3 Clock tree and latency budget
+---------------------------------
 
-The top's clock tree follows the data flow. Its root is in the west strip,
-and a trunk runs east along the slice row on M6 and M7 with its buffers in
-the channels. Branches feed each slice's clock pin and the register slices
-under and over it. The tree builder would otherwise treat a hardened slice
-as a macro sink, and the slice's flops would then arrive about 85 ps after
-the top's. Hold at FF from a register slice to a slice input register would
-need about five buffers on each of some 690 interface bits per slice.
+Every ``clk`` register of the top pays the 5% derates on the part of its
+clock path that it does not share with the other end of a path. A port
+register shares nothing with the outside interface, whose clock is the
+ideal reference of the port delays, so a port path pays about 10% of the
+register's whole latency. A path between a slice and its memory or result
+stage pays 5% of each branch below the point where the two clock paths
+part. The first tree of the top waited for the slice's insertion delay of
+384 ps on a trunk from the west edge, so its port registers lay at 757 to
+814 ps at SS and every port lost about 80 ps. The tree is therefore built to
+the budget below.
 
-Each slice's clock pin is therefore driven early by the slice's own
-insertion delay, taken from its timing view at each corner, so the slice's
-interface registers and the top's register slices share one arrival. The
-residual skew between them is budgeted at 10 ps either way in the slice's
-minimum delays (section 5.1). A project script measures skew and insertion
-delay at the slice boundary, and the flat timing run checks hold from the
-top into every slice at FF.
+The clock port ``clk`` is on the south edge at x = 354.24 um, the centre of
+the eight slice columns, because that point is equally far from every
+column. A buffered H-tree runs from it on M6 and M7 in the south strip,
+with junctions at the centres of the column halves, quarters and pairs,
+and ends in one tap for each column. The tap is a buffer in the channel
+west of its slice, at the height of the slice's ``clk`` pin (49.26 um).
+Every branch from the port to a tap has the same length, about 390 um.
+
+Each tap drives its slice's ``clk`` pin, the memory and result stages of
+the same column and the link and slice stages in the channel. Tap 0 also
+drives the registers of the west strip, so the port registers of every edge
+hang below a tap. The tree builder builds only below the taps, from the
+same SLVT buffers as the slice's own tree, and balances the stages to the
+slice's insertion delay, which its timing view gives at each corner. Both
+sides of a slice interface then have about the same depth of the same
+buffers below the tap, and they scale alike from SS to FF. The residual
+skew between a slice's interface registers and its stages is budgeted at
+10 ps either way in the slice's minimum delays (section 5.1).
+
+The budget at SS is listed below. The FF figures are scaled from the
+slice's measured tree and are checked by the clock report after the tree is
+built.
+
+==============================================  =========  =========
+segment                                         SS         FF
+==============================================  =========  =========
+clock port to a tap (H-tree, 4 buffer levels)   170 ps     110 ps
+tap to the slice's ``clk`` pin                  15 ps      10 ps
+slice insertion delay (slice view)              255 ps     155 ps
+tap to the top's stage registers (built)        270 ps     165 ps
+port registers and slice registers, total       440 ps     275 ps
+port-register skew against the mean            30 ps      30 ps
+==============================================  =========  =========
+
+The derate costs that follow from it are listed below, against those of the
+first tree.
+
+==================================================  ==============  ==============
+path                                                first tree      this budget
+==================================================  ==============  ==============
+port to or from a port register (10% of latency)    about 80 ps     about 44 ps
+slice to its own stage (5% of both branches)        about 80 ps     about 27 ps
+slice or stage to another column (5% of both)       about 80 ps     about 43 ps
+==================================================  ==============  ==============
+
+The slice's insertion delay is cut from 384 ps by SLVT buffers of 12 to 24
+drives, a slew target of 60 ps at SS (the sign-off bounds 60 ps at TT) and
+leaf clusters of 40 sinks. The clock pin stays on the slice's west edge,
+low, where the selection and job pins are. A project script measures the
+latencies at the slice pins and port registers at SS and FF, and the flat
+timing run checks hold from the top into every slice and back at FF.
 
 5 Timing budgets
 ================
@@ -674,11 +722,15 @@ The north pins alternate between M5 and M3, so each layer's pins are about
 7 Power
 =======
 
-The slice's grid has M1 rails and M4 and M5 straps, with its supply pins on
-M5. The M5 straps run over the bank columns and reach the banks' own M4
-supply pins. The top has an M8 and M9 mesh fed from bumps on a regular grid,
-which the IR analysis takes as its sources, and M6 and M7 stacks down to the
-slices' M5 pins and to the top's own rows.
+The slice's grid has M1 rails and pairs of M5 straps 2.88 um apart, with its
+supply pins on the straps, which end at the core's edge. The pattern starts
+at the inner edge of the west bank column's halo, and single pairs stand at
+the east column's halo and the core's west edge. A rail then meets a strap
+at least every 2.88 um, and no rail ends more than a micron from one. The
+straps over the bank columns reach the banks' own M4 supply bars. The top
+has an M8 and M9 mesh fed from bumps on a regular grid, which the IR
+analysis takes as its sources, and M6 and M7 stacks down to the slices' M5
+pins and to the top's own rows.
 
 The static IR drop limit of 3% per rail is shared out between the levels,
 because their drops add. It is taken at the typical corner (0.7 V), with each
@@ -716,9 +768,16 @@ power grid         rails, straps and stacks of section 7
 placement          global placement, scan stitching by location, detailed
                    placement
 clock tree         tree of section 4.3, then the SDC read again for port delays
-routing            slice on M1 to M5, top on M1 to M7
+routing            slice on M1 to M5, top on M1 to M7, with the keep-outs below
 views              GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode
 =================  ============================================================
+
+The router's technology rules do not hold every rule of the kit's deck,
+and two of them were broken at fixed shapes. Detailed routing therefore
+keeps V1 out of a 30 nm band around the grid's V1 arrays (V1 corner
+spacing) and V4 out of a 0.1 um strip inside each bank's pin edge, where a
+via's M4 pad came within M4 spacing of the bank's obstruction. Both
+keep-outs are removed once the router is done.
 
 Project scripts time the flat design across the hierarchy and measure
 utilization, the Vt mix, skew and insertion delay, the keep-out, pin sides,

@@ -70,8 +70,68 @@ set route_top       M5
 set rail_width      0.018
 set strap5_width    0.120
 set strap5_spacing  0.120
-set strap5_pitch    3.840
-set strap5_offset   1.200
+set strap5_pitch    2.880
+# The pattern's offset follows from the banks' halo (pdn.tcl), with a pair
+# just inside each halo's inner edge, so that no rail ends far from a strap.
+# The pairs beside the halos and the core's edge stand clear of the end
+# caps (0.108 um), under which the grid gets no vias.
+set halo_strap_gap  0.200
+# Halo edges of the bank columns and the M5 strap pairs that follow from
+# them, as {left right} spans in um. The banks must be placed.
+proc bank_column_edges {} {
+    global bank_master
+    set block [ord::get_db_block]
+    set core  [$block getCoreArea]
+    set mid   [ord::dbu_to_microns [expr {([$core xMin] + [$core xMax]) / 2}]]
+    set west -1e9
+    set east  1e9
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $bank_master} continue
+        set box [$inst getBBox]
+        set x0  [ord::dbu_to_microns [$box xMin]]
+        set x1  [ord::dbu_to_microns [$box xMax]]
+        if {$x1 < $mid} { set west [expr {max($west, $x1)}] } else { set east [expr {min($east, $x0)}] }
+    }
+    return [list $west $east]
+}
+
+# The pattern starts at the west halo's inner edge. Single pairs are added
+# at the east halo's inner edge and at the core's edges wherever the
+# pattern leaves a rail end further than a micron from a pair.
+proc strap_pairs {} {
+    global bank_halo halo_strap_gap strap5_width strap5_spacing strap5_pitch
+    set core     [[ord::get_db_block] getCoreArea]
+    set core_llx [ord::dbu_to_microns [$core xMin]]
+    set core_urx [ord::dbu_to_microns [$core xMax]]
+    lassign [bank_column_edges] west east
+    set pair  [expr {2 * $strap5_width + $strap5_spacing}]
+    set first [expr {$west + $bank_halo + $halo_strap_gap}]
+    set spans {}
+    for {set x [expr {$first - $strap5_pitch * floor(($first - $core_llx) / $strap5_pitch)}]} \
+        {$x + $pair <= $core_urx} {set x [expr {$x + $strap5_pitch}]} {
+        lappend spans [list $x [expr {$x + $pair}]]
+    }
+    set extra {}
+    foreach x [list [expr {$east - $bank_halo - $halo_strap_gap - $pair}] \
+                   [expr {$core_llx + $halo_strap_gap}] \
+                   [expr {$core_urx - $halo_strap_gap - $pair}]] {
+        set nearest 1e9
+        foreach span $spans {
+            lassign $span x0 x1
+            set nearest [expr {min($nearest, abs($x0 - $x))}]
+        }
+        if {$nearest > 1.0} { lappend extra [list $x [expr {$x + $pair}]] }
+    }
+    return [list $spans $extra]
+}
+
+# Each grid V1 gets a keep-out on the via layer for detailed routing. The
+# router's rules do not hold V1's 30 nm corner spacing, and its pin vias
+# beside the rails' via arrays broke it.
+set grid_v1_keepout 0.030
+# M5 keep-out over each bank, from and to this depth inside its pin edge
+# (route.tcl)
+set bank_pin_strip  {0.080 0.200}
 
 # ============================================================================
 # Scan
@@ -105,13 +165,18 @@ set report_paths        10
 # ============================================================================
 # Clock tree
 # ============================================================================
-# LVT buffers only, as for the flops and clock gates. Skew is bounded for the
-# port registers, which must stay within 30 ps of the mean arrival.
+# SLVT buffers, which the kit update allows, keep the insertion delay near
+# 250 ps at SS. The top's tree is balanced to that delay, and every
+# picosecond of it is paid again under the derates at the top's ports.
+# Skew is bounded for the port registers, which must stay within 30 ps of
+# the mean arrival.
 set bank_clock_pins     {rclk wclk}
-set cts_root_buffer     BUFx12_ASAP7_75t_L
-set cts_buffers         {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts_root_buffer     BUFx24_ASAP7_75t_SL
+set cts_buffers         {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set cts_max_skew        25.0
-set cts_max_slew        45.0
+set cts_max_slew        60.0
+set cts_cluster_size    40
+set cts_buffer_distance 150.0
 set cts_setup_margin    20.0
 # Hold is aimed past zero because the slice's hold inside the top, timed
 # flat, came out some picoseconds worse than alone.

@@ -44,10 +44,12 @@ puts "cts: [llength $bank_pins] bank clock pins taken off the tree"
 # Clock tree
 # ============================================================================
 clock_tree_synthesis \
-    -root_buf   $cts_root_buffer \
-    -buf_list   $cts_buffers \
-    -max_skew   $cts_max_skew \
-    -max_slew   $cts_max_slew
+    -root_buf                 $cts_root_buffer \
+    -buf_list                 $cts_buffers \
+    -max_skew                 $cts_max_skew \
+    -max_slew                 $cts_max_slew \
+    -sink_clustering_size     $cts_cluster_size \
+    -distance_between_buffers $cts_buffer_distance
 
 # ============================================================================
 # Banks on the register tree

@@ -18,14 +18,27 @@ set_voltage_domain -power VDD -ground VSS
 # ============================================================================
 # Core grid
 # ============================================================================
-# M1 rails and M5 straps, which reach the die edge and are the supply pins.
+# M1 rails and M5 straps, which are the supply pins. The straps end at the
+# core's edge, short of the north and south pins on M5.
 # The core grid has no M4 straps of its own: an M4 strap over a rail of the
 # other net blocks that rail's via stacks to M5 (PDN-0179), so M4 carries
 # only the banks' own supply bars.
 define_pdn_grid -name core -pins M5
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+# The strap pattern starts at the west halo's inner edge, so that no pair
+# stands in the halo, where the banks' pins need every M5 track, and single
+# pairs fill in at the other halo and the core's edges. A stripe's offset
+# places its centre line.
+set core_llx [ord::dbu_to_microns [[[ord::get_db_block] getCoreArea] xMin]]
+lassign [strap_pairs] pattern extra
 add_pdn_stripe -grid core -layer M5 -width $strap5_width -spacing $strap5_spacing \
-    -pitch $strap5_pitch -offset $strap5_offset -extend_to_boundary
+    -pitch $strap5_pitch -offset [expr {[lindex $pattern 0 0] + $strap5_width / 2 - $core_llx}]
+foreach span $extra {
+    add_pdn_stripe -grid core -layer M5 -width $strap5_width -spacing $strap5_spacing -pitch $strap5_pitch \
+        -offset [expr {[lindex $span 0] + $strap5_width / 2 - $core_llx}] -number_of_straps 1
+}
+puts [format "pdn: %d strap pairs from %.3f um, single pairs at %s um" [llength $pattern] \
+    [lindex $pattern 0 0] [join [lmap span $extra { format %.3f [lindex $span 0] }] ", "]]
 add_pdn_connect -grid core -layers {M1 M5}
 
 # ============================================================================

@@ -57,11 +57,62 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
+# Grid V1 keep-outs
+set block    [ord::get_db_block]
+set v1_layer [[[ord::get_db] getTech] findLayer V1]
+set keepout  [ord::microns_to_dbu $grid_v1_keepout]
+set route_keepouts {}
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach sbox [$swire getWires] {
+            if {![$sbox isVia]} continue
+            set cuts [lmap shape [$sbox getViaBoxes] {
+                if {[[$shape getTechLayer] getName] ne "V1"} continue
+                list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+            }]
+            if {![llength $cuts]} continue
+            set x0 [tcl::mathfunc::min {*}[lmap cut $cuts { lindex $cut 0 }]]
+            set y0 [tcl::mathfunc::min {*}[lmap cut $cuts { lindex $cut 1 }]]
+            set x1 [tcl::mathfunc::max {*}[lmap cut $cuts { lindex $cut 2 }]]
+            set y1 [tcl::mathfunc::max {*}[lmap cut $cuts { lindex $cut 3 }]]
+            lappend route_keepouts [odb::dbObstruction_create $block $v1_layer \
+                [expr {$x0 - $keepout}] [expr {$y0 - $keepout}] [expr {$x1 + $keepout}] [expr {$y1 + $keepout}]]
+        }
+    }
+}
+puts "route: [llength $route_keepouts] V1 keep-outs around the grid's via arrays"
+
+# Bank pin edge keep-outs
+# Nets shared by the stacked banks ran on the M5 track just inside the west
+# banks' pin edge and dropped to their pins there, which put the via's M4
+# pad within spacing of the bank's M4 obstruction. An M5 strip over the
+# bank, short of the edge, leaves no room for such a via, while vias on the
+# first track outside the edge keep their M5 pads clear of it.
+set m5_layer [[[ord::get_db] getTech] findLayer M5]
+set near     [ord::microns_to_dbu [lindex $bank_pin_strip 0]]
+set far      [ord::microns_to_dbu [lindex $bank_pin_strip 1]]
+lassign [bank_column_edges] west_edge east_edge
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $bank_master} continue
+    set box [$inst getBBox]
+    if {[ord::dbu_to_microns [$box xMax]] <= $west_edge} {
+        set x0 [expr {[$box xMax] - $far}]
+        set x1 [expr {[$box xMax] - $near}]
+    } else {
+        set x0 [expr {[$box xMin] + $near}]
+        set x1 [expr {[$box xMin] + $far}]
+    }
+    lappend route_keepouts [odb::dbObstruction_create $block $m5_layer $x0 [$box yMin] $x1 [$box yMax]]
+}
+
 detailed_route \
     -output_drc           $report_dir/5_route_drc.rpt \
     -bottom_routing_layer $route_bottom \
     -top_routing_layer    $route_top \
     -verbose              1
+
+# The keep-outs served the router alone and leave no trace in the results.
+foreach obstruction $route_keepouts { odb::dbObstruction_destroy $obstruction }
 
 # ============================================================================
 # Results
