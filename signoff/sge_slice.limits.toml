@@ -1,5 +1,6 @@
 # Tamarack-SGE slice: limits from the specification
-# cells is a ceiling, twice the planned 38,000 of the slice's own
+# cells is the planned count for the size check, twice the first estimate
+# of 38,000, since synthesis settings alone move the count by half
 
 kind = "block"
 kit = "asap7"
@@ -45,3 +46,9 @@ macro_mw = { fakeregfile_128x64 = 3.0 }
 [[goal]]
 figure = "bench_gather_rate"
 min = 0.6
+
+# outline at RTL freeze: 91.584 x 265.680 um, 62.1% at the start of placement
+[[goal]]
+figure = "die_area_um2"
+min = 24000
+max = 24450

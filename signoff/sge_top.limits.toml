@@ -1,5 +1,6 @@
 # Tamarack-SGE top: limits from the specification
-# cells is a ceiling, twice the planned 32,000 of the top's own
+# cells is the planned count for the size check, twice the first estimate
+# of 32,000 in the plan for the top's own logic
 
 kind = "block"
 kit = "asap7"
@@ -88,3 +89,9 @@ ir_drop_pct = 2.0
 [[goal]]
 figure = "bench_gather_rate"
 min = 0.6
+
+# outline at RTL freeze: 862.920 x 286.740 um, eight slices in a row and the
+# keep-out column at the east end
+[[goal]]
+figure = "die_area_um2"
+max = 250000
