@@ -248,6 +248,7 @@ include mk/reset_x.mk
 include mk/signoff.mk
 include mk/scan.mk
 include mk/eco.mk
+include mk/eco_flow.mk
 
 # ============================================================================
 # Continuous integration

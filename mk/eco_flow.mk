@@ -1,0 +1,60 @@
+# ============================================================================
+# eco_flow.mk: slice ECO stage, its views and GDS
+# ============================================================================
+
+.PHONY: eco-slice eco-views-slice eco-gds-slice
+
+ECO_SLICE_FROZEN := $(SLICE_DIR)/6_final.odb
+ECO_SLICE_ENV     = $(SLICE_ENV) ECO_FROZEN_DB=$(abspath $(ECO_SLICE_FROZEN)) \
+                    ECO_KIT_DIR=$(abspath $(ECO_KIT_DIR)) ECO_OUT_DIR=$(abspath $(ECO_SLICE_DIR))
+
+eco-slice:       $(ECO_SLICE_DIR)/6_final.odb
+eco-views-slice: $(ECO_SLICE_DIR)/$(SLICE).lef $(foreach corner,$(SLICE_CORNERS),$(ECO_SLICE_DIR)/$(SLICE)_$(corner).lib)
+eco-gds-slice:   $(ECO_SLICE_DIR)/6_final.gds
+
+# ============================================================================
+# ECO stage
+# ============================================================================
+# The frozen database is read and never written. The ECO runs again when
+# the frozen slice, the updated kit files or the stage's scripts change.
+$(ECO_SLICE_DIR)/eco.md5: $(ECO_SLICE_FROZEN) $(ECO_KIT_FILES) FORCE
+	$(call stamp,$(ECO_SLICE_FROZEN) $(ECO_KIT_FILES) $(SLICE_SDC) $(SLICE_FLOW) $(PNR_SETTINGS) eco/slice_eco.tcl)
+
+$(ECO_SLICE_DIR)/6_final.odb $(ECO_SLICE_DIR)/6_final.def $(ECO_SLICE_DIR)/6_final.v \
+$(ECO_SLICE_DIR)/6_final.spef &: $(ECO_SLICE_DIR)/eco.md5
+	@mkdir -p $(ECO_SLICE_DIR)/logs
+	$(ECO_SLICE_ENV) $(PNR) eco/slice_eco.tcl 2>&1 | tee $(ECO_SLICE_DIR)/logs/6_eco.log
+
+# ============================================================================
+# Abstract and timing views
+# ============================================================================
+# The slice's own view script, one session per corner, on the ECO database.
+# Every net is read from the ECO's SPEF, which was extracted with the
+# updated rules, so the views carry the new capacitance.
+ECO_VIEW_ENV = BUILD_DIR=$(abspath $(ECO_SLICE_DIR)) SLICE_SDC=$(abspath $(SLICE_SDC)) \
+               VIEW_DB=$(abspath $(ECO_SLICE_DIR)/6_final.odb) VIEW_SPEF=$(abspath $(ECO_SLICE_DIR)/6_final.spef)
+
+.NOTPARALLEL: eco-views-slice
+
+$(ECO_SLICE_DIR)/views.md5: $(ECO_SLICE_DIR)/6_final.odb FORCE
+	$(call stamp,$< $(ECO_SLICE_DIR)/6_final.spef $(SLICE_SDC) $(SLICE_FLOW) flow/slice/views.tcl)
+
+$(ECO_SLICE_DIR)/$(SLICE).lef $(ECO_SLICE_DIR)/$(SLICE)_SS.lib &: $(ECO_SLICE_DIR)/views.md5
+	@mkdir -p $(ECO_SLICE_DIR)/logs
+	$(ECO_VIEW_ENV) VIEW_CORNER=SS VIEW_LEF=$(abspath $(ECO_SLICE_DIR)/$(SLICE).lef) \
+	    $(PNR) flow/slice/views.tcl 2>&1 | tee $(ECO_SLICE_DIR)/logs/7_views_SS.log
+
+$(ECO_SLICE_DIR)/$(SLICE)_%.lib: $(ECO_SLICE_DIR)/views.md5
+	@mkdir -p $(ECO_SLICE_DIR)/logs
+	$(ECO_VIEW_ENV) VIEW_CORNER=$* $(PNR) flow/slice/views.tcl 2>&1 | tee $(ECO_SLICE_DIR)/logs/7_views_$*.log
+
+# ============================================================================
+# GDS
+# ============================================================================
+$(ECO_SLICE_DIR)/gds.md5: $(ECO_SLICE_DIR)/6_final.def FORCE
+	$(call stamp,$< flow/gds_merge.py)
+
+$(ECO_SLICE_DIR)/6_final.gds: $(ECO_SLICE_DIR)/gds.md5
+	@mkdir -p $(ECO_SLICE_DIR)/logs
+	$(GDS_MERGE) --def $(ECO_SLICE_DIR)/6_final.def --top $(SLICE) --out $@ $(KIT_GDS_ARGS) 2>&1 \
+	    | tee $(ECO_SLICE_DIR)/logs/8_gds.log
