@@ -2,8 +2,11 @@
 # sge_slice.toml: sign-off configuration of the hardened slice
 # ============================================================================
 
-include = "signoff/sge_slice.limits.toml"
-design  = "designs/sge_slice.json"
+include  = "signoff/sge_slice.limits.toml"
+design   = "designs/sge_slice.json"
+# The timing audit traces each of the 1,290 ports on its own: it traced
+# 1,227 in func at SS within its first 60 minutes on a loaded machine.
+patience = 3
 
 [vars]
 build = "build/sge_slice"

@@ -125,6 +125,8 @@ proc strap_pairs {} {
     return [list $spans $extra]
 }
 
+# M2 pads over the rail vias reach this far above and below the V1 cuts
+set rail_via_pad    0.007
 # Each grid V1 gets a keep-out on the via layer for detailed routing. The
 # router's rules do not hold V1's 30 nm corner spacing, and its pin vias
 # beside the rails' via arrays broke it.

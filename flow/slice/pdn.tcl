@@ -51,6 +51,46 @@ add_pdn_connect -grid banks -layers {M4 M5}
 
 pdngen
 
+# ============================================================================
+# M2 pads over the rail vias
+# ============================================================================
+# Each V1 array from a rail to a strap gets a taller M2 pad. The router's
+# rules hold V1's corner spacing of 30 nm to no fixed via, and it put pin
+# vias diagonally beside these arrays. The pad gives the array a 7 nm M2
+# end cap, so the deck asks 27 nm rather than 30, and the router's M2
+# spacing to the pad keeps its vias at least 27 nm away. At 9 nm the pad's
+# corners came within M2's 20 nm corner spacing of wires on the next track.
+set block  [ord::get_db_block]
+set m2     [[[ord::get_db] getTech] findLayer M2]
+set reach    [ord::microns_to_dbu $rail_via_pad]
+# The pad covers the V2 array's M2 pad as well (5 nm past the cuts), since
+# M2 takes rectangles only.
+set overhang 5
+set pads   0
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        set arrays {}
+        foreach sbox [$swire getWires] {
+            if {![$sbox isVia]} continue
+            set cuts [lmap shape [$sbox getViaBoxes] {
+                if {[[$shape getTechLayer] getName] ne "V1"} continue
+                list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+            }]
+            if {[llength $cuts]} { lappend arrays $cuts }
+        }
+        foreach cuts $arrays {
+            set x0 [tcl::mathfunc::min {*}[lmap cut $cuts { lindex $cut 0 }]]
+            set y0 [tcl::mathfunc::min {*}[lmap cut $cuts { lindex $cut 1 }]]
+            set x1 [tcl::mathfunc::max {*}[lmap cut $cuts { lindex $cut 2 }]]
+            set y1 [tcl::mathfunc::max {*}[lmap cut $cuts { lindex $cut 3 }]]
+            odb::dbSBox_create $swire $m2 [expr {$x0 - $overhang}] [expr {$y0 - $reach}] \
+                [expr {$x1 + $overhang}] [expr {$y1 + $reach}] STRIPE
+            incr pads
+        }
+    }
+}
+puts "pdn: $pads M2 pads over the rail vias"
+
 check_power_grid -net VDD
 check_power_grid -net VSS
 
