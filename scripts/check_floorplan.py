@@ -472,6 +472,9 @@ def main():
         edge = pin_edge(pin, die)
         match = re.match(r"(mem|res)(\d*)_", name)
         want = {"mem": "bottom", "res": "top"}[match.group(1)] if match else "left"
+        # The top's clock enters mid-way along the south edge, at its tree's root
+        if is_top and name == "clk":
+            want = "bottom"
         ok = edge == want
         if ok and is_top and match:
             column = next((entry for inst, entry in blocks.items()

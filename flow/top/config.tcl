@@ -29,14 +29,54 @@ proc apply_tool_settings {} {
     }
 }
 
-# Memory streams enter under their slice and results leave over it. All
+# One clock tap for each slice, in the channel west of it at the height of
+# its clk pin, as a dict of index and {x y} in um
+proc clock_taps {} {
+    global slice_master
+    set block  [ord::get_db_block]
+    set slices {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $slice_master} continue
+        regexp {u_slice_(\d+)$} [$inst getName] -> index
+        dict set slices $index $inst
+    }
+    set first   [[dict get $slices 0] getBBox]
+    set second  [[dict get $slices 1] getBBox]
+    set channel [expr {[$second xMin] - [$first xMax]}]
+    set taps {}
+    foreach index [lsort -integer [dict keys $slices]] {
+        set inst [dict get $slices $index]
+        set pin  [[$inst findITerm clk] getBBox]
+        set x [expr {[[$inst getBBox] xMin] - $channel / 2}]
+        set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+        dict set taps $index [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    }
+    return $taps
+}
+
+# The H-tree's root lies midway between the outer taps, which is the centre
+# of all eight because the columns are evenly spaced.
+proc clock_root_x {} {
+    set xs [lmap {index tap} [clock_taps] { lindex $tap 0 }]
+    return [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
+}
+
+# Memory streams enter under their slice and results leave over it. The
+# clock port is on the south edge under the root of the H-tree, and all
 # other ports are on the west edge. No pin goes to the keep-out or the east.
 proc place_top_pins {} {
     global slice_master pin_corner_gap pin_layer_we pin_layer_ns pin_min_tracks keepout_share kit_row_height
+    global clock_port clock_pin_layer
     set block  [ord::get_db_block]
     set die    [$block getDieArea]
     set width  [ord::dbu_to_microns [$die xMax]]
     set height [ord::dbu_to_microns [$die yMax]]
+
+    # The clock pin is fixed first, so place_pins keeps it and the memory
+    # pins under slice 3 take the tracks around it.
+    place_pin -pin_name $clock_port -layer $clock_pin_layer -location [list [clock_root_x] 0] \
+        -force_to_die_boundary
+
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] ne $slice_master} continue
         regexp {u_slice_(\d+)$} [$inst getName] -> index
@@ -48,7 +88,8 @@ proc place_top_pins {} {
     }
     set west_ports {}
     foreach port [get_ports *] {
-        if {![regexp {^(mem|res)\d+_} [get_name $port]]} { lappend west_ports $port }
+        set name [get_name $port]
+        if {$name ne $clock_port && ![regexp {^(mem|res)\d+_} $name]} { lappend west_ports $port }
     }
     set_io_pin_constraint -pin_names $west_ports -region left:*
     set keepout_x [expr {$width - ceil($keepout_share * $height / $kit_row_height) * $kit_row_height}]
@@ -70,6 +111,30 @@ proc read_corner_views {corners} {
         }
         read_liberty -corner $corner $::env($key)
     }
+}
+
+# Mean clock latency of the slice's registers at one corner (ps), as the
+# slice's clock report gives it. Each column is balanced against it, since
+# the slice's port budgets count from that mean.
+proc slice_clock_mean {corner} {
+    global build_dir
+    set key SLICE_CLOCK_$corner
+    if {[info exists ::env($key)] && $::env($key) ne ""} {
+        set path $::env($key)
+    } else {
+        set path [file join [file dirname $build_dir] timing clock sge_slice $corner clock.txt]
+    }
+    if {![file isfile $path]} {
+        error "slice_clock_mean: no slice clock report for $corner ($path)"
+    }
+    set channel [open $path]
+    set lines [split [read $channel] \n]
+    close $channel
+    foreach line $lines {
+        lassign $line level row_corner clock group pins least mean
+        if {$row_corner eq $corner && $clock eq "clk" && $group eq "registers"} { return $mean }
+    }
+    error "slice_clock_mean: $path has no register row for clk at $corner"
 }
 
 proc read_physical {} {
@@ -105,6 +170,8 @@ set keepout_layers  {M1 M2 M3 M4 M5 M6 M7}
 
 # Pins by edge
 set pin_layer_ns    {M3 M5}
+set clock_port      clk
+set clock_pin_layer M5
 set pin_layer_we    {M4}
 set pin_corner_gap  1.0
 # Pins two tracks apart on M5 got vias whose M4 pads touched, as in the slice.
@@ -206,6 +273,11 @@ set link_width          3.024
 # Placement
 # ============================================================================
 set place_density       0.62
+# Port buffers: a delay cell on inputs, which all need hold padding, and a
+# strong buffer where a port feeds a tree
+set port_buffer         BUFx2_ASAP7_75t_L
+set port_input_buffer   HB4xp67_ASAP7_75t_L
+set port_tree_buffer    BUFx12f_ASAP7_75t_L
 set derate_late         1.05
 set derate_early        0.95
 # Setup slack kept at SS (ps), for the wires still to come
@@ -216,21 +288,57 @@ set report_endpoints    40
 # ============================================================================
 # Clock tree
 # ============================================================================
-# LVT buffers, a strong root in the west strip, and the trunk estimated on
-# M7, which it takes over the slices.
+# An H-tree from the clock port to one tap per column, then trees below the
+# taps. Every clock cell is SLVT, like the slice's own tree, so that both
+# sides of a slice interface scale alike between corners. The estimate is
+# on M7, which the trunk takes over the slices.
 set clock_estimate_layer M7
-set cts_root_buffer     BUFx16f_ASAP7_75t_L
-set cts_buffers         {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_trunk_buffer  BUFx24_ASAP7_75t_SL
+set clock_tap_buffer    BUFx24_ASAP7_75t_SL
+set clock_branch_buffer BUFx12f_ASAP7_75t_SL
+set clock_trunk_width   *2
+set clock_trunk_spacing *2
+set cts_root_buffer     BUFx24_ASAP7_75t_SL
+set cts_buffers         {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set cts_max_skew        25.0
-set cts_max_slew        45.0
+set cts_max_slew        60.0
+# The column trees end at gates and branch buffers, not at registers. At
+# the register limit they took five to seven levels from tap to gate over
+# the column's height; at this slew they take about 35 ps less at SS.
+set cts_column_slew     80.0
+
+# Each column's registers and its slice pin are balanced with chains of
+# these buffers, to within the tolerance (ps). The slice's mean register
+# latency at each corner comes from its clock report.
+set clock_pad_cells     {BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_pad_longest   8
+set clock_tolerance     3.0
+set clock_corners       {SS FF}
+# The slice's tree scales more from SS to FF than the top's wired one, so
+# no pin chain matches both corners. The pins are matched at FF, where the
+# slice's outputs into the stages have the least hold slack. At SS the
+# stages then clock 5 to 40 ps ahead of the slice's mean, which the paths
+# into the slice (50 ps of hold slack at SS) and out of it (130 ps of
+# setup slack) take up.
+set clock_pin_corners   {FF}
+
+# Slews at SS came out up to 14% above the estimate once routed, on the scan
+# enable's leaves and on long repeated nets that the router took down to
+# M5 and below, where the estimate has M6 and M7. Design repair after the
+# tree keeps a quarter of each limit in hand for it.
+set cts_slew_margin     25
 set cts_setup_margin    20.0
 set hold_margin         5.0
+# The inputs' own delay cells aim further, because the west strip's
+# registers came out 15 to 20 ps later once routed and extracted than the
+# estimate has them, and its selection inputs then missed hold at FF.
+set port_hold_margin    20.0
 # Hold repair may use the kit's delay cells, which are barred elsewhere for
 # their crowded pins. One of them stands for several buffers on the port
-# and slice interface paths, which miss hold by up to about 110 ps.
+# paths and the scan hops between gated branches.
 set hold_cells          {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-# The ports and the slices' interface need hold cells on about 30,000
-# ends, which the repair's default cap of a fifth of the instances stops.
+# The ports and the scan hops took about 29,000 hold cells after the tree,
+# which the repair's default cap of a fifth of the instances stops.
 set hold_buffer_percent 100
 
 # ============================================================================

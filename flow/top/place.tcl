@@ -331,9 +331,124 @@ foreach inst [$block getInsts] {
 }
 
 # ============================================================================
+# Port buffers
+# ============================================================================
+# Every port that switches meets a buffer of its own next to its pin. The
+# clock ports are left out: the H-tree's root stands at clk, and apb_pclk
+# gets the root of its own tree. Outputs get plain buffers. Inputs get a
+# delay cell, because at 5% derates every input needs 50 to 70 ps before
+# its register to meet hold, which took four hold buffers a bit otherwise.
+# scan_en gets a strong buffer instead, since it drives the scan enable
+# tree.
+buffer_ports -outputs -buffer_cell $port_buffer
+
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
+}
+
+proc is_buffer {inst} {
+    set master [$inst getMaster]
+    expr {![$master isBlock] && [llength [get_lib_cells -quiet [$master getName]]] &&
+          [get_property [get_lib_cells [$master getName]] is_buffer]}
+}
+
+proc pin_location {bterm} {
+    set box [$bterm getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} { continue }
+    set others {}
+    foreach iterm [$net getITerms] { lappend others $iterm }
+    if {[llength $others] == 1 && [is_buffer [[lindex $others 0] getInst]]} {
+        lappend port_buffers [list $bterm [[lindex $others 0] getInst]]
+        continue
+    }
+    if {![llength $others]} { continue }
+    if {[$bterm getIoType] ne "INPUT"} {
+        set master $port_buffer
+    } elseif {[$bterm getName] eq $scan_enable_port} {
+        set master $port_tree_buffer
+    } else {
+        set master $port_input_buffer
+    }
+    set buffer [odb::dbInst_create $block [$db findMaster $master] port_buffer_[$bterm getName]]
+    $buffer setLocation {*}[pin_location $bterm]
+    $buffer setPlacementStatus PLACED
+    set inner [odb::dbNet_create $block port_buffer_[$bterm getName]]
+    if {[$bterm getIoType] eq "INPUT"} {
+        foreach iterm $others {
+            $iterm disconnect
+            $iterm connect $inner
+        }
+    } else {
+        $bterm disconnect
+        $bterm connect $inner
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+    lappend port_buffers [list $bterm $buffer]
+}
+
+# Each port buffer joins the fence of the logic on its inner side, which
+# the strips fill up to the die's edge.
+proc inner_group {buffer} {
+    set groups {}
+    foreach iterm [$buffer getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [llength [$net getBTerms]]} { continue }
+        foreach other [$net getITerms] {
+            if {[$other getInst] eq $buffer} { continue }
+            set group [[$other getInst] getGroup]
+            dict set groups [expr {$group eq "NULL" ? "" : [$group getName]}] 1
+        }
+    }
+    set name [lindex [dict keys $groups] 0]
+    expr {[dict size $groups] == 1 && $name ne "" ? $name : ""}
+}
+
+# Repairs keep the port buffers as they are, the delay cells above all.
+set unbuffered 0
+foreach entry $port_buffers {
+    lassign $entry bterm buffer
+    set name [inner_group $buffer]
+    if {$name ne "" && [$buffer getGroup] eq "NULL"} { [$block findGroup $name] addInst $buffer }
+    set_dont_touch [get_cells [$buffer getName]]
+}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} { continue }
+    set iterms [$net getITerms]
+    if {[llength $iterms] && ([llength $iterms] != 1 || ![is_buffer [[lindex $iterms 0] getInst]])} {
+        incr unbuffered
+    }
+}
+puts "ports: [llength $port_buffers] buffered, $unbuffered that reach logic without a buffer"
+
+# ============================================================================
 # Timing-driven placement and repair
 # ============================================================================
 global_placement -density $place_density -skip_io -timing_driven -incremental
+
+# Placement pulls the port buffers towards their logic. They go back to
+# their pins, held inside their fences, and are legalized there.
+proc clamp {value low high} { expr {min(max($value, $low), $high)} }
+foreach entry $port_buffers {
+    lassign $entry bterm buffer
+    lassign [pin_location $bterm] x y
+    set group [$buffer getGroup]
+    if {$group ne "NULL"} {
+        set box [lindex [[$group getRegion] getBoundaries] 0]
+        set x [clamp $x [$box xMin] [expr {[$box xMax] - [[$buffer getMaster] getWidth]}]]
+        set y [clamp $y [$box yMin] [expr {[$box yMax] - [[$buffer getMaster] getHeight]}]]
+    }
+    $buffer setLocation $x $y
+}
+
 estimate_parasitics -placement
 repair_design
 repair_tie_fanout -separation 1.0 [lindex $kit_tie_low 0]/[lindex $kit_tie_low 1]

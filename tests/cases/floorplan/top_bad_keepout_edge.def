@@ -26,7 +26,7 @@ COMPONENTS 13 ;
 END COMPONENTS
 PINS 9 ;
     - clk + NET clk + DIRECTION INPUT + USE SIGNAL
-      + LAYER M4 ( -12 0 ) ( 12 200 ) + PLACED ( 0 20000 ) N ;
+      + LAYER M5 ( -12 0 ) ( 12 200 ) + PLACED ( 50000 0 ) N ;
     - scan_in[0] + NET scan_in[0] + DIRECTION INPUT + USE SIGNAL
       + LAYER M4 ( -12 0 ) ( 12 200 ) + PLACED ( 0 10000 ) N ;
     - scan_in[1] + NET scan_in[1] + DIRECTION INPUT + USE SIGNAL
