@@ -74,8 +74,23 @@ $(TOP_DIR)/placed.odb: $(TOP_DIR)/place.md5
 # ----------------------------------------------------------------------------
 # Clock tree, routing and GDS
 # ----------------------------------------------------------------------------
-$(TOP_DIR)/cts.md5: $(TOP_DIR)/placed.odb FORCE | views-slice
-	$(call stamp,$< $(TOP_SDC) $(SLICE_LIB_SS) $(SLICE_LIB_FF) $(TOP_FLOW) flow/top/cts.tcl)
+# The columns are balanced against the slice's mean register latency, which
+# its clock report gives at each corner. The report is made again whenever
+# the routed slice or its views change.
+SLICE_CLOCK_DIR     := $(BUILD)/timing/clock/$(SLICE)
+SLICE_CLOCK_REPORTS := $(foreach corner,SS FF,$(SLICE_CLOCK_DIR)/$(corner)/clock.txt)
+
+ifneq ($(TIMING_STAGE),placed)
+$(SLICE_CLOCK_DIR)/%/clock.md5: $(SLICE_DIR)/6_final.odb $(SLICE_DIR)/$(SLICE)_%.lib FORCE
+	$(call stamp,$< $(SLICE_DIR)/6_final.spef $(SLICE_DIR)/$(SLICE)_$*.lib flow/clock_report.tcl)
+
+$(SLICE_CLOCK_DIR)/%/clock.txt: $(SLICE_CLOCK_DIR)/%/clock.md5
+	@rm -f $@
+	$(call clock_session,$(SLICE),$*,$(SLICE_DIR)/6_final.spef,,$(@D))
+endif
+
+$(TOP_DIR)/cts.md5: $(TOP_DIR)/placed.odb $(SLICE_CLOCK_REPORTS) FORCE | views-slice
+	$(call stamp,$< $(TOP_SDC) $(SLICE_LIB_SS) $(SLICE_LIB_FF) $(SLICE_CLOCK_REPORTS) $(TOP_FLOW) flow/top/cts.tcl)
 
 $(TOP_DIR)/cts.odb: $(TOP_DIR)/cts.md5
 	$(TOP_ENV) $(PNR) flow/top/cts.tcl 2>&1 | tee $(TOP_DIR)/logs/4_cts.log
