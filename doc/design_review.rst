@@ -164,7 +164,8 @@ specification. They are listed below.
      - None in the design. The sign-off counts each hardened block with its
        own run's power by default, and the top's configuration sets no macro
        power for the slice. To be confirmed at the top's first sign-off run.
-     - Top sign-off, IR drop check. Not yet run.
+     - Top sign-off, IR drop check: 0.96% on VDD with each slice at its
+       own run's power (r08).
    * - S4
      - Back-to-back BSS beats
      - BSS job at ``LANES`` 8 with beats of eight values accepted in
@@ -185,7 +186,129 @@ specification. They are listed below.
      - Port delays are counted from the mean clock arrival at the port
        registers. This is an integration condition, since the outside
        interface's clock must arrive with that mean latency at each corner.
-     - The sign-off's clocks and SDC checks at the top. Not yet run.
+     - The sign-off's clocks and SDC checks at the top, whose timing audit
+       does not finish at this size (a tool item). The clock report of the
+       top (``make clock-report-top``) gives the mean latency instead (r12).
+
+3 Review of the top's clock budget
+==================================
+
+The top's clock was redesigned from a latency budget (specification,
+section 4.3) after r09. Before its scripts were written, the budget was
+reviewed against the requirements alone by a reviewer with no part in it,
+who worked concrete cases through it at SS and FF with a small timing model
+of the H-tree. The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 14 34 7 28 13
+
+   * - id
+     - finding
+     - failing case
+     - severity
+     - fix or reason for none
+     - covering test or run
+   * - C1
+     - Clock gates left out, and the skew row is the limit itself
+     - About 17,400 of the top's 20,000 port registers sit behind the 32
+       entry clock gates of the stream register slices. A tree built only
+       below listed nets leaves a gated net without a tree, and gated
+       branches are not balanced against free ones. The 30 ps row had no
+       share for any of this.
+     - high
+     - The gates' branches are built first, and each early branch of a
+       column gets a buffer chain that brings it to the column's latest
+       branch. The port registers' spread is measured against the sign-off's
+       30 ps at SS, TT and FF.
+     - ``make clock-report-top``, r12
+   * - C2
+     - The slice's 10 ps residual is tighter than the skew allowed
+     - A result stage flop 25 ps after the slice's mean at FF needs 52 ps of
+       hold from each slice output, and the slice's own sign-off guarantees
+       about 34 ps.
+     - high
+     - Each column's registers are brought to one mean by chains at the tap,
+       and the slice pin hangs on its tap behind a chain that puts it one
+       slice latency ahead of that mean, so the residual is the column's own
+       spread. Flat timing holds the slice interfaces at SS and FF.
+     - flat timing run, r12
+   * - C3
+     - The balance target and mechanism were not stated
+     - The tree builder has no latency target and ignores latencies set on
+       pins. The view's largest clock path (384 ps) is not the interface
+       registers' mean (334 ps), and a slice pin left as a sink of the tap
+       goes behind a buffer of the builder.
+     - medium
+     - The slice pins are taken off the clock before the tree and hung on
+       their taps after it, against the slice's measured mean interface
+       latency (section 4.3).
+     - clock reports of both levels, r11 and r12
+   * - C4
+     - The FF column was assumed, not derived
+     - The H-tree's wire delay is the same at SS and FF, so the trunk scales
+       by about 0.73, not 0.65, and the result stage's long branch scales
+       differently from the memory stage's.
+     - high
+     - The balance chains are chosen against SS and FF together, and the
+       budget's FF and TT figures are those measured on the built tree.
+     - ``make clock-report-top``, r12
+   * - C5
+     - Hold at the ports was not counted
+     - With minimum port delays of 0, each of about 5,250 input bits needs 39
+       to 88 ps of delay before its register, at most of the strips' room.
+     - medium
+     - Each input's port buffer is a delay cell, and an input that still
+       misses gets one more, sized to its miss and shared by its loads.
+     - sign-off slack and electrical runs at the top, r12
+   * - C6
+     - The clock port on the south edge conflicts with the documents and CI
+     - The plan, the specification and the integration notes put ``clk`` on
+       the west edge, and the CI floorplan check wants it there. x = 354.24 um
+       lies among ``mem3``'s pins.
+     - medium
+     - The specification, the integration notes and the floorplan check
+       (with a bad case of its own) now place ``clk`` on the south edge, and
+       ``mem3``'s pins leave its place free.
+     - ``make check-floorplan-selftest``, CI floorplan check
+   * - C7
+     - Shift mode is not budgeted and the flow cannot see it
+     - The flow times and repairs ``func`` only, and in ``shift`` the gates'
+       enables are held at 1. A scan hop between gated branches and the
+       removal check at ``rst_n`` are left to the sign-off.
+     - medium
+     - None in the tree. The sign-off times ``shift`` at SS and FF, and any
+       miss there is repaired by ECO on the routed top.
+     - sign-off slack run in ``shift``, flat timing in ``shift``
+   * - C8
+     - Taps 3 and 4 share only the root buffer
+     - A stage-to-stage hop of about 45 bits between columns 3 and 4 has
+       about 11 ps left for the skew between their subtrees.
+     - low
+     - None. Hold repair covers it.
+     - sign-off hold at FF
+   * - C9
+     - Tap 0 carries the west strip too
+     - Its extra load makes it 3.5 ps later at SS.
+     - low
+     - The west strip has a tap of its own beside tap 0, and every tap is
+       brought to the same mean by its chain.
+     - ``make clock-report-top``
+   * - C10
+     - The slice's 255 ps was a target
+     - r09's trial gave 285 to 350 ps.
+     - low
+     - The rebuilt slice gives 221.7 ps at SS and 150.4 ps at FF (r11), and
+       the budget table uses the measured figures.
+     - ``make clock-report-slice``, r11
+   * - C11
+     - Wording
+     - 354.24 um is the midpoint of the taps, the centre of slice 3, not of
+       the eight columns, and with eight taps the quarters and pairs are one
+       level.
+     - low
+     - Reworded.
+     - none (document)
 
 The kit's simulation model of the register-file macro is single-ported and
 does not match its 1R1W LEF and Liberty. No change of plan follows, but the

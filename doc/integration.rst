@@ -44,7 +44,7 @@ share of each path at the slice boundary and have no meaning at the chip.
 3 Outline and pins
 ==================
 
-The outline is about 822 x 267 um, and the LEF gives the exact size and pin
+The outline is 862.920 x 286.740 um, and the LEF gives the exact pin
 positions. The ports are grouped by edge as listed below.
 
 ==========================================================  =====  ============================================
@@ -53,7 +53,8 @@ ports                                                       edge   position
 ``mem<i>_*``                                                south  under slice ``<i>``, slice 0 at the west end
 ``res<i>_*``                                                north  over slice ``<i>``, slice 0 at the west end
 ``sel<i>_*``, ``job_*``, ``apb_*``                          west   along the west strip
-``clk``, ``rst_n``, ``apb_pclk``, ``apb_presetn``           west   along the west strip
+``clk``                                                     south  x = 354.24 um, the root of the clock tree
+``rst_n``, ``apb_pclk``, ``apb_presetn``                    west   along the west strip
 ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``       west   along the west strip
 ==========================================================  =====  ============================================
 

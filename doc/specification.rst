@@ -510,57 +510,54 @@ part. The first tree of the top waited for the slice's insertion delay of
 814 ps at SS and every port lost about 80 ps. The tree is therefore built to
 the budget below.
 
-The clock port ``clk`` is on the south edge at x = 354.24 um, the centre of
-the eight slice columns, because that point is equally far from every
-column. A buffered H-tree runs from it on M6 and M7 in the south strip,
-with junctions at the centres of the column halves, quarters and pairs,
-and ends in one tap for each column. The tap is a buffer in the channel
-west of its slice, at the height of the slice's ``clk`` pin (49.26 um).
-Every branch from the port to a tap has the same length, about 390 um.
+The clock port ``clk`` is on the south edge at x = 354.24 um, the midpoint
+of the eight column taps (the centre of slice 3), because that point is
+equally far from every tap. A buffered H-tree runs from it in the south
+strip, with junctions at the centres of the halves and of the pairs of
+columns, and ends in one tap for each column. The tap is a buffer in the
+channel west of its slice, at the height of the slice's ``clk`` pin
+(49.26 um), and the west strip has a tap of its own beside tap 0. Every
+branch from the port to a tap has the same length, about 390 um, and the
+trunk's buffers and nets are fixed once placed.
 
-Each tap drives its slice's ``clk`` pin, the memory and result stages of
-the same column and the link and slice stages in the channel. Tap 0 also
-drives the registers of the west strip, so the port registers of every edge
-hang below a tap. The tree builder builds only below the taps, from the
-same SLVT buffers as the slice's own tree, and balances the stages to the
-slice's insertion delay, which its timing view gives at each corner. Both
-sides of a slice interface then have about the same depth of the same
-buffers below the tap, and they scale alike from SS to FF. The residual
-skew between a slice's interface registers and its stages is budgeted at
-10 ps either way in the slice's minimum delays (section 5.1).
+Each tap drives the memory and result stages of its column and the link
+and slice stages in its channel. The tree builder builds only below the
+taps, from the same SLVT buffers as the slice's own tree. The 32 entry
+clock gates of the stream register slices, behind which about 17,400 of
+the 20,000 port registers sit, get their branches first, so that the
+column's tree balances gated registers against free ones. A buffer chain
+at each tap then brings its column to one mean arrival, chosen against SS
+and FF together. The slice's ``clk`` pin is taken off the clock while the
+tree is built and hung on its tap behind a chain that puts it one slice
+latency (the mean of the slice's interface registers, from its clock
+report) ahead of its column. The residual skew between a slice's interface
+registers and its stages is then the column's own spread, which the
+slice's minimum delays of 10 ps cover only in part, so the flat timing run
+checks every slice interface at SS and FF (section 5.1).
 
-The budget at SS is listed below. The FF figures are scaled from the
-slice's measured tree and are checked by the clock report after the tree is
-built.
+The budget and the figures measured on the routed top are listed below.
+The FF figures of the budget were first scaled from the slice's tree, and
+the H-tree, whose wire delay does not scale, came out later at FF than
+that scaling gave.
 
-==============================================  =========  =========
-segment                                         SS         FF
-==============================================  =========  =========
-clock port to a tap (H-tree, 4 buffer levels)   170 ps     110 ps
-tap to the slice's ``clk`` pin                  15 ps      10 ps
-slice insertion delay (slice view)              255 ps     155 ps
-tap to the top's stage registers (built)        270 ps     165 ps
-port registers and slice registers, total       440 ps     275 ps
-port-register skew against the mean            30 ps      30 ps
-==============================================  =========  =========
+==============================================  =========  =========  =============  =============
+segment                                         budget SS  budget FF  measured SS    measured FF
+==============================================  =========  =========  =============  =============
+slice insertion delay, interface registers      255 ps     155 ps     222 ps         151 ps
+slice ``clk`` pins                              185 ps     120 ps     272 ps         196 ps
+port registers, mean                            440 ps     275 ps     466 ps         341 ps
+port registers off their mean                   30 ps      30 ps      32 ps          27 ps
+==============================================  =========  =========  =============  =============
 
-The derate costs that follow from it are listed below, against those of the
-first tree.
-
-==================================================  ==============  ==============
-path                                                first tree      this budget
-==================================================  ==============  ==============
-port to or from a port register (10% of latency)    about 80 ps     about 44 ps
-slice to its own stage (5% of both branches)        about 80 ps     about 27 ps
-slice or stage to another column (5% of both)       about 80 ps     about 43 ps
-==================================================  ==============  ==============
-
-The slice's insertion delay is cut from 384 ps by SLVT buffers of 12 to 24
-drives, a slew target of 60 ps at SS (the sign-off bounds 60 ps at TT) and
-leaf clusters of 40 sinks. The clock pin stays on the slice's west edge,
-low, where the selection and job pins are. A project script measures the
-latencies at the slice pins and port registers at SS and FF, and the flat
-timing run checks hold from the top into every slice and back at FF.
+The measured figures are those of the routed top on the slice of commit
+3557860 (r12). A port path thus pays about 47 ps of derates at SS, against
+about 80 ps on the first tree, and a slice interface pays 5% of its two
+branches below the tap, about 25 ps at SS. Each input port's buffer is a delay cell, since every input
+needs 40 to 90 ps before its register to meet hold at 5% derates, and an
+input that still misses gets one more cell sized to its miss. The flow
+times and repairs ``func`` alone. In ``shift`` the gates' enables are held
+at 1, and the scan hops between gated branches and the removal check at
+``rst_n`` are left to the sign-off and to ECO on the routed top.
 
 5 Timing budgets
 ================
@@ -628,14 +625,15 @@ corner. This is an integration condition, stated in the integration notes.
 
 The die is a rectangle of about 3:1, with the memory streams entering on the
 south edge, the results leaving on the north edge, and APB, job interface,
-selection links, clock, reset and test ports on the west edge. Its regions,
-from west to east, are listed below.
+selection links, reset and test ports on the west edge. The clock enters
+mid-way along the south edge, at the root of its tree (section 4.3). The
+die's regions, from west to east, are listed below.
 
 =====================  =================================  ===================================================
 region                 size                               contents
 =====================  =================================  ===================================================
 west strip             25 um wide                         APB, crossing, job distributor, link port stages,
-                                                          clock and reset roots, their pins
+                                                          reset root, their pins
 slice row              8 slices of about 86 x 248 um      one slice per column
 channels               6 um (12 um at most)               trunk buffers, link repeaters, link and slice
                                                           stages of the slice to the east
