@@ -30,6 +30,9 @@ r09     408331a  top    routed, GDS            -98.7     -54,323      -37.2     
 r09     06aee69  top    routed, GDS            -90.7     -17,343      -170.8    none      0      46,862
 r09     06aee69  top    flat timing, func SS   -26.4     -654         -181.1    none      none   none
 r10     e7568bc  both   mutant check           none      none         none      none      none   none
+r11     3557860  slice  whole sign-off         +20.2     0            +2.3      none      0      79,875
+r11     070c452  slice  whole sign-off         pass      0            pass      none      0      79,875
+r12     9de10ac  top    routed, slack check    -10.4     -30.0        -45.5     none      0      46,862
 ======  =======  =====  =====================  ========  ===========  ========  ========  =====  ======
 
 The records are:
@@ -44,6 +47,8 @@ The records are:
 - r08_first_signoff_runs.rst: the first whole sign-off run of each level
 - r09_top_clock_and_hold.rst: the top's clock tree and its hold misses
 - r10_tests_for_survivors.rst: directed tests for mutants and coverage
+- r11_slice_closure.rst: the slice's shallower tree, drop, V1 spacing and bank pins
+- r12_top_clock_structure.rst: the top's H-tree, port buffers and hold
 
 RTL freeze
 ==========
