@@ -15,8 +15,8 @@ in build folders of their own. The figures marked "flow" are the layout
 tool's own timing on extracted wires with 5% derates, and its static drop
 analysis (TT, 0.1 activity, the straps as sources), which read 17.3 mV on
 the slice of r08 where the sign-off read 16.8 mV. A whole sign-off run on
-commit 3557860 judged the first closed layout, and a second on commit
-070c452 the final one (section 6).
+commit 3557860 judged the first layout, and a second on commit 070c452 the
+final one (section 6).
 
 2 Clock tree
 ============
@@ -139,7 +139,46 @@ slice has routed with 0 violations in every run since.
 6 Sign-off
 ==========
 
-SIGNOFF_RESULTS
+The whole run on commit 3557860 (keep-outs, no M2 pads) passed timing
+(setup +20.2 ps, hold +2.3 ps) and failed DRC with the 27 markers of section
+4; its power and drop checks were killed for memory beside other runs, and
+its timing audit stopped at 60 minutes after tracing 1,227 of 1,290 ports in
+func at SS. The whole run on commit 070c452 (``signoff run
+signoff/sge_slice.toml -j 6 --record``, patience 3) ended SIGNOFF OPEN, with
+the results below.
+
+============  =======  ======================================================
+check         result   figure or reason
+============  =======  ======================================================
+26 checks     pass     lock, grid, design, macros, placement, size,
+                       structure, crossings, LVS, equiv, rtl, parasitics,
+                       electrical, slack, corners, coverage, bench, routing,
+                       power, DRC, gatesim, mutants, exceptions,
+                       constrained, sdc, goals
+slack         pass     setup +10.1 ps (func SS), hold +4.2 ps
+power         pass     134.1 mW
+ir            open     1.21% on each rail (8.5 mV), at most 1.0%
+clocks        open     clock slew 72.2 ps at TT on 208 of 13,785 register
+                       clock pins, at most 60 ps
+============  =======  ======================================================
+
+::
+
+  OPEN  ir           0 of 2 items passed, 4256 s
+          fail drop/VDD: 1.2131 % (at most 1), 8.49 mV at clkbuf_4_11__f_clk (26.514, 173.07)
+  OPEN  clocks       8 of 10 items passed, 7897 s
+          fail slew/func/TT: 72.208 ps (at most 60), u_ingest.header_base[59]$_DFFE_PP_/CLK; 208 of 13785 pins over
+  PASS  sdc          20 of 20 items passed, 7899 s
+  SIGNOFF OPEN sge_slice (not signed off): 26 passed; open: ir, clocks
+
+The timing audit behind clocks, sdc, constrained and exceptions finished
+in 7,897 s under patience 3, on a machine loaded with other runs, so the
+slice's audit rows are no longer tool items. Three of its checks pass. The
+clocks check found a real miss: the tree's slew target was raised from 45 to
+60 ps at SS to make it shallower, and 208 register clock pins reach 72 ps
+at TT after routing, against the sign-off's 60 ps. The tree's target must
+come down again, at some cost in insertion delay. The run's figures are in
+``runs/signoff.csv``.
 
 7 Not checked
 =============

@@ -31,7 +31,7 @@ r09     06aee69  top    routed, GDS            -90.7     -17,343      -170.8    
 r09     06aee69  top    flat timing, func SS   -26.4     -654         -181.1    none      none   none
 r10     e7568bc  both   mutant check           none      none         none      none      none   none
 r11     3557860  slice  whole sign-off         +20.2     0            +2.3      none      0      79,875
-r11     070c452  slice  whole sign-off         pass      0            pass      none      0      79,875
+r11     070c452  slice  whole sign-off         +10.1     0            +4.2      none      0      79,875
 r12     9de10ac  top    routed, slack check    -10.4     -30.0        -45.5     none      0      46,862
 ======  =======  =====  =====================  ========  ===========  ========  ========  =====  ======
 
