@@ -75,10 +75,18 @@ the placement estimate. The removal miss is the asynchronous reset into the
 core reset's synchronizer in ``shift`` (review finding C7), which the flow
 does not time.
 
+The same flow, built from a clean clone on the final slice (CI dry run of
+commit 0c5498b), gives setup +0.95 ps and hold +5.43 ps in the flow's own
+timing after routing. The sign-off's checks were not run on that build. Its
+floorplan check finds the memory stages of columns 0, 1, 3 and 4 filled to
+93.3% at most after the input delay cells and hold repair, against the 80%
+ceiling.
+
 5 Open
 ======
 
 The top is not closed. Hold at the selection ports, the removal at
 ``rst_n`` in ``shift``, 34 slew pins and the port registers' 2.4 ps over the
-skew bound remain, each for an ECO on the routed top. DRC, the timing audit
+skew bound remain, each for an ECO on the routed top, and the memory strips
+must be sized for the delay cells. DRC, the timing audit
 and the whole sign-off run of the top were not run on this layout.
