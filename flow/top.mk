@@ -90,7 +90,8 @@ $(SLICE_CLOCK_DIR)/%/clock.txt: $(SLICE_CLOCK_DIR)/%/clock.md5
 endif
 
 $(TOP_DIR)/cts.md5: $(TOP_DIR)/placed.odb $(SLICE_CLOCK_REPORTS) FORCE | views-slice
-	$(call stamp,$< $(TOP_SDC) $(SLICE_LIB_SS) $(SLICE_LIB_FF) $(SLICE_CLOCK_REPORTS) $(TOP_FLOW) flow/top/cts.tcl)
+	$(call stamp,$< $(TOP_SDC) $(SLICE_LIB_SS) $(SLICE_LIB_FF) $(SLICE_CLOCK_REPORTS) $(TOP_FLOW) flow/top/cts.tcl \
+	    flow/top/clock_trunk.tcl flow/top/clock_census.tcl)
 
 $(TOP_DIR)/cts.odb: $(TOP_DIR)/cts.md5
 	$(TOP_ENV) $(PNR) flow/top/cts.tcl 2>&1 | tee $(TOP_DIR)/logs/4_cts.log
