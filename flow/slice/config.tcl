@@ -176,7 +176,9 @@ set bank_clock_pins     {rclk wclk}
 set cts_root_buffer     BUFx24_ASAP7_75t_SL
 set cts_buffers         {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set cts_max_skew        25.0
-set cts_max_slew        60.0
+# A target of 60 ps gave 72 ps at some register clock pins once routed
+# and extracted, against the sign-off's 60 ps.
+set cts_max_slew        45.0
 set cts_cluster_size    40
 set cts_buffer_distance 150.0
 set cts_setup_margin    20.0

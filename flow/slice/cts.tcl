@@ -93,6 +93,58 @@ foreach entry $bank_pins {
 }
 
 # ============================================================================
+# Clock buffers on the strap pairs
+# ============================================================================
+# A clock buffer switches every cycle, so it draws the most current of any
+# cell on its rail. Each one is moved along its row until its centre sits
+# on the nearest M5 strap pair, where the rail has its vias, and is then
+# held there (FIRM) through the later legalizations. The move is at most
+# half the strap pitch.
+set pair_centres {}
+foreach span [concat {*}[strap_pairs]] {
+    lassign $span x0 x1
+    lappend pair_centres [expr {($x0 + $x1) / 2.0}]
+}
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set core [$block getCoreArea]
+set clock_buffers {}
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} continue
+    if {[[$inst getMaster] getName] ni $cts_buffers && [[$inst getMaster] getName] ne $cts_root_buffer} continue
+    lappend clock_buffers $inst
+}
+if {![llength $clock_buffers]} { error "cts: no clock buffers found to put on the straps" }
+set moved 0
+set largest 0.0
+foreach inst $clock_buffers {
+    lassign [$inst getLocation] x y
+    set width  [[$inst getMaster] getWidth]
+    set centre [ord::dbu_to_microns [expr {$x + $width / 2}]]
+    set best 1e9
+    foreach c $pair_centres {
+        if {abs($c - $centre) < abs($best - $centre)} { set best $c }
+    }
+    set new_x [expr {[ord::microns_to_dbu $best] - $width / 2 - [$core xMin]}]
+    set new_x [expr {[$core xMin] + $site_width * round(double($new_x) / $site_width)}]
+    set new_x [expr {max([$core xMin], min($new_x, [$core xMax] - $width))}]
+    set largest [expr {max($largest, abs([ord::dbu_to_microns [expr {$new_x - $x}]]))}]
+    $inst setLocation $new_x $y
+    incr moved
+}
+detailed_placement
+set off 0
+foreach inst $clock_buffers {
+    lassign [$inst getLocation] x y
+    set centre [ord::dbu_to_microns [expr {$x + [[$inst getMaster] getWidth] / 2}]]
+    set best 1e9
+    foreach c $pair_centres { set best [expr {min($best, abs($c - $centre))}] }
+    if {$best > 0.25} { incr off }
+    $inst setPlacementStatus FIRM
+}
+puts [format "cts: %d clock buffers put on strap pairs (largest move %.2f um), %d left off a pair by legalization" \
+    $moved $largest $off]
+
+# ============================================================================
 # Repair
 # ============================================================================
 # The port delays follow the tree, so the constraints are read again now
