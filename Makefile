@@ -249,6 +249,7 @@ include mk/signoff.mk
 include mk/scan.mk
 include mk/eco.mk
 include mk/eco_flow.mk
+include mk/handoff.mk
 
 # ============================================================================
 # Continuous integration

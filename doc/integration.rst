@@ -12,37 +12,82 @@ Tamarack-SGE integration notes
 Tamarack-SGE is handed over as one hardened block, the top ``sge_top``,
 which contains eight copies of the hardened slice ``sge_slice``. One engine
 serves one HBM3 stack, with eight memory streams on its south edge, eight
-result streams on its north edge, and the selection links, job interface and
-APB on its west edge. Its ports and visible behaviour are defined in the
-Tamarack-SGE interface, and its design, floorplan and clocking in the
-Tamarack-SGE specification.
+result streams on its north edge, and the selection links, job interface,
+APB, reset and test ports on its west edge. Its ports and visible behaviour
+are defined in the Tamarack-SGE interface, and its design, floorplan and
+clocking in the Tamarack-SGE specification.
 
-2 Views
-=======
+The block is handed over from the databases of the kit update ECO
+(section 9). It is not signed off. What is still open is listed in
+section 11 and, with its figures, in ``signoff/pending``.
 
-The views below are handed over for both levels. The Makefile builds all of
-them from a checkout, and the README lists its targets.
+2 Hand-off views
+================
 
-===========  ============================================  =====================================
-view         content                                       variants
-===========  ============================================  =====================================
-GDS          merged layout, kit cells included              one
-LEF          abstract with pins, obstructions, supplies     one
-Liberty      timing model of the routed block              SS (0.63 V, 100 C), TT (0.7 V, 25 C),
-                                                           FF (0.77 V, 0 C)
-netlist      final Verilog netlist with scan               one
-SPEF         parasitics extracted from the final layout    one per corner
-SDC          constraints                                   ``func`` and ``shift``
-===========  ============================================  =====================================
+``make handoff`` builds the views of both levels from the ECO databases
+(``build/eco/sge_slice`` and ``build/eco/sge_top``) into
+``build/handoff/sge_slice`` and ``build/handoff/sge_top``. The views are
+built, never committed. The files of each level are listed below, with
+``<level>`` for ``sge_slice`` or ``sge_top``.
 
-The top's views are the ones that the chip uses. The slice's views are given
-for flat timing and for debugging inside the top. Each Liberty view is
-written at one corner, with no driving cell on the clock port, so the chip's
-own clock driver is timed into it. The slice's SDC budgets are the top's
-share of each path at the slice boundary and have no meaning at the chip.
+==========  ===================================  ==========================================================
+view        file                                 content
+==========  ===================================  ==========================================================
+GDS         ``<level>.gds``                      layout of the ECO database, kit cells and, at the top,
+                                                 the slices' layout merged in
+LEF         ``<level>.lef``                      abstract with pins, supply pins and obstructions
+Liberty     ``<level>_SS.lib``, ``_TT.lib``,     timing model of the routed block at one corner
+            ``_FF.lib``
+netlist     ``<level>.v``                        final Verilog netlist with scan
+SPEF        ``<level>_SS.spef``, ``_TT.spef``,   parasitics extracted from the ECO layout
+            ``_FF.spef``
+SDC         ``<level>.func.sdc``,                constraints of the ``func`` and ``shift`` modes
+            ``<level>.shift.sdc``
+==========  ===================================  ==========================================================
 
-3 Outline and pins
-==================
+The corners are SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF (0.77 V, 0 C).
+Each Liberty view is written in a session with only its own corner loaded,
+from the SPEF of that corner and with no driving cell on the inputs, so the
+chip's own drivers are timed into it. The top's view reads the slice's
+hand-off view of the same corner. The chip needs the top's timing view
+because the port budgets count from the top's port registers (section 5),
+whose clock latency only that view carries.
+
+The parasitics are extracted with the kit update's rules at 10% more
+capacitance on M1 to M7. The kit has one rules file with one model for all
+corners, so each level is extracted once and the same file is written for
+SS, TT and FF. The manifest says so as well.
+
+Each SDC file is written by the timer from the committed constraints of its
+mode, on the final layout with SS and FF loaded. It holds plain commands
+and needs none of the project's scripts. Every port delay names, as its
+reference pin, the register clock pin nearest the mean clock arrival at both
+corners (section 5).
+
+The top's netlist instantiates ``sge_slice``, whose netlist is the slice's
+view. The kit has no layout of the register-file macro
+(``fakeregfile_128x64``), so each of the 64 banks stands in the GDS as its
+abstract, and the memory that replaces it must be merged in by the chip.
+The slice's views are given for flat timing and for debugging inside the
+top. The slice's SDC budgets are the top's share of each path at the slice
+boundary and have no meaning at the chip.
+
+``build/handoff/manifest.json`` lists every view with its SHA-256
+checksum, its size in bytes and the make rule that produced it, together
+with the extraction rules file and its checksum. ``make handoff`` ends by
+checking the manifest, and the same check can be run on a copy of the
+folder:
+
+::
+
+  python3 scripts/handoff_manifest.py build/handoff/manifest.json --check
+
+The check fails when a listed file is missing, empty or differs from its
+checksum or size, when a file does not open as its kind of view, and when
+any level lacks a view, a corner or a mode.
+
+3 Outline, pins and keep-out
+============================
 
 The outline is 862.920 x 286.740 um, and the LEF gives the exact pin
 positions. The ports are grouped by edge as listed below.
@@ -52,80 +97,182 @@ ports                                                       edge   position
 ==========================================================  =====  ============================================
 ``mem<i>_*``                                                south  under slice ``<i>``, slice 0 at the west end
 ``res<i>_*``                                                north  over slice ``<i>``, slice 0 at the west end
+``clk``                                                     south  x = 354.24 um, on M5
 ``sel<i>_*``, ``job_*``, ``apb_*``                          west   along the west strip
-``clk``                                                     south  x = 354.24 um, the root of the clock tree
 ``rst_n``, ``apb_pclk``, ``apb_presetn``                    west   along the west strip
 ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``       west   along the west strip
 ==========================================================  =====  ============================================
 
-The north-east corner of the outline is a keep-out square of about 67 um,
-one quarter of the outline's height, reserved for the die's process monitor
-and thermal sensor. The engine places no cell and no wire from M1 to M7 in
-it.
-Its own M8 and M9 power mesh crosses it, so whatever the chip places there
-connects on M1 to M7 through the north or east edge.
+The north-east corner of the outline is a keep-out square, one quarter of
+the outline's height rounded up to whole rows, 71.82 um on a side. It is
+reserved for the die's process monitor and thermal sensor. The engine
+places no cell and no wire from M1 to M7 in it, and only its M8 and M9
+power mesh crosses it, so whatever the chip places there connects on M1 to
+M7 through the north or east edge. The top's LEF blocks every layer in use
+over the outline, except the keep-out on M1 to M7 and on the implant
+layers.
 
 The top routes signals on M1 to M7 and power on M8 and M9, and the slices
 inside it stop at M5. The engine uses every layer up to M9, so no chip
 wiring crosses it.
 
-4 Clocks and resets
-===================
+4 Clocks
+========
 
-The engine's timing rests on the conditions below.
+The clock ``clk`` enters on the south edge at x = 354.24 um, on M5. That
+point is the root of an H-tree in the south strip, with branches of equal
+length to one tap for each column (Tamarack-SGE specification, section
+4.3). The clock conditions are listed below.
 
 ===============================  ===========================================================
 item                             condition
 ===============================  ===========================================================
-``clk``                          1.4 GHz (0.714 ns) in functional use, 100 MHz in scan shift
+``clk``                          1.4 GHz (0.714 ns) in ``func``, 100 MHz in ``shift``
 ``apb_pclk``                     100 MHz, asynchronous to ``clk``, no phase relation needed
-clock uncertainty                jitter and chip skew within 20 ps for setup, 8 ps for hold
-interface clock latency          the top's port registers' mean latency, at each corner
-``rst_n``, ``apb_presetn``       active low, asserted asynchronously, either one alone
-reset length                     at least 4 cycles of both clocks, with both clocks running
-core recovery                    ports accept from the 5th ``clk`` edge after release
-``scan_en``, ``test_mode``       held at 0 in functional use
+clock uncertainty                20 ps for setup and 8 ps for hold, for jitter and for any
+                                 mismatch against the latency below
 ===============================  ===========================================================
 
-The port budgets of the memory streams, result streams, selection links and
-job interface count from the mean clock arrival at the top's port
-registers, not from the ``clk`` pin. The chip must therefore clock the
-registers on the other side of each of these interfaces with the same
-latency as the top's port registers, at each corner. The top's timing run
-reports that mean latency for each corner. The budgets themselves are given
-in the Tamarack-SGE specification, section 5.2, and at the chip each
-interface has the outside share of the cycle.
+The port budgets of the core interfaces count from the mean clock arrival
+at the top's port registers, not from the ``clk`` pin. The chip must
+therefore clock its registers on the other side of each core interface at
+the same time as those port registers, which means that its clock must
+reach the ``clk`` entry point earlier than its own interface registers by
+the latency of the top's port registers, at each corner. The latency
+measured on the routed top before the ECO (r12, section 2) is listed below.
 
-While the core is in reset, every ready and valid output of the core
-streams and links, ``job_ready``, ``job_busy`` and ``job_done`` are 0, and
-an APB access to a core-side register ends at once with ``pslverr``.
+======  ===============================  ===============================
+corner  port registers, mean latency     port registers, off their mean
+======  ===============================  ===============================
+SS      465.5 ps                         32.4 ps
+TT      383.4 ps                         28.8 ps
+FF      340.7 ps                         27.3 ps
+======  ===============================  ===============================
 
-5 Power
+The latency of the ECO database is still to be measured. The top's ECO run
+record will give it in its clock latency section, and the top's Liberty
+views carry it as the clock arcs of every port. The APB ports count from
+the mean arrival at the top's APB registers in the same way, with 4 ns of
+the 10 ns period outside.
+
+5 Port budgets
+==============
+
+Each budget below is the outside share of the path, as the port's input or
+output delay. It counts from the mean clock arrival at the top's port
+registers (section 4). Minimum delays are 0, every input is driven by
+``BUFx4_ASAP7_75t_L`` and every output drives 5 fF.
+
+=======================================  ========  ======================  ====================
+ports                                    edge      clock                   outside share
+=======================================  ========  ======================  ====================
+``mem<i>_*``                             south     ``clk``                 321 ps, both ways
+``res<i>_*``                             north     ``clk``                 286 ps, both ways
+``sel<i>_*``, ``job_*``                  west      ``clk``                 357 ps, both ways
+``scan_in[15:1]``, ``scan_out`` (func)   west      ``clk``                 357 ps
+``scan_in[0]`` (func)                    west      ``apb_pclk``            357 ps
+``apb_*``                                west      ``apb_pclk``            4 ns
+every port in ``shift``                  all       ``clk``, ``apb_pclk``   4 ns
+=======================================  ========  ======================  ====================
+
+The reverse signal of each interface (a ready, or ``tready`` on the result
+streams) has the same share as its data.
+
+6 Resets
+========
+
+Each clock domain has its own reset, and either may be asserted alone.
+Both resets are listed below.
+
+===============  ============  ==========================================================
+reset            domain        condition
+===============  ============  ==========================================================
+``rst_n``        ``clk``       active low, asserted asynchronously, released through the
+                               core reset synchronizer
+``apb_presetn``  ``apb_pclk``  active low, asserted asynchronously, released through the
+                               APB reset synchronizer
+===============  ============  ==========================================================
+
+A reset must stay asserted for at least 4 cycles of both clocks, with both
+clocks running. While the core is in reset, every ready and valid output of
+the core streams and links, ``job_ready``, ``job_busy`` and ``job_done``
+are 0, and they fall within two ``clk`` cycles of ``rst_n`` falling. After
+``rst_n`` rises, the core ports accept transfers again within 16 ``clk``
+cycles, at the 5th edge at the earliest. An APB access to a core-side
+register during a core reset ends at once with ``apb_pslverr``. While the
+APB domain is in reset, ``apb_pready`` is 0. In test, ``test_mode`` at 1
+bypasses both synchronizers.
+
+7 Power
 =======
 
-The top's supply pins (``VDD`` and ``VSS``) are on M9, and the engine
-expects them to be fed from bumps on a regular grid. The static IR drop
-limit of 3% per rail is taken from those feed points, at the typical corner,
-and is shared out as 2.0% in the top and 1.0% in each slice. Any drop
-between the chip's supply and the feed points is outside that limit and is
-the chip's own. The engine's power at the workload, with each SRAM taken as
-3 mW, is given by the top's sign-off run.
+The top's supply pins ``VDD`` and ``VSS`` are its M9 straps. The engine
+expects them to be fed from bumps on a 50 um grid, ``VDD`` and ``VSS``
+alternating, each bump a 16 um pad over the M9 straps of its net. The
+static IR drop limit of 3% per rail is taken from those feed points, at the
+typical corner and with each SRAM taken as 3 mW. It is shared out between
+the levels, because their drops add.
 
-6 Test
+=====  =====  ======
+level  share  drop
+=====  =====  ======
+slice  1.0%   7 mV
+top    2.0%   14 mV
+=====  =====  ======
+
+Any drop between the chip's supply and the feed points is outside that
+limit and is the chip's own.
+
+8 Test
 ======
 
 The top has 16 scan chains, on ``scan_in[15:0]`` and ``scan_out[15:0]``,
 shifted at 100 MHz with ``scan_en`` and ``test_mode`` at 1. Each slice has
-twelve chains of at most 1,200 flops, and each top chain passes six of them
-with its share of the top's own flops, so all 96 slice chains are stitched.
-The APB-domain flops head chain 0 behind a lockup latch. The scan chain
-script reports each chain's length. Every core register is a scan flop with
-a synchronous reset. The reset synchronizers are outside the chains, and
-``test_mode`` bypasses them. The signed-off modes are ``func`` and ``shift``, so capture with
-``test_mode`` at 1 is not timed as a mode of its own.
+twelve chains of at most 1,200 flops (1,146 to 1,149 in r07). Top chain
+``j`` passes through chains ``6 (j mod 2)`` to ``6 (j mod 2) + 5`` of slice
+``j div 2``, between two halves of its share of the top's own flops, so all
+96 slice chains are stitched. The APB-domain flops head chain 0 behind a
+lockup latch (``DLLx1_ASAP7_75t_L``), so ``scan_in[0]`` is timed against
+``apb_pclk``.
 
-7 Protocol at the boundary
-==========================
+The kit's scan flops have an inverted output only, so a chain may invert its
+data. The scan shift check (``make scan-shift-top``) reports each chain's
+length and whether it inverts. Every core register is a scan flop with a
+synchronous reset. The reset synchronizers are outside the chains. The
+signed-off modes are ``func`` and ``shift``, so capture with ``test_mode``
+at 1 is not timed as a mode of its own.
+
+9 Kit update ECO
+================
+
+The late kit update is applied as an ECO on the frozen databases of both
+levels, with macro placement, pins and outline kept. The changes are listed
+below.
+
+=====================================  =====================================================
+change                                 effect
+=====================================  =====================================================
+banned cells                           every AOI and OAI cell with five or more inputs, the
+                                       SLVT scan flops and the SLVT clock gates
+capacitance                            10% more per unit length on M1 to M7, in the
+                                       extraction rules and the layer RC alike
+replacement                            each AOI221 becomes an AOI211 and an AND2: the gate
+                                       keeps the banned cell's name and place, and the
+                                       input pair with more setup slack moves into the AND2,
+                                       which drives the gate's B pin
+changed instances                      at most 8% of any slice's instances
+=====================================  =====================================================
+
+The flow never uses SLVT flops or clock gates, so the SLVT bans touch no
+instance. Each level's ECO has a sign-off configuration of its own with the
+same limits (``signoff/sge_slice_eco.toml`` and
+``signoff/sge_top_eco.toml``). The count of replaced and changed instances
+on the ECO databases is still to be measured, and the ECO run records will
+give it. The pins and outline are those of the frozen block, so the chip's
+floorplan does not change.
+
+10 Protocol at the boundary
+===========================
 
 The points below are those that most often matter to the logic around the
 engine. Each is defined in the Tamarack-SGE interface, in the section given.
@@ -151,5 +298,35 @@ engine. Each is defined in the Tamarack-SGE interface, in the section given.
   selection link, and loses nothing (sections 4.4 and 4.5).
 * A job ends, and ``job_done`` pulses, once its last line has been taken and
   its ``tlast`` beat has left ``res<i>`` (section 2.5).
-* A core-side register access takes 6 to 7 ``apb_pclk`` cycles, and at
-  most 12 (section 5).
+* A core-side register access ends within 12 ``apb_pclk`` cycles
+  (section 5).
+
+11 Open items
+=============
+
+The engine is handed over with the open items below. Each stands in
+``signoff/pending`` under the key given, with its figure and cause.
+
+=============================================  ===========================================================
+key in ``signoff/pending``                     item
+=============================================  ===========================================================
+``sge_slice:ir``                               slice static drop over its 1.0% share
+``sge_slice:clocks``                           slice clock slew at TT over the limit on some register
+                                               clock pins
+``sge_top:slack``                              top setup, hold at the selection ports, and removal at
+                                               ``rst_n`` in ``shift``
+``sge_top:electrical``                         top pins over the slew limit at SS
+``sge_top:clocks``, ``sge_top:sdc``,           the sign-off's timing audit, which does not finish at the
+``sge_top:constrained``,                       top; the clock report and the early run stand in
+``sge_top:exceptions``
+``sge_top:drc``                                the top's DRC, not run in full
+``sge_top:record``, ``sge_top:levels``         no recorded top figures while its timing is open, and
+                                               the slice's run not passing
+``sge_top_placed_utilization``                 memory strips over the utilization ceiling after the
+                                               input delay cells and hold repair
+``sge_top_flat_*``                             flat timing across the hierarchy, setup and hold between
+                                               the top and the slices
+=============================================  ===========================================================
+
+These items were found on the frozen databases. The sign-off runs of the
+ECO databases will add or close rows under the ECO configurations' names.

@@ -86,7 +86,8 @@ ci-signoff-top:
 # ============================================================================
 ci-selftests:
 	$(MAKE) --no-print-directory check-slack-selftest check-route-selftest check-floorplan-selftest \
-	    cell-mix-selftest timing-selftest eco-selftest eco-kit-selftest > $(CI_DIR)/selftests.log 2>&1
+	    cell-mix-selftest timing-selftest eco-selftest eco-kit-selftest handoff-selftest \
+	    > $(CI_DIR)/selftests.log 2>&1
 	@touch $(CI_DIR)/selftests.pass
 
 ci-reset-x:
