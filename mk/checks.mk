@@ -84,3 +84,30 @@ check-route-selftest:
 	    if [ $$status -ne $$3 ]; then echo "$$1 with $$2: exit $$status, but must be $$3"; exit 1; fi; \
 	    echo "$$1 with $$2: exit $$status as it must"; \
 	done
+
+# ============================================================================
+# M4 spacing at the register files' pin edges
+# ============================================================================
+# The register file's abstract keeps its signal pins 24 nm from its own M4
+# supply strips. The check fails on any spacing under 40 nm there that a
+# wire or cell outside the bank takes part in.
+CHECK_PIN_SPACING := python3 scripts/check_macro_pin_spacing.py
+PIN_SPACING_CASES := tests/cases/drc
+PIN_SPACING_DIR   := $(BUILD)/pin_spacing_selftest
+
+.PHONY: pin-spacing-slice pin-spacing-top pin-spacing-selftest
+
+pin-spacing-slice: $(SLICE_DIR)/6_final.gds
+	$(CHECK_PIN_SPACING) $< --top $(SLICE)
+
+pin-spacing-top: $(TOP_DIR)/6_final.gds
+	$(CHECK_PIN_SPACING) $< --top $(TOP)
+
+pin-spacing-selftest:
+	@mkdir -p $(PIN_SPACING_DIR)
+	python3 $(PIN_SPACING_CASES)/make_pin_spacing_cases.py $(PIN_SPACING_DIR)/good.gds $(PIN_SPACING_DIR)/bad.gds
+	$(CHECK_PIN_SPACING) $(PIN_SPACING_DIR)/good.gds --top $(SLICE)
+	@if $(CHECK_PIN_SPACING) $(PIN_SPACING_DIR)/bad.gds --top $(SLICE); then \
+	    echo "pin spacing: the bad case passed"; exit 1; \
+	fi
+	@echo "pin spacing: the bad case fails as it must"

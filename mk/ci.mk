@@ -86,7 +86,7 @@ ci-signoff-top:
 # ============================================================================
 ci-selftests:
 	$(MAKE) --no-print-directory check-slack-selftest check-route-selftest check-floorplan-selftest \
-	    cell-mix-selftest timing-selftest eco-selftest eco-kit-selftest handoff-selftest \
+	    cell-mix-selftest timing-selftest eco-selftest eco-kit-selftest handoff-selftest pin-spacing-selftest \
 	    > $(CI_DIR)/selftests.log 2>&1
 	@touch $(CI_DIR)/selftests.pass
 
