@@ -99,8 +99,16 @@ $(TOP_DIR)/cts.odb: $(TOP_DIR)/cts.md5
 $(TOP_DIR)/route.md5: $(TOP_DIR)/cts.odb FORCE
 	$(call stamp,$< $(TOP_SDC) $(SLICE_LIB_SS) $(SLICE_LIB_FF) $(TOP_FLOW) flow/top/route.tcl)
 
-$(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.spef &: $(TOP_DIR)/route.md5
+$(TOP_DIR)/5_route.odb $(TOP_DIR)/5_route.def $(TOP_DIR)/5_route.v $(TOP_DIR)/5_route.spef &: $(TOP_DIR)/route.md5
 	$(TOP_ENV) $(PNR) flow/top/route.tcl 2>&1 | tee $(TOP_DIR)/logs/5_route.log
+
+# The last violations are repaired on the routed database with its
+# extracted wires, and routed again where cells changed.
+$(TOP_DIR)/close.md5: $(TOP_DIR)/5_route.odb FORCE
+	$(call stamp,$< $(TOP_DIR)/5_route.spef $(TOP_SDC) $(SLICE_LIB_SS) $(SLICE_LIB_FF) $(TOP_FLOW) flow/top/close.tcl)
+
+$(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.spef &: $(TOP_DIR)/close.md5
+	$(TOP_ENV) $(PNR) flow/top/close.tcl 2>&1 | tee $(TOP_DIR)/logs/6_close.log
 
 # The slice's own layout takes the place of its abstract.
 $(TOP_DIR)/gds.md5: $(TOP_DIR)/6_final.def $(SLICE_GDS) FORCE

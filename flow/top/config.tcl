@@ -101,6 +101,15 @@ proc place_top_pins {} {
 }
 
 # Several corners in one session, for repair at SS and FF
+# Name of a cell that the flow adds at a port. Bus brackets are left out:
+# a written netlist reads a net named like a bus bit as a bit of a bus,
+# while extraction writes it as one name, and the two then no longer
+# match. The cell's output net takes the suffix _out, since a net that
+# shares its driver's name lost its parasitics at sign-off.
+proc port_cell_name {prefix port} {
+    return ${prefix}_[string map {[ _ ] ""} $port]
+}
+
 proc read_corner_views {corners} {
     define_corners {*}$corners
     foreach corner $corners {
@@ -345,4 +354,8 @@ set hold_buffer_percent 100
 # Routing
 # ============================================================================
 set route_threads       8
+# The closing stage repairs on the extracted wires, to which sign-off's own
+# extraction adds a few picoseconds either way.
+set close_setup_margin  5.0
+set close_hold_margin   10.0
 set route_adjustment    0.25

@@ -465,7 +465,7 @@ foreach corner $clock_corners {
 # one input that misses
 set sample ""
 dict for {name needs} $misses {
-    set inst [$block findInst port_buffer_$name]
+    set inst [$block findInst [port_cell_name port_buffer $name]]
     if {$inst ne "NULL" && [[$inst getMaster] getName] eq $port_input_buffer} {
         set sample $inst
         set probe [dict get $miss_ends $name]
@@ -498,9 +498,9 @@ if {$sample ne ""} {
 }
 
 dict for {name needs} $misses {
-    set buffer [$block findInst port_buffer_$name]
+    set buffer [$block findInst [port_cell_name port_buffer $name]]
     if {$buffer eq "NULL" || ![dict size $cell_delay]} { continue }
-    set setup [get_property [get_pins port_buffer_$name/Y] slack_max]
+    set setup [get_property [get_pins [port_cell_name port_buffer $name]/Y] slack_max]
     set choice ""
     foreach master $hold_cells {
         set enough 1
@@ -518,7 +518,7 @@ dict for {name needs} $misses {
     foreach iterm [$output getITerms] {
         if {![$iterm isOutputSignal]} { lappend loads $iterm }
     }
-    set insts [insert_chain $output $loads $choice 1 port_delay_$name SIGNAL]
+    set insts [insert_chain $output $loads $choice 1 [port_cell_name port_delay $name] SIGNAL]
     join_load_group $insts [lindex $loads 0]
     incr padded
 }

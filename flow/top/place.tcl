@@ -376,10 +376,10 @@ foreach bterm [$block getBTerms] {
     } else {
         set master $port_input_buffer
     }
-    set buffer [odb::dbInst_create $block [$db findMaster $master] port_buffer_[$bterm getName]]
+    set buffer [odb::dbInst_create $block [$db findMaster $master] [port_cell_name port_buffer [$bterm getName]]]
     $buffer setLocation {*}[pin_location $bterm]
     $buffer setPlacementStatus PLACED
-    set inner [odb::dbNet_create $block port_buffer_[$bterm getName]]
+    set inner [odb::dbNet_create $block [port_cell_name port_buffer [$bterm getName]]_out]
     if {[$bterm getIoType] eq "INPUT"} {
         foreach iterm $others {
             $iterm disconnect

@@ -60,26 +60,12 @@ detailed_route \
 # Results
 # ============================================================================
 # The database and DEF are written before extraction, which drops the
-# router's patches.
-write_db      $build_dir/6_final.odb
-write_def     $build_dir/6_final.def
-write_verilog $build_dir/6_final.v
+# router's patches. The closing stage repairs on these wires.
+write_db      $build_dir/5_route.odb
+write_def     $build_dir/5_route.def
+write_verilog $build_dir/5_route.v
 
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-write_spef $build_dir/6_final.spef
+write_spef $build_dir/5_route.spef
 
 report_design_area
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
-report_worst_slack -max -digits 3  > $build_dir/final_timing.rpt
-report_worst_slack -min -digits 3 >> $build_dir/final_timing.rpt
-report_tns -digits 3              >> $build_dir/final_timing.rpt
-report_checks -path_delay max -group_path_count $report_endpoints -format end  > $build_dir/final_endpoints.rpt
-report_checks -path_delay min -group_path_count $report_endpoints -format end >> $build_dir/final_endpoints.rpt
-report_checks -path_delay max -sort_by_slack -group_path_count $report_paths \
-    -format full_clock_expanded -fields {fanout cap slew} > $build_dir/final_paths.rpt
-report_checks -path_delay min -sort_by_slack -group_path_count $report_paths \
-    -format full_clock_expanded -fields {fanout cap slew} > $build_dir/final_hold_paths.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/final_checks.rpt
-report_clock_skew > $build_dir/final_skew.rpt

@@ -1,0 +1,239 @@
+# ============================================================================
+# close.tcl: top repair on extracted wires, incremental route
+# ============================================================================
+
+source [file join [file dirname [info script]] config.tcl]
+set_thread_count $route_threads
+
+read_db $build_dir/5_route.odb
+apply_tool_settings
+read_corner_views {SS FF}
+set_dont_use $kit_dont_use
+source $kit_dir/setRC.tcl
+
+# The constraints are read after the parasitics, so that the port delays
+# count from the registers' extracted clock arrival, as at sign-off.
+foreach corner {SS FF} { read_spef -corner $corner $build_dir/5_route.spef }
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+set report_dir $build_dir/reports
+file mkdir $report_dir
+
+# ============================================================================
+# Procedures
+# ============================================================================
+proc timing_name {name} {
+    regsub -all {([][*?\\])} $name {\\\1}
+}
+
+# Worst setup and hold slack at each corner and the count of failing ends
+proc timing_row {stage} {
+    set row [format "%-24s" $stage]
+    foreach corner {SS FF} {
+        foreach delay {max min} {
+            set path [lindex [find_timing_paths -path_delay $delay -corner $corner -sort_by_slack -group_path_count 1] 0]
+            append row [format " %9.1f" [get_property $path slack]]
+        }
+    }
+    foreach corner {SS FF} {
+        set failing [find_timing_paths -path_delay min -corner $corner -slack_max 0 \
+            -group_path_count 100000 -endpoint_path_count 1]
+        append row [format " %9d" [llength $failing]]
+    }
+    puts "close timing: $row"
+    return $row
+}
+
+proc cell_state {inst} {
+    list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]
+}
+
+proc signal_nets {inst} {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        lappend nets [$net getName]
+    }
+    return $nets
+}
+
+# ============================================================================
+# Routed state
+# ============================================================================
+# The tree was balanced by hand, so every cell that drives a clock net is
+# held through the repairs.
+set clock_held {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isOutputSignal] || [[$inst getMaster] isBlock] || [$inst isDoNotTouch]} continue
+        lappend clock_held [$inst getName]
+    }
+}
+set clock_held [lsort -unique $clock_held]
+if {![llength $clock_held]} { error "close: no clock cells found" }
+set_dont_touch [get_cells [lmap name $clock_held { timing_name $name }]]
+puts "close: [llength $clock_held] clock cells held"
+
+set routed_states [dict create]
+set routed_nets   [dict create]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isFiller] || [$master isBlock]} continue
+    dict set routed_states [$inst getName] [cell_state $inst]
+    dict set routed_nets   [$inst getName] [signal_nets $inst]
+}
+
+set timing_rows [list [format "%-24s %9s %9s %9s %9s %9s %9s" stage "SS setup" "SS hold" "FF setup" "FF hold" \
+    "SS holds" "FF holds"]]
+lappend timing_rows [timing_row "routed, extracted"]
+
+# ============================================================================
+# Reset release in shift
+# ============================================================================
+# In shift, rst_n bypasses the core reset synchronizer and is timed as a
+# plain input into its clear pins, which the west strip's branch clocks
+# about 90 ps after the registers' mean. The functional constraints leave
+# that removal check out, so repair never sees it. A chain of delay cells
+# between the port buffer and the clear pins holds the release past it.
+set reset_port_name     rst_n
+set reset_sync_instance u_core_reset_sync
+set reset_delay_cells   {HB4xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+set reset_port   [$block findBTerm $reset_port_name]
+set reset_buffer [$block findInst [port_cell_name port_buffer $reset_port_name]]
+if {$reset_port eq "NULL" || $reset_buffer eq "NULL"} { error "close: no port or port buffer for $reset_port_name" }
+set reset_net [[$reset_buffer findITerm Y] getNet]
+set clear_pins {}
+foreach iterm [$reset_net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    if {[string match ${reset_sync_instance}.* [[$iterm getInst] getName]]} { lappend clear_pins $iterm }
+}
+if {![llength $clear_pins]} { error "close: no clear pin of $reset_sync_instance on [$reset_net getName]" }
+set box [[lindex $clear_pins 0] getBBox]
+set location [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+foreach pin $clear_pins { $pin disconnect }
+set input $reset_net
+for {set step 0} {$step < [llength $reset_delay_cells]} {incr step} {
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $reset_delay_cells $step]] reset_delay_$step]
+    $inst setLocation {*}$location
+    $inst setPlacementStatus PLACED
+    set group [[[lindex $clear_pins 0] getInst] getGroup]
+    if {$group ne "NULL"} { $group addInst $inst }
+    [$inst findITerm A] connect $input
+    set input [odb::dbNet_create $block reset_delay_${step}_out]
+    [$inst findITerm Y] connect $input
+}
+foreach pin $clear_pins { $pin connect $input }
+set_dont_touch [get_cells reset_delay_*]
+puts "close: [llength $reset_delay_cells] delay cells ahead of [llength $clear_pins] clear pins of $reset_sync_instance"
+
+# ============================================================================
+# Repair
+# ============================================================================
+# Routed nets keep their extracted parasitics and new or changed nets take
+# estimates from the global route.
+remove_fillers
+set_routing_layers -signal $route_bottom-$route_top -clock $clock_bottom-$route_top
+set_global_routing_layer_adjustment $route_bottom-$route_top $route_adjustment
+global_route -start_incremental
+
+repair_design -slew_margin $cts_slew_margin
+repair_timing -setup -setup_margin $close_setup_margin
+unset_dont_use [get_lib_cells $hold_cells]
+repair_timing -hold -hold_margin $close_hold_margin -max_buffer_percent $hold_buffer_percent
+set_dont_use [get_lib_cells $hold_cells]
+detailed_placement
+check_placement -verbose
+
+unset_dont_touch [get_cells [lmap name $clock_held { timing_name $name }]]
+lappend timing_rows [timing_row "repaired, estimated"]
+
+# Wires of every net whose cells changed, moved or came or went are taken
+# out, so that the router lays them anew.
+set changed {}
+set removed {}
+set touched {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isFiller] || [$master isBlock]} continue
+    set name [$inst getName]
+    if {[dict exists $routed_states $name] && [dict get $routed_states $name] eq [cell_state $inst]} continue
+    lappend changed $name
+    lappend touched {*}[signal_nets $inst]
+    if {[dict exists $routed_nets $name]} { lappend touched {*}[dict get $routed_nets $name] }
+}
+dict for {name nets} $routed_nets {
+    if {[$block findInst $name] ne "NULL"} continue
+    lappend removed $name
+    lappend touched {*}$nets
+}
+set rerouted 0
+foreach net_name [lsort -unique $touched] {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr rerouted
+    }
+}
+puts "close: [llength $changed] cells changed or added, [llength $removed] removed, wires of $rerouted nets taken out"
+
+global_route -end_incremental -congestion_report_file $report_dir/close_congestion.rpt
+
+# ============================================================================
+# Fill and detailed route
+# ============================================================================
+set fill_cells [concat $kit_fill_cells [lmap cell $kit_fill_cells { regsub {_L$} $cell {_SL} }]]
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+detailed_route \
+    -output_drc           $build_dir/route_drc.rpt \
+    -bottom_routing_layer $route_bottom \
+    -top_routing_layer    $route_top \
+    -verbose              1
+
+# ============================================================================
+# Results
+# ============================================================================
+# The database and DEF are written before extraction, which drops the
+# router's patches.
+write_db      $build_dir/6_final.odb
+write_def     $build_dir/6_final.def
+write_verilog $build_dir/6_final.v
+
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+write_spef $build_dir/6_final.spef
+foreach corner {SS FF} { read_spef -corner $corner $build_dir/6_final.spef }
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+lappend timing_rows [timing_row "closed, extracted"]
+
+set report [open $report_dir/close_timing.rpt w]
+puts $report [join $timing_rows \n]
+puts $report ""
+puts $report "cells changed or added: [llength $changed]"
+puts $report "cells removed:          [llength $removed]"
+close $report
+puts [join $timing_rows \n]
+
+report_design_area
+report_worst_slack -max -digits 3  > $build_dir/final_timing.rpt
+report_worst_slack -min -digits 3 >> $build_dir/final_timing.rpt
+report_tns -digits 3              >> $build_dir/final_timing.rpt
+report_checks -path_delay max -group_path_count $report_endpoints -format end  > $build_dir/final_endpoints.rpt
+report_checks -path_delay min -group_path_count $report_endpoints -format end >> $build_dir/final_endpoints.rpt
+report_checks -path_delay max -sort_by_slack -group_path_count $report_paths \
+    -format full_clock_expanded -fields {fanout cap slew} > $build_dir/final_paths.rpt
+report_checks -path_delay min -sort_by_slack -group_path_count $report_paths \
+    -format full_clock_expanded -fields {fanout cap slew} > $build_dir/final_hold_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/final_checks.rpt
+report_clock_skew > $build_dir/final_skew.rpt
