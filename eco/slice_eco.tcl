@@ -75,7 +75,7 @@ proc timing_row {stage} {
     set row [format "%-24s" $stage]
     foreach corner {SS FF} {
         foreach delay {max min} {
-            set path [lindex [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1] 0]
+            set path [lindex [find_timing_paths -path_delay $delay -corner $corner -sort_by_slack -group_path_count 1] 0]
             append row [format " %9.1f" [get_property $path slack]]
         }
     }

@@ -1,8 +1,8 @@
 # ============================================================================
-# eco_flow.mk: slice ECO stage, its views and GDS
+# eco_flow.mk: ECO stages of both levels, slice views and GDS
 # ============================================================================
 
-.PHONY: eco-slice eco-views-slice eco-gds-slice
+.PHONY: eco-slice eco-views-slice eco-gds-slice eco-top eco-gds-top
 
 ECO_SLICE_FROZEN := $(SLICE_DIR)/6_final.odb
 ECO_SLICE_ENV     = $(SLICE_ENV) ECO_FROZEN_DB=$(abspath $(ECO_SLICE_FROZEN)) \
@@ -58,3 +58,44 @@ $(ECO_SLICE_DIR)/6_final.gds: $(ECO_SLICE_DIR)/gds.md5
 	@mkdir -p $(ECO_SLICE_DIR)/logs
 	$(GDS_MERGE) --def $(ECO_SLICE_DIR)/6_final.def --top $(SLICE) --out $@ $(KIT_GDS_ARGS) 2>&1 \
 	    | tee $(ECO_SLICE_DIR)/logs/8_gds.log
+
+# ============================================================================
+# Top ECO stage
+# ============================================================================
+# The frozen top's DEF is read and never written. The ECO slice's abstract
+# and its SS and FF views come first, one corner at a time. They are
+# order-only here because the stamp holds their content. The frozen
+# slice's abstract is read too, to prove that pins and outline are kept.
+ECO_TOP_FROZEN := $(TOP_DIR)/6_final.def
+ECO_SLICE_LEF  := $(ECO_SLICE_DIR)/$(SLICE).lef
+ECO_SLICE_LIBS := $(foreach corner,SS FF,$(ECO_SLICE_DIR)/$(SLICE)_$(corner).lib)
+ECO_TOP_ENV     = BUILD_DIR=$(abspath $(TOP_DIR)) TOP_SDC=$(abspath $(TOP_SDC)) \
+                  TOP_NETLIST=$(abspath $(TOP_DIR)/synth/$(TOP).v) SLICE_LEF=$(abspath $(ECO_SLICE_LEF)) \
+                  SLICE_LIB_SS=$(abspath $(ECO_SLICE_DIR)/$(SLICE)_SS.lib) \
+                  SLICE_LIB_FF=$(abspath $(ECO_SLICE_DIR)/$(SLICE)_FF.lib) \
+                  ECO_FROZEN_DEF=$(abspath $(ECO_TOP_FROZEN)) ECO_FROZEN_SLICE_LEF=$(abspath $(SLICE_LEF)) \
+                  ECO_KIT_DIR=$(abspath $(ECO_KIT_DIR)) ECO_OUT_DIR=$(abspath $(ECO_TOP_DIR))
+
+eco-top:     $(ECO_TOP_DIR)/6_final.odb
+eco-gds-top: $(ECO_TOP_DIR)/6_final.gds
+
+$(ECO_TOP_DIR)/eco.md5: $(ECO_TOP_FROZEN) $(ECO_KIT_FILES) FORCE | eco-views-slice
+	$(call stamp,$(ECO_TOP_FROZEN) $(ECO_KIT_FILES) $(ECO_SLICE_LEF) $(ECO_SLICE_LIBS) $(SLICE_LEF) $(TOP_SDC) \
+	    $(TOP_FLOW) eco/top_eco.tcl)
+
+$(ECO_TOP_DIR)/6_final.odb $(ECO_TOP_DIR)/6_final.def $(ECO_TOP_DIR)/6_final.v \
+$(ECO_TOP_DIR)/6_final.spef &: $(ECO_TOP_DIR)/eco.md5
+	@mkdir -p $(ECO_TOP_DIR)/logs
+	$(ECO_TOP_ENV) $(PNR) eco/top_eco.tcl 2>&1 | tee $(ECO_TOP_DIR)/logs/6_eco.log
+
+# ============================================================================
+# Top GDS
+# ============================================================================
+# The ECO slice's own layout takes the place of its abstract.
+$(ECO_TOP_DIR)/gds.md5: $(ECO_TOP_DIR)/6_final.def $(ECO_SLICE_DIR)/6_final.gds FORCE
+	$(call stamp,$< $(ECO_SLICE_DIR)/6_final.gds $(ECO_SLICE_LEF) flow/gds_merge.py)
+
+$(ECO_TOP_DIR)/6_final.gds: $(ECO_TOP_DIR)/gds.md5
+	@mkdir -p $(ECO_TOP_DIR)/logs
+	$(GDS_MERGE) --def $(ECO_TOP_DIR)/6_final.def --top $(TOP) --out $@ $(KIT_GDS_ARGS) --lef $(ECO_SLICE_LEF) \
+	    --gds $(ECO_SLICE_DIR)/6_final.gds 2>&1 | tee $(ECO_TOP_DIR)/logs/8_gds.log
