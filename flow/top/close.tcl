@@ -11,9 +11,30 @@ read_corner_views {SS FF}
 set_dont_use $kit_dont_use
 source $kit_dir/setRC.tcl
 
-# The constraints are read after the parasitics, so that the port delays
-# count from the registers' extracted clock arrival, as at sign-off.
-foreach corner {SS FF} { read_spef -corner $corner $build_dir/5_route.spef }
+# Cut resistance
+# The technology LEF gives the vias none, so the extraction left them out
+# and read slews on long nets with many vias well under the sign-off's.
+# Each cut layer takes the kit's value from its RC settings.
+proc set_cut_resistance {} {
+    global kit_dir
+    set channel [open $kit_dir/setRC.tcl]
+    set text [read $channel]
+    close $channel
+    set count 0
+    foreach {- layer kohm} [regexp -all -inline {set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $text] {
+        [[ord::get_db_tech] findLayer $layer] setResistance [expr {1000.0 * $kohm}]
+        incr count
+    }
+    if {$count == 0} { error "close: no via resistance in $kit_dir/setRC.tcl" }
+}
+set_cut_resistance
+
+# The routed top is extracted again with the cut resistance. The
+# constraints are read after the parasitics, so that the port delays count
+# from the registers' extracted clock arrival, as at sign-off.
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+write_spef $build_dir/5_route_cuts.spef
+foreach corner {SS FF} { read_spef -corner $corner $build_dir/5_route_cuts.spef }
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
@@ -96,14 +117,15 @@ lappend timing_rows [timing_row "routed, extracted"]
 # ============================================================================
 # Reset release in shift
 # ============================================================================
-# In shift, rst_n bypasses the core reset synchronizer and is timed as a
-# plain input into its clear pins, which the west strip's branch clocks
-# about 90 ps after the registers' mean. The functional constraints leave
-# that removal check out, so repair never sees it. A chain of delay cells
-# between the port buffer and the clear pins holds the release past it.
+# In shift, rst_n bypasses the reset synchronizers and is timed as a plain
+# input into their clear pins and the reset root register, which the west
+# strip's branch clocks about 90 ps after the registers' mean. The
+# functional constraints leave those hold and removal checks out, so
+# repair never sees them. A chain of delay cells behind the port buffer,
+# ahead of every load, holds the release past them; the functional bound
+# on rst_n counts no clock latency and keeps room for it.
 set reset_port_name     rst_n
-set reset_sync_instance u_core_reset_sync
-set reset_delay_cells   {HB4xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set reset_delay_cells   {HB4xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 set reset_port   [$block findBTerm $reset_port_name]
 set reset_buffer [$block findInst [port_cell_name port_buffer $reset_port_name]]
@@ -111,10 +133,9 @@ if {$reset_port eq "NULL" || $reset_buffer eq "NULL"} { error "close: no port or
 set reset_net [[$reset_buffer findITerm Y] getNet]
 set clear_pins {}
 foreach iterm [$reset_net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    if {[string match ${reset_sync_instance}.* [[$iterm getInst] getName]]} { lappend clear_pins $iterm }
+    if {![$iterm isOutputSignal]} { lappend clear_pins $iterm }
 }
-if {![llength $clear_pins]} { error "close: no clear pin of $reset_sync_instance on [$reset_net getName]" }
+if {![llength $clear_pins]} { error "close: no load on [$reset_net getName]" }
 set box [[lindex $clear_pins 0] getBBox]
 set location [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 foreach pin $clear_pins { $pin disconnect }
@@ -131,7 +152,7 @@ for {set step 0} {$step < [llength $reset_delay_cells]} {incr step} {
 }
 foreach pin $clear_pins { $pin connect $input }
 set_dont_touch [get_cells reset_delay_*]
-puts "close: [llength $reset_delay_cells] delay cells ahead of [llength $clear_pins] clear pins of $reset_sync_instance"
+puts "close: [llength $reset_delay_cells] delay cells ahead of the [llength $clear_pins] loads of $reset_port_name"
 
 # ============================================================================
 # Repair
