@@ -220,8 +220,10 @@ of the H-tree. The findings are listed below.
      - The gates' branches are built first, and each early branch of a
        column gets a buffer chain that brings it to the column's latest
        branch. The port registers' spread is measured against the sign-off's
-       30 ps at SS, TT and FF.
-     - ``make clock-report-top``, r12
+       30 ps at SS, TT and FF. On the routed top of r13 the west strip's
+       port stages still clock up to 40 ps after the mean at FF, which is
+       open.
+     - ``make clock-report-top``, r12; sign-off clock arrivals, r13
    * - C2
      - The slice's 10 ps residual is tighter than the skew allowed
      - A result stage flop 25 ps after the slice's mean at FF needs 52 ps of
@@ -259,8 +261,10 @@ of the H-tree. The findings are listed below.
        to 88 ps of delay before its register, at most of the strips' room.
      - medium
      - Each input's port buffer is a delay cell, and an input that still
-       misses gets one more, sized to its miss and shared by its loads.
-     - sign-off slack and electrical runs at the top, r12
+       misses gets one more, sized to its miss and shared by its loads. The
+       closing stage repairs the rest on the extracted wires; 106 ends at
+       the selection ports' stages still miss by up to 26.3 ps at FF.
+     - sign-off slack and electrical runs at the top, r12 and r13
    * - C6
      - The clock port on the south edge conflicts with the documents and CI
      - The plan, the specification and the integration notes put ``clk`` on
@@ -277,9 +281,11 @@ of the H-tree. The findings are listed below.
        enables are held at 1. A scan hop between gated branches and the
        removal check at ``rst_n`` are left to the sign-off.
      - medium
-     - None in the tree. The sign-off times ``shift`` at SS and FF, and any
-       miss there is repaired by ECO on the routed top.
-     - sign-off slack run in ``shift``, flat timing in ``shift``
+     - None in the tree. The closing stage on the routed top puts three
+       delay cells behind ``rst_n``'s port buffer ahead of every load, and
+       the sign-off's removal and hold checks at ``rst_n`` in ``shift`` pass.
+     - sign-off slack run in ``shift``, r13; flat timing in ``shift`` not yet
+       run on that layout
    * - C8
      - Taps 3 and 4 share only the root buffer
      - A stage-to-stage hop of about 45 bits between columns 3 and 4 has

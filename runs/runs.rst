@@ -33,6 +33,7 @@ r10     e7568bc  both   mutant check           none      none         none      
 r11     3557860  slice  whole sign-off         +20.2     0            +2.3      none      0      79,875
 r11     070c452  slice  whole sign-off         +10.1     0            +4.2      none      0      79,875
 r12     9de10ac  top    routed, slack check    -10.4     -30.0        -45.5     none      0      46,862
+r13     ff00741  top    routed, slack check    -3.8      -6.4         -26.3     none      0      46,862
 ======  =======  =====  =====================  ========  ===========  ========  ========  =====  ======
 
 The records are:
@@ -49,6 +50,7 @@ The records are:
 - r10_tests_for_survivors.rst: directed tests for mutants and coverage
 - r11_slice_closure.rst: the slice's shallower tree, drop, V1 spacing and bank pins
 - r12_top_clock_structure.rst: the top's H-tree, port buffers and hold
+- r13_closure_second_pass.rst: slice drop and clock slew, the top's full DRC, port nets, closing stage, first ECO runs
 
 RTL freeze
 ==========
