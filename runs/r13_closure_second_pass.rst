@@ -244,10 +244,31 @@ back at their frozen size, undoing the repair. At the top the frozen
 placement must give way to what the repair needs, within the cells that the
 top's own checks allow, before the stage can close.
 
-10 Not run
+10 Flat timing
+==============
+
+``make flat-timing`` times the top of run f with all eight copies of the
+slice of run d flat, one session a mode and corner. The interfaces between
+the levels now meet setup and hold at every corner, against r09's -65 to
+-73 ps of hold from slice to top:
+
+=========  ========  ========  =========  =========  =========  =========
+run        setup     hold      t>s setup  s>t setup  t>s hold   s>t hold
+=========  ========  ========  =========  =========  =========  =========
+func SS    -22.4     +11.7     +8.3       +148.5     +67.7      +48.3
+func FF    +139.3    -26.5     +287.2     +347.8     +46.4      +14.8
+func TT    +89.4     -9.7      +192.5     +276.0     +57.3      +27.5
+=========  ========  ========  =========  =========  =========  =========
+
+The shift runs give the same hold figures. Both remaining misses are the
+top's own selection port stages. The setup miss at SS is larger in flat
+timing than in the top's own run, because there the port delays count from
+the mean of all registers, the slices' included, which lies 14 ps later at
+SS than the top's.
+
+11 Not run
 ==========
 
-Flat timing across the hierarchy was not run on the new layouts; its
-pending rows stand from r09. The top's whole sign-off run and its timing
-audit were not run, so its audit rows keep the projection of r11. The
-top's ECO did not reach a sign-off run.
+The top's whole sign-off run and its timing audit were not run, so its
+audit rows keep the projection of r11. The top's ECO did not reach a
+sign-off run.
