@@ -179,7 +179,43 @@ ceiling (floorplan check on run f).
 7 Slice: whole sign-off run
 ===========================
 
-To be completed from run d.
+Run d (``signoff run signoff/sge_slice.toml -j 4 --record`` on commit
+0ea29c5, the layout of a58f275, 8,718 s) ends as follows::
+
+    PASS  ir           2 of 2 items passed, 5119 s
+    PASS  drc          3 of 3 items passed, 5602 s
+    FAIL  clocks       8 of 10 items passed, 8717 s
+        fail slew/func/TT: 69.664 ps (at most 60), u_ingest.header_base[443]$_DFFE_PP_/CLK;
+             153 of 13785 pins over
+    SIGNOFF FAIL sge_slice (not signed off): 27 passed; failed: clocks
+
+Every other check passed, the timing audit's ``sdc``, ``constrained`` and
+``exceptions`` among them, with setup +20.9 ps at SS, hold +6.7 ps at FF
+and 133.4 mW (``runs/signoff.csv``). The drop's ten worst points after the
+change are listed below, beside those of r11.
+
+=====  ====================================  ==========  =====================================  ==========
+rank   r11 point (x, y in um)                drop (mV)   r13 point (x, y in um), VDD            drop (mV)
+=====  ====================================  ==========  =====================================  ==========
+1      filler (26.68, 173.07)                8.5         filler (21.44, 18.09)                  2.86
+2      clkbuf_4_11__f_clk (26.51, 173.07)    8.5         clkbuf_5_7__f_clk (21.60, 18.09)       2.86
+3      clkbuf_4_2__f_clk (20.90, 68.85)      8.1         filler (27.54, 122.31)                 2.73
+4      clkbuf_4_4__f_clk (28.40, 221.13)     7.1         filler (27.62, 122.31)                 2.73
+5      clkbuf_4_6__f_clk (22.73, 242.19)     7.1         clkbuf_5_15__f_clk (27.65, 122.31)     2.73
+6      flop of u_packer (22.82, 242.19)      7.1         filler (82.08, 218.97)                 2.71
+7      clkbuf_4_7__f_clk (61.72, 246.51)     6.6         clkbuf_leaf_273_clk (82.13, 218.97)    2.71
+8      gate of u_packer (61.67, 246.51)      6.6         clkbuf_2_2_0_clk (41.80, 110.97)       2.66
+9      filler (28.62, 221.13)                6.6         filler (27.32, 122.31)                 2.53
+10     filler (28.70, 221.13)                6.6         filler (20.90, 18.09)                  2.29
+=====  ====================================  ==========  =====================================  ==========
+
+The clock slew at TT hardly moved with the tree's target (72.2 ps on 208
+pins at 60 ps in r11, 69.7 ps on 153 pins at 45 ps now). The builder judges
+slew on wires estimated on M5, while the routed leaf nets of 40 sinks run
+longer, so the leaves, not the target, set the figure. The next try is
+smaller leaf clusters; the slice's clocks row is back in the pending list
+with this figure, and the run's verdict is FAIL because that row had been
+taken out before the run.
 
 8 Slice ECO
 ===========

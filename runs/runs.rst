@@ -33,6 +33,7 @@ r10     e7568bc  both   mutant check           none      none         none      
 r11     3557860  slice  whole sign-off         +20.2     0            +2.3      none      0      79,875
 r11     070c452  slice  whole sign-off         +10.1     0            +4.2      none      0      79,875
 r12     9de10ac  top    routed, slack check    -10.4     -30.0        -45.5     none      0      46,862
+r13     a58f275  slice  whole sign-off         +20.9     0            +6.7      none      0      79,867
 r13     ff00741  top    routed, slack check    -3.8      -6.4         -26.3     none      0      46,862
 r13     ff00741  both   flat timing, func SS   -22.4     -3,804       -26.5     none      none   none
 ======  =======  =====  =====================  ========  ===========  ========  ========  =====  ======
