@@ -212,10 +212,28 @@ rank   r11 point (x, y in um)                drop (mV)   r13 point (x, y in um),
 The clock slew at TT hardly moved with the tree's target (72.2 ps on 208
 pins at 60 ps in r11, 69.7 ps on 153 pins at 45 ps now). The builder judges
 slew on wires estimated on M5, while the routed leaf nets of 40 sinks run
-longer, so the leaves, not the target, set the figure. The next try is
-smaller leaf clusters; the slice's clocks row is back in the pending list
-with this figure, and the run's verdict is FAIL because that row had been
-taken out before the run.
+longer, so the leaves, not the target, set the figure. The slice's clocks
+row is back in the pending list with this figure, and the run's verdict is
+FAIL because that row had been taken out before the run.
+
+The flow's own measure of the routed slice (every register clock pin at
+TT, on the flow's extracted wires) reads 70.0 ps with 190 pins over, close
+to the sign-off's, so smaller leaf clusters were tried on copies of the
+same placement, through routing, and measured that way. They were not
+committed or signed off in this pass.
+
+=============  ===================  ===========  ==================  ==========
+leaf cluster   TT clock slew (ps)   pins over    insertion, SS (ps)  setup (ps)
+=============  ===================  ===========  ==================  ==========
+40 (run d)     70.0                 190          223 to 237          +9.5
+25             62.5                 2            233 to 248          +4.4
+20             59.6                 0            229 to 243          +12.3
+=============  ===================  ===========  ==================  ==========
+
+The insertion and setup figures are the flow's own. Clusters of 20 sinks
+bring the slew just under the limit, with 0.4 ps to spare, which is too
+little for the sign-off's own extraction; the next pass should go a step
+smaller and take the slice through a whole sign-off run again.
 
 8 Slice ECO
 ===========
