@@ -177,9 +177,14 @@ set cts_root_buffer     BUFx24_ASAP7_75t_SL
 set cts_buffers         {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set cts_max_skew        25.0
 # A target of 60 ps gave 72 ps at some register clock pins once routed
-# and extracted, against the sign-off's 60 ps.
+# and extracted, against the sign-off's 60 ps, and 45 ps still gave 70 ps:
+# the builder judges slew on wires estimated on M5, while the routed leaf
+# nets run longer. The leaves set the figure, so they are kept small. On
+# the same placement, routed and measured at TT on the flow's extraction,
+# leaf clusters of 40, 25, 20, 16 and 14 sinks gave 70.0, 62.5, 59.6, 60.1
+# and 53.2 ps (run records, closure passes).
 set cts_max_slew        45.0
-set cts_cluster_size    40
+set cts_cluster_size    14
 set cts_buffer_distance 150.0
 set cts_setup_margin    20.0
 # Hold is aimed past zero because the slice's hold inside the top, timed
