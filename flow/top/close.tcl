@@ -164,7 +164,24 @@ set_routing_layers -signal $route_bottom-$route_top -clock $clock_bottom-$route_
 set_global_routing_layer_adjustment $route_bottom-$route_top $route_adjustment
 global_route -start_incremental
 
+# The scan enable and test mode are held by case analysis in both modes,
+# and this timer then gives the nets behind them no slew at all, while the
+# sign-off's timer gives them their full slew: 0.36 ns at result stage 7's
+# scan enable pins, where the flow read 145 ps. The case analysis is lifted
+# while slew and capacitance are repaired and set again after.
+set case_values {}
+set channel [open $sdc_file]
+set sdc_text [read $channel]
+close $channel
+foreach {- value port} [regexp -all -inline {set_case_analysis\s+([01])\s+\[get_ports\s+([^]\s]+)\]} $sdc_text] {
+    dict set case_values $port $value
+}
+if {![dict size $case_values]} { error "close: no case analysis found in $sdc_file" }
+dict for {port value} $case_values { unset_case_analysis [get_ports $port] }
 repair_design -slew_margin $cts_slew_margin
+dict for {port value} $case_values { set_case_analysis $value [get_ports $port] }
+puts "close: slew repaired with case analysis lifted on [dict keys $case_values]"
+
 repair_timing -setup -setup_margin $close_setup_margin
 unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $close_hold_margin -max_buffer_percent $hold_buffer_percent

@@ -198,15 +198,37 @@ foreach corner $clock_corners {
 }
 
 # A chain of count cells from the net to the loads, placed at the first
-# load, where the net's wire ran before
+# load, where the net's wire ran before. A clock chain whose driver stands
+# in the same fence as its first load is spread evenly along the way
+# between them instead. Left at the load, the west tap's chain hung 166 um
+# of bare wire on the tap, whose delay (65 ps once routed, about a third
+# of that estimated) is the same at every corner; spread, the chain's
+# cells carry the distance and scale between corners like the rest of the
+# tree.
 proc insert_chain {net loads master count name {type CLOCK}} {
     set block [ord::get_db_block]
     set box [[lindex $loads 0] getBBox]
-    set location [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set load_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set load_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set from_x $load_x
+    set from_y $load_y
+    set load_group [[[lindex $loads 0] getInst] getGroup]
+    if {$type eq "CLOCK" && $load_group ne "NULL"} {
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal] || [[$iterm getInst] getGroup] ne $load_group} continue
+            set driver_box [$iterm getBBox]
+            set from_x [expr {([$driver_box xMin] + [$driver_box xMax]) / 2}]
+            set from_y [expr {([$driver_box yMin] + [$driver_box yMax]) / 2}]
+        }
+    }
     foreach load $loads { $load disconnect }
     set insts {}
     set input $net
     for {set step 0} {$step < $count} {incr step} {
+        set share [expr {double($step + 1) / ($count + 1)}]
+        if {$from_x == $load_x && $from_y == $load_y} { set share 1.0 }
+        set location [list [expr {round($from_x + $share * ($load_x - $from_x))}] \
+                           [expr {round($from_y + $share * ($load_y - $from_y))}]]
         set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_$step]
         $inst setLocation {*}$location
         $inst setPlacementStatus PLACED
