@@ -186,6 +186,12 @@ repair_timing -setup -setup_margin $close_setup_margin
 unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $close_hold_margin -max_buffer_percent $hold_buffer_percent
 set_dont_use [get_lib_cells $hold_cells]
+# Hold repair puts delay cells on the scan hops between the west strip's
+# port stages, whose long wires they drive at up to 0.42 ns of slew. Slew
+# is repaired once more after it.
+dict for {port value} $case_values { unset_case_analysis [get_ports $port] }
+repair_design -slew_margin $cts_slew_margin
+dict for {port value} $case_values { set_case_analysis $value [get_ports $port] }
 detailed_placement
 check_placement -verbose
 

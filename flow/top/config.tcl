@@ -282,10 +282,14 @@ set link_width          3.024
 # Placement
 # ============================================================================
 set place_density       0.62
-# Port buffers: a delay cell on inputs, which all need hold padding, and a
-# strong buffer where a port feeds a tree
+# Port buffers: a plain buffer at every pin, and a strong one where a port
+# feeds a tree. Inputs all need hold padding, which the tree stage puts
+# beside their registers. A delay cell as the input's port buffer drove
+# the wire to its registers itself: on the selection inputs it took 150 ps
+# at SS for 30 ps at FF, and with one more delay cell for hold at FF those
+# paths missed setup at SS by up to 16 ps.
 set port_buffer         BUFx2_ASAP7_75t_L
-set port_input_buffer   HB4xp67_ASAP7_75t_L
+set port_input_buffer   BUFx2_ASAP7_75t_L
 set port_tree_buffer    BUFx12f_ASAP7_75t_L
 set derate_late         1.05
 set derate_early        0.95

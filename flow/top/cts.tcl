@@ -190,7 +190,25 @@ set_propagated_clock [all_clocks]
 dict for {column pin} $trunk_slice_pins {
     $pin connect [dict get $trunk_taps $column]
 }
-estimate_parasitics -placement
+
+# The branches are measured on global-route estimates, which price each
+# wire on the layers that it will take. On placement estimates, which
+# price every clock wire on the estimate layer, the west strip's port
+# registers came out 36 ps after the registers' mean at SS once routed,
+# and a global route of an earlier tree, before any repair, already showed
+# most of that. The chains that bring them together are short, and are
+# tried on placement estimates. Each chosen chain is routed incrementally.
+set_routing_layers -signal $route_bottom-$route_top -clock $clock_bottom-$route_top
+set_global_routing_layer_adjustment $route_bottom-$route_top $route_adjustment
+global_route
+estimate_parasitics -global_routing
+global_route -start_incremental
+
+proc clock_estimate {} {
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+}
 
 set slice_mean {}
 foreach corner $clock_corners {
@@ -268,6 +286,7 @@ proc join_load_group {insts load} {
 proc best_chain {net loads wanted name} {
     global clock_pad_cells clock_pad_longest
     set probe [sta::find_pin [[lindex $loads 0] getName]]
+    estimate_parasitics -placement
     set start {}
     set best_miss 0.0
     dict for {corner delay} $wanted {
@@ -297,12 +316,12 @@ proc best_chain {net loads wanted name} {
         }
     }
     if {$best eq ""} {
-        estimate_parasitics -placement
+        clock_estimate
         return [list {} [dict map {corner delay} $wanted { expr {0.0} }]]
     }
     lassign $best master count delays
     set insts [insert_chain $net $loads $master $count $name]
-    estimate_parasitics -placement
+    clock_estimate
     return [list $insts $delays]
 }
 
@@ -417,6 +436,7 @@ dict for {column pin} $trunk_slice_pins {
     lappend balance_insts {*}$insts
     puts "cts: slice $column pin behind [llength $insts] cells, [dict map {corner delay} $delays {format %.1f $delay}] ps for [dict map {corner delay} $wanted {format %.1f $delay}]"
 }
+global_route -end_incremental
 
 detailed_placement
 foreach inst $balance_insts {
