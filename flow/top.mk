@@ -105,7 +105,7 @@ $(TOP_DIR)/5_route.odb $(TOP_DIR)/5_route.def $(TOP_DIR)/5_route.v $(TOP_DIR)/5_
 # The last violations are repaired on the routed database with its
 # extracted wires, and routed again where cells changed.
 $(TOP_DIR)/close.md5: $(TOP_DIR)/5_route.odb FORCE
-	$(call stamp,$< $(TOP_DIR)/5_route.spef $(TOP_SDC) $(SLICE_LIB_SS) $(SLICE_LIB_FF) $(TOP_FLOW) flow/top/close.tcl)
+	$(call stamp,$< $(TOP_DIR)/5_route.spef $(TOP_SDC) $(SLICE_LIB_SS) $(SLICE_LIB_FF) $(TOP_FLOW) flow/top/close.tcl flow/top/gate_enables.tcl)
 
 $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.spef &: $(TOP_DIR)/close.md5
 	$(TOP_ENV) $(PNR) flow/top/close.tcl 2>&1 | tee $(TOP_DIR)/logs/6_close.log

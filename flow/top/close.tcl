@@ -5,6 +5,18 @@
 source [file join [file dirname [info script]] config.tcl]
 set_thread_count $route_threads
 
+# Repair rounds on the routed top, each ending in an extraction
+set close_rounds 2
+# This timer reads the slew at the far end of a long wire well under the
+# sign-off's: 0.196 ns against 0.320 ns at a 200 um scan hop in the west
+# strip (r14, run e). The last round repairs slew with this margin, in
+# percent, on the extraction of the round before.
+set close_last_slew_margin 40
+# Paths into a clock gate's enable that sign-off read 6 ps slower than this
+# timer did (r14, run e) are taken ahead of their delay cells below this
+# setup slack, in ps, where hold allows.
+set gate_enable_setup_margin 20.0
+
 read_db $build_dir/5_route.odb
 apply_tool_settings
 read_corner_views {SS FF}
@@ -117,53 +129,52 @@ lappend timing_rows [timing_row "routed, extracted"]
 # ============================================================================
 # Reset release in shift
 # ============================================================================
-# In shift, rst_n bypasses the reset synchronizers and is timed as a plain
-# input into their clear pins and the reset root register, which the west
-# strip's branch clocks about 90 ps after the registers' mean. The
-# functional constraints leave those hold and removal checks out, so
-# repair never sees them. A chain of delay cells behind the port buffer,
-# ahead of every load, holds the release past them; the functional bound
-# on rst_n counts no clock latency and keeps room for it.
-set reset_port_name     rst_n
-set reset_delay_cells   {HB4xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+# In shift, rst_n and apb_presetn bypass the reset synchronizers and are
+# timed as plain inputs into their clear pins (and the reset root
+# register), which the west strip's branch clocks after the registers'
+# mean. The functional constraints leave those hold and removal checks out,
+# so repair never sees them. A chain of delay cells behind each port's
+# buffer, ahead of every load, holds the release past them; the functional
+# bounds on both ports count no clock latency and keep room for it. Without
+# its chain apb_presetn missed removal by 24.8 ps at SS and 19.6 ps at FF
+# (r14, run d).
+set reset_delays [dict create \
+    rst_n       {HB4xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L} \
+    apb_presetn {HB4xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
 
-set reset_port   [$block findBTerm $reset_port_name]
-set reset_buffer [$block findInst [port_cell_name port_buffer $reset_port_name]]
-if {$reset_port eq "NULL" || $reset_buffer eq "NULL"} { error "close: no port or port buffer for $reset_port_name" }
-set reset_net [[$reset_buffer findITerm Y] getNet]
-set clear_pins {}
-foreach iterm [$reset_net getITerms] {
-    if {![$iterm isOutputSignal]} { lappend clear_pins $iterm }
+dict for {reset_port_name reset_delay_cells} $reset_delays {
+    set reset_port   [$block findBTerm $reset_port_name]
+    set reset_buffer [$block findInst [port_cell_name port_buffer $reset_port_name]]
+    if {$reset_port eq "NULL" || $reset_buffer eq "NULL"} { error "close: no port or port buffer for $reset_port_name" }
+    set reset_net [[$reset_buffer findITerm Y] getNet]
+    set clear_pins {}
+    foreach iterm [$reset_net getITerms] {
+        if {![$iterm isOutputSignal]} { lappend clear_pins $iterm }
+    }
+    if {![llength $clear_pins]} { error "close: no load on [$reset_net getName]" }
+    set box [[lindex $clear_pins 0] getBBox]
+    set location [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    foreach pin $clear_pins { $pin disconnect }
+    set input $reset_net
+    set prefix [expr {$reset_port_name eq "rst_n" ? "reset_delay" : "${reset_port_name}_delay"}]
+    for {set step 0} {$step < [llength $reset_delay_cells]} {incr step} {
+        set inst [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $reset_delay_cells $step]] ${prefix}_$step]
+        $inst setLocation {*}$location
+        $inst setPlacementStatus PLACED
+        set group [[[lindex $clear_pins 0] getInst] getGroup]
+        if {$group ne "NULL"} { $group addInst $inst }
+        [$inst findITerm A] connect $input
+        set input [odb::dbNet_create $block ${prefix}_${step}_out]
+        [$inst findITerm Y] connect $input
+    }
+    foreach pin $clear_pins { $pin connect $input }
+    set_dont_touch [get_cells ${prefix}_*]
+    puts "close: [llength $reset_delay_cells] delay cells ahead of the [llength $clear_pins] loads of $reset_port_name"
 }
-if {![llength $clear_pins]} { error "close: no load on [$reset_net getName]" }
-set box [[lindex $clear_pins 0] getBBox]
-set location [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-foreach pin $clear_pins { $pin disconnect }
-set input $reset_net
-for {set step 0} {$step < [llength $reset_delay_cells]} {incr step} {
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $reset_delay_cells $step]] reset_delay_$step]
-    $inst setLocation {*}$location
-    $inst setPlacementStatus PLACED
-    set group [[[lindex $clear_pins 0] getInst] getGroup]
-    if {$group ne "NULL"} { $group addInst $inst }
-    [$inst findITerm A] connect $input
-    set input [odb::dbNet_create $block reset_delay_${step}_out]
-    [$inst findITerm Y] connect $input
-}
-foreach pin $clear_pins { $pin connect $input }
-set_dont_touch [get_cells reset_delay_*]
-puts "close: [llength $reset_delay_cells] delay cells ahead of the [llength $clear_pins] loads of $reset_port_name"
 
 # ============================================================================
-# Repair
+# Repair rounds
 # ============================================================================
-# Routed nets keep their extracted parasitics and new or changed nets take
-# estimates from the global route.
-remove_fillers
-set_routing_layers -signal $route_bottom-$route_top -clock $clock_bottom-$route_top
-set_global_routing_layer_adjustment $route_bottom-$route_top $route_adjustment
-global_route -start_incremental
-
 # The scan enable and test mode are held by case analysis in both modes,
 # and this timer then gives the nets behind them no slew at all, while the
 # sign-off's timer gives them their full slew: 0.36 ns at result stage 7's
@@ -177,89 +188,132 @@ foreach {- value port} [regexp -all -inline {set_case_analysis\s+([01])\s+\[get_
     dict set case_values $port $value
 }
 if {![dict size $case_values]} { error "close: no case analysis found in $sdc_file" }
-dict for {port value} $case_values { unset_case_analysis [get_ports $port] }
-repair_design -slew_margin $cts_slew_margin
-dict for {port value} $case_values { set_case_analysis $value [get_ports $port] }
-puts "close: slew repaired with case analysis lifted on [dict keys $case_values]"
 
-repair_timing -setup -setup_margin $close_setup_margin
-unset_dont_use [get_lib_cells $hold_cells]
-repair_timing -hold -hold_margin $close_hold_margin -max_buffer_percent $hold_buffer_percent
-set_dont_use [get_lib_cells $hold_cells]
-# Hold repair puts delay cells on the scan hops between the west strip's
-# port stages, whose long wires they drive at up to 0.42 ns of slew. Slew
-# is repaired once more after it.
-dict for {port value} $case_values { unset_case_analysis [get_ports $port] }
-repair_design -slew_margin $cts_slew_margin
-dict for {port value} $case_values { set_case_analysis $value [get_ports $port] }
-detailed_placement
-check_placement -verbose
-
-unset_dont_touch [get_cells [lmap name $clock_held { timing_name $name }]]
-lappend timing_rows [timing_row "repaired, estimated"]
-
-# Wires of every net whose cells changed, moved or came or went are taken
-# out, so that the router lays them anew.
-set changed {}
-set removed {}
-set touched {}
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isFiller] || [$master isBlock]} continue
-    set name [$inst getName]
-    if {[dict exists $routed_states $name] && [dict get $routed_states $name] eq [cell_state $inst]} continue
-    lappend changed $name
-    lappend touched {*}[signal_nets $inst]
-    if {[dict exists $routed_nets $name]} { lappend touched {*}[dict get $routed_nets $name] }
+proc repair_slew {margin} {
+    global case_values
+    dict for {port value} $case_values { unset_case_analysis [get_ports $port] }
+    repair_design -slew_margin $margin
+    dict for {port value} $case_values { set_case_analysis $value [get_ports $port] }
 }
-dict for {name nets} $routed_nets {
-    if {[$block findInst $name] ne "NULL"} continue
-    lappend removed $name
-    lappend touched {*}$nets
-}
-set rerouted 0
-foreach net_name [lsort -unique $touched] {
-    set net [$block findNet $net_name]
-    if {$net eq "NULL"} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr rerouted
+
+source [file join [file dirname [info script]] gate_enables.tcl]
+
+# Each round repairs, routes the changed nets and extracts the whole top
+# again. In the first, routed nets keep their extracted parasitics and new
+# or changed nets take estimates from the global route; repairs made on
+# those estimates can leave a net that its extraction reads slower, which
+# the second round, on the extraction of the first, repairs. In run e of
+# r14 one such net, a 200 um scan hop that design repair had split on
+# estimates, reached 0.321 ns at sign-off.
+set all_changed {}
+set all_removed {}
+for {set round 1} {$round <= $close_rounds} {incr round} {
+    if {$round > 1} {
+        set_dont_touch [get_cells [lmap name $clock_held { timing_name $name }]]
+        set routed_states [dict create]
+        set routed_nets   [dict create]
+        foreach inst [$block getInsts] {
+            set master [$inst getMaster]
+            if {[$master isFiller] || [$master isBlock]} continue
+            dict set routed_states [$inst getName] [cell_state $inst]
+            dict set routed_nets   [$inst getName] [signal_nets $inst]
+        }
     }
+    remove_fillers
+    set_routing_layers -signal $route_bottom-$route_top -clock $clock_bottom-$route_top
+    set_global_routing_layer_adjustment $route_bottom-$route_top $route_adjustment
+    global_route -start_incremental
+
+    set slew_margin [expr {$round == $close_rounds ? $close_last_slew_margin : $cts_slew_margin}]
+    repair_slew $slew_margin
+    puts "close: round $round, slew repaired with case analysis lifted on [dict keys $case_values]"
+    repair_timing -setup -setup_margin $close_setup_margin
+    unset_dont_use [get_lib_cells $hold_cells]
+    # After the first round, hold repair keeps the setup margin: in run g
+    # of r14 a second round's delay cell on a selection input left that
+    # port's path 1.8 ps short of setup at sign-off.
+    if {$round == 1} {
+        repair_timing -hold -hold_margin $close_hold_margin -max_buffer_percent $hold_buffer_percent
+    } else {
+        repair_timing -hold -hold_margin $close_hold_margin -setup_margin $close_setup_margin \
+            -max_buffer_percent $hold_buffer_percent
+    }
+    set_dont_use [get_lib_cells $hold_cells]
+    set ::gate_enable_nets {}
+    tap_gate_enables $gate_enable_setup_margin $close_hold_margin
+    # Hold repair puts delay cells on the scan hops between the west strip's
+    # port stages, whose long wires they drive at up to 0.42 ns of slew. Slew
+    # is repaired once more after it.
+    repair_slew $slew_margin
+    detailed_placement
+    check_placement -verbose
+
+    unset_dont_touch [get_cells [lmap name $clock_held { timing_name $name }]]
+    lappend timing_rows [timing_row "round $round, estimated"]
+
+    # Wires of every net whose cells changed, moved or came or went, or
+    # whose pins moved to another net, are taken out, so that the router
+    # lays them anew.
+    set changed {}
+    set removed {}
+    set touched $::gate_enable_nets
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isFiller] || [$master isBlock]} continue
+        set name [$inst getName]
+        if {[dict exists $routed_states $name] && [dict get $routed_states $name] eq [cell_state $inst]} continue
+        lappend changed $name
+        lappend touched {*}[signal_nets $inst]
+        if {[dict exists $routed_nets $name]} { lappend touched {*}[dict get $routed_nets $name] }
+    }
+    dict for {name nets} $routed_nets {
+        if {[$block findInst $name] ne "NULL"} continue
+        lappend removed $name
+        lappend touched {*}$nets
+    }
+    set rerouted 0
+    foreach net_name [lsort -unique $touched] {
+        set net [$block findNet $net_name]
+        if {$net eq "NULL"} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr rerouted
+        }
+    }
+    lappend all_changed {*}$changed
+    lappend all_removed {*}$removed
+    puts "close: round $round, [llength $changed] cells changed or added, [llength $removed] removed, wires of $rerouted nets taken out"
+
+    global_route -end_incremental -congestion_report_file $report_dir/close_congestion_$round.rpt
+
+    # Fill and detailed route
+    set fill_cells [concat $kit_fill_cells [lmap cell $kit_fill_cells { regsub {_L$} $cell {_SL} }]]
+    filler_placement $fill_cells
+    global_connect
+    check_placement -verbose
+
+    detailed_route \
+        -output_drc           $build_dir/route_drc.rpt \
+        -bottom_routing_layer $route_bottom \
+        -top_routing_layer    $route_top \
+        -verbose              1
+
+    # The database and DEF are written before extraction, which drops the
+    # router's patches.
+    write_db      $build_dir/6_final.odb
+    write_def     $build_dir/6_final.def
+    write_verilog $build_dir/6_final.v
+
+    extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+    write_spef $build_dir/6_final.spef
+    foreach corner {SS FF} { read_spef -corner $corner $build_dir/6_final.spef }
+    read_sdc $sdc_file
+    set_propagated_clock [all_clocks]
+    lappend timing_rows [timing_row "round $round, extracted"]
 }
-puts "close: [llength $changed] cells changed or added, [llength $removed] removed, wires of $rerouted nets taken out"
-
-global_route -end_incremental -congestion_report_file $report_dir/close_congestion.rpt
-
-# ============================================================================
-# Fill and detailed route
-# ============================================================================
-set fill_cells [concat $kit_fill_cells [lmap cell $kit_fill_cells { regsub {_L$} $cell {_SL} }]]
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-
-detailed_route \
-    -output_drc           $build_dir/route_drc.rpt \
-    -bottom_routing_layer $route_bottom \
-    -top_routing_layer    $route_top \
-    -verbose              1
-
-# ============================================================================
-# Results
-# ============================================================================
-# The database and DEF are written before extraction, which drops the
-# router's patches.
-write_db      $build_dir/6_final.odb
-write_def     $build_dir/6_final.def
-write_verilog $build_dir/6_final.v
-
-extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-write_spef $build_dir/6_final.spef
-foreach corner {SS FF} { read_spef -corner $corner $build_dir/6_final.spef }
-read_sdc $sdc_file
-set_propagated_clock [all_clocks]
-lappend timing_rows [timing_row "closed, extracted"]
+set changed [lsort -unique $all_changed]
+set removed [lsort -unique $all_removed]
 
 set report [open $report_dir/close_timing.rpt w]
 puts $report [join $timing_rows \n]
