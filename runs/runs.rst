@@ -36,6 +36,10 @@ r12     9de10ac  top    routed, slack check    -10.4     -30.0        -45.5     
 r13     a58f275  slice  whole sign-off         +20.9     0            +6.7      none      0      79,867
 r13     ff00741  top    routed, slack check    -3.8      -6.4         -26.3     none      0      46,862
 r13     ff00741  both   flat timing, func SS   -22.4     -3,804       -26.5     none      none   none
+r14     223ddfa  slice  whole sign-off         +13.1     0            +1.9      none      0      79,867
+r14     474febf  top    routed, slack check    -1.7      see r14      -0.8      none      0      46,862
+r14     726d9df  top    routed, slack check    +0.8      0            +1.2      none      0      46,862
+r14     726d9df  both   flat timing, func SS   -40.4     -34,180      -2.9      none      none   none
 ======  =======  =====  =====================  ========  ===========  ========  ========  =====  ======
 
 The records are:
@@ -53,6 +57,7 @@ The records are:
 - r11_slice_closure.rst: the slice's shallower tree, drop, V1 spacing and bank pins
 - r12_top_clock_structure.rst: the top's H-tree, port buffers and hold
 - r13_closure_second_pass.rst: slice drop and clock slew, the top's full DRC, port nets, closing stage, first ECO runs
+- r14_port_clock_balance.rst: slice leaf clusters and its passing whole run, the top's west clock branch, slew on constant and long nets, port buffers, clock gate enables, the top's timing met at sign-off
 
 RTL freeze
 ==========
