@@ -221,9 +221,11 @@ of the H-tree. The findings are listed below.
        column gets a buffer chain that brings it to the column's latest
        branch. The port registers' spread is measured against the sign-off's
        30 ps at SS, TT and FF. On the routed top of r13 the west strip's
-       port stages still clock up to 40 ps after the mean at FF, which is
-       open.
-     - ``make clock-report-top``, r12; sign-off clock arrivals, r13
+       port stages clocked up to 40 ps after the mean at FF; with the tree
+       balanced on global-route estimates (r14) a probe of the routed top
+       put them 10.2 ps after it at SS and 2.9 ps at FF.
+     - ``make clock-report-top``, r12; sign-off clock arrivals, r13; port
+       register probe, r14 runs c and d
    * - C2
      - The slice's 10 ps residual is tighter than the skew allowed
      - A result stage flop 25 ps after the slice's mean at FF needs 52 ps of
@@ -262,9 +264,12 @@ of the H-tree. The findings are listed below.
      - medium
      - Each input's port buffer is a delay cell, and an input that still
        misses gets one more, sized to its miss and shared by its loads. The
-       closing stage repairs the rest on the extracted wires; 106 ends at
-       the selection ports' stages still miss by up to 26.3 ps at FF.
-     - sign-off slack and electrical runs at the top, r12 and r13
+       closing stage repairs the rest on the extracted wires. Since r14
+       inputs take a plain port buffer and the tree stage's delay cells
+       stand beside the registers; the sign-off's hold at the top passes
+       (+1.2 ps at FF) and setup passes (+0.8 ps at SS).
+     - sign-off slack and electrical runs at the top, r12, r13 and r14
+       (run h)
    * - C6
      - The clock port on the south edge conflicts with the documents and CI
      - The plan, the specification and the integration notes put ``clk`` on
@@ -282,10 +287,12 @@ of the H-tree. The findings are listed below.
        removal check at ``rst_n`` are left to the sign-off.
      - medium
      - None in the tree. The closing stage on the routed top puts three
-       delay cells behind ``rst_n``'s port buffer ahead of every load, and
-       the sign-off's removal and hold checks at ``rst_n`` in ``shift`` pass.
-     - sign-off slack run in ``shift``, r13; flat timing in ``shift`` not yet
-       run on that layout
+       delay cells behind the port buffers of ``rst_n`` and (since r14)
+       ``apb_presetn`` ahead of every load, and the sign-off's removal and
+       hold checks in ``shift`` pass.
+     - sign-off slack run in ``shift``, r13 and r14 (run h); flat timing
+       in ``shift``, r14 (hold misses by 2.9 ps at the selection ports'
+       stages, listed in the pending rows)
    * - C8
      - Taps 3 and 4 share only the root buffer
      - A stage-to-stage hop of about 45 bits between columns 3 and 4 has
