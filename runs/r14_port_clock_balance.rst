@@ -253,3 +253,12 @@ top's own margins there are now under 1 ps.
 - The memory stages of columns 0 to 3 are placed up to 98.4% against the
   80% ceiling (``make check-floorplan-top`` on run h).
 - The top's kit-update ECO has not been run on this layout.
+
+The slice's kit-update ECO was run again on the slice of run b (``make
+eco-slice eco-views-slice eco-gds-slice``): 44 banned instances replaced,
+1,415 cells changed or added (1.50%), flow timing +10.0 ps setup and
++12.0 ps hold after routing. Its whole sign-off run
+(``signoff/sge_slice_eco.toml``, ``-j 4``) passed 29 checks and failed
+only ``record``, as ``runs/signoff.csv`` had no row for it; run again
+with ``--record`` it ended in SIGNOFF PASS: setup +14.1 ps, hold +10.9 ps,
+drop 0.943% on VDD and 0.626% on VSS, ``frozen`` with no change.
