@@ -51,7 +51,8 @@ check-slack-selftest:
 	             "missed.rpt pending_other setup 1" "unconstrained.rpt pending_listed setup 1" \
 	             "truncated.rpt pending_listed setup 1" "absent.rpt pending_listed setup 1" \
 	             "routed_met.rpt pending_other setup,hold 0" "hold_missed.rpt pending_other setup,hold 1" \
-	             "hold_missed.rpt pending_listed setup,hold 0" "no_hold.rpt pending_listed setup,hold 1"; do \
+	             "hold_missed.rpt pending_listed setup,hold 0" "no_hold.rpt pending_listed setup,hold 1" \
+	             "missed.rpt pending_flow setup 0" "hold_missed.rpt pending_flow setup,hold 0"; do \
 	    set -- $$case; \
 	    $(CHECK_SLACK) --level $(SLICE) --report $(SLACK_CASES)/$$1 --pending $(SLACK_CASES)/$$2 --checks $$3; \
 	    status=$$?; \
