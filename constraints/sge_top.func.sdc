@@ -36,7 +36,14 @@ set_timing_derate -late  -net_delay  1.05
 # ============================================================================
 # Core clock ports
 # ============================================================================
-set core_edge [at_mean_arrival clk]
+# The budgets count from the mean arrival at the top's own registers. In
+# flat timing the slices' registers would join that mean, so the flat
+# timing script gives the reference from the top's registers alone.
+if {[info exists ::flat_timing] && $::flat_timing} {
+    set core_edge [top_mean_arrival clk]
+} else {
+    set core_edge [at_mean_arrival clk]
+}
 
 # memory streams, south edge
 set mem_in  [get_ports {mem*_tdata mem*_tvalid mem*_tlast}]

@@ -83,6 +83,40 @@ foreach line [split $annotation \n] {
 # ============================================================================
 # Constraints
 # ============================================================================
+set macro_names [lmap file $kit_macro_lefs { file rootname [file tail $file] }]
+
+proc owner {full_name} {
+    foreach name $::slice_names {
+        if {[string first "$name/" $full_name] == 0} { return $name }
+    }
+    return top
+}
+
+# Reference of the top's port budgets: the top's own register nearest to
+# the mean clock arrival of the top's registers, midway between early and
+# late, as in the top's sign-off, where the slices are blocks and none of
+# their registers counts. The top's constraints call this in flat timing.
+proc top_mean_arrival {clock_name} {
+    set clock [get_clocks $clock_name]
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} { set_propagated_clock $clock }
+    set times {}
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+        if {[get_property [get_cells -of_objects $pin] ref_name] in $::macro_names} continue
+        if {[owner [get_full_name $pin]] ne "top"} continue
+        set early [get_property $pin arrival_min_rise]
+        set late  [get_property $pin arrival_max_rise]
+        if {$early eq "" || $late eq ""} continue
+        lappend times [list $pin [expr {($early + $late) / 2.0}]]
+    }
+    if {![llength $times]} { error "flat timing: no register of the top on $clock_name" }
+    set mean [expr {[tcl::mathop::+ {*}[lmap item $times { lindex $item 1 }]] / [llength $times]}]
+    set nearest [lindex [lsort -real -index 1 [lmap item $times {
+        list [lindex $item 0] [expr {abs([lindex $item 1] - $mean)}]
+    }]] 0 0]
+    set ::top_reference($clock_name) [format "%s, mean %.3f of %d registers" [get_full_name $nearest] $mean [llength $times]]
+    return [list -clock $clock_name -reference_pin $nearest]
+}
+
 # The top's constraints are written for the slices as blocks with timing
 # views. A line that names pins of a slice copy would act on a module's pins
 # here, so such a line must be skipped when ::flat_timing is set.
@@ -125,15 +159,6 @@ if {$clocks eq "propagated"} {
 # ============================================================================
 # Register cells and the core clock's register clock pins, split between the
 # top and each slice copy. Register files are left out of the clock pins.
-set macro_names [lmap file $kit_macro_lefs { file rootname [file tail $file] }]
-
-proc owner {full_name} {
-    foreach name $::slice_names {
-        if {[string first "$name/" $full_name] == 0} { return $name }
-    }
-    return top
-}
-
 set registers   [dict create top {} slices {}]
 set clock_pins  [dict create top {} slices {}]
 foreach register [all_registers -cells] {
@@ -198,6 +223,9 @@ note top_netlist   $top_netlist
 note slice_netlist $slice_netlist
 note top_spef      $top_spef
 note slice_spef    $slice_spef
+foreach clock_name [lsort [array names ::top_reference]] {
+    note reference_$clock_name $::top_reference($clock_name)
+}
 note sdc           $sdc_file
 note slice_copies  [llength $slice_names]
 note unannotated   [llength $unannotated]
