@@ -60,7 +60,7 @@
     "plusargs": [
       "+test=workload",
       "+test=line_rate,sparse_tail",
-      "+test=latency,word_edge",
+      "+test=latency,word_edge,due_arrival",
       "+test=bss,lane_clash",
       "+test=header_stall,held_results",
       "+test=grant_rule,slow_lines",

@@ -1848,6 +1848,47 @@ module sge_tb;
              latency_samples, LATENCY_LIMIT);
   endtask
 
+  // A BSS value reaches the packer at the age at which its beat is due, so
+  // the beat must close in the cycle the value arrives. Each beat of one to
+  // eight values goes alone, on every slice. N is 16 above a multiple of 64
+  // and a beat holds consecutive rows, so that no two of its reads share a
+  // bank at two lines.
+  task automatic test_due_arrival();
+    job_t        job;
+    position_t   beat[$];
+    int unsigned sizes[$];
+    int          row;
+    int          found;
+
+    set_traffic(0, 0, 100, 0, 0);
+    check_latency = '1;
+    for (int s = 0; s < SLICES; s++) begin
+      job = make_job(FORMAT_BSS, 0, 848 + 64 * s);
+      stage_bss(job);
+      row   = 0;
+      found = 0;
+      for (int k = 0; k < 24; k++) begin
+        beat = {};
+        row += $urandom_range(40, 1);
+        for (int j = 0; j <= k % 8; j++)
+          if (row + j < job.rows)
+            beat.push_back(16'(row + j));
+        row += k % 8;
+        sizes = {beat.size()};
+        if (beat.size() > 0 && !bss_conflict(job, beat, sizes)) begin
+          stage_beat(beat, 30);
+          found++;
+        end
+      end
+      if (found < 8)
+        fail($sformatf("slice %0d: %0d conflict-free BSS beats found, at least 8 expected", s, found));
+      void'(submit(s, job, 1'b1));
+    end
+    drain(20000);
+    $display("CHECK due_arrival: BSS beats of one to eight values, each alone, on every slice, %0d values within %0d cycles",
+             latency_samples, LATENCY_LIMIT);
+  endtask
+
   // BSS groups of six values, chosen with the model so that some window
   // holds both halves of value 4 or 5 at slots 0 and 6, with nothing else
   // to keep them apart. They must go to the lane in two cycles.
@@ -2102,6 +2143,7 @@ module sge_tb;
       "job_chain":      test_job_chain();
       "slow_lines":     test_slow_lines();
       "word_edge":      test_word_edge();
+      "due_arrival":    test_due_arrival();
       "lane_clash":     test_lane_clash();
       "spill":          test_spill();
       "sparse_tail":    test_sparse_tail();
