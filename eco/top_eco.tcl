@@ -3,7 +3,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] .. flow top config.tcl]
-set_thread_count $threads
+set_thread_count $route_threads
 
 set frozen_def  $::env(ECO_FROZEN_DEF)
 set frozen_lef  $::env(ECO_FROZEN_SLICE_LEF)
@@ -57,10 +57,14 @@ set_dont_use [get_lib_cells -quiet [concat $kit_dont_use $eco_dont_use]]
 # ============================================================================
 set eco_rules         $kit_update/rcx_patterns.rules
 set eco_spef          $out_dir/6_final.spef
-set eco_setup_margin  $cts_setup_margin
-set eco_hold_margin   $hold_margin
+set eco_setup_margin  $close_setup_margin
+set eco_hold_margin   $close_hold_margin
 set eco_slew_margin   $cts_slew_margin
-set eco_repair_rounds 3
+# Routed rounds, each ending in an extraction, and the last round's slew
+# margin in percent, as in the top's closing stage
+set eco_rounds            2
+set eco_last_slew_margin  40
+set eco_gate_setup_margin 20.0
 
 # Banned cells and the legal gates that take over their function. The gate
 # keeps the banned cell's name and place. One input pair moves into a new
@@ -203,94 +207,27 @@ proc moved_cells {frozen} {
     return $moved
 }
 
-# Keeps a cell from further repair, unless the frozen flow already held it
-proc hold_cell {name} {
-    global eco_held
-    if {[[[ord::get_db_block] findInst $name] isDoNotTouch]} return
-    set_dont_touch [get_cells [timing_name $name]]
-    lappend eco_held $name
-}
-
-# Detailed placement of the changed cells alone. Fill, taps and fixed cells
-# are held, and so is every frozen cell in its frozen place, so that only
-# new and displaced cells move. A frozen cell that repair sized up in place
-# goes back to its base size first where it now reaches into its right-hand
-# neighbour or out of its row or fence, and is kept from further repair.
-proc place_changed {frozen base} {
-    set block [ord::get_db_block]
-    set rows  [dict create]
-    foreach row [$block getRows] {
-        set box [$row getBBox]
-        dict lappend rows [$box yMin] [list [$box xMin] [$box xMax]]
-    }
-
-    # Held cells, and every obstacle by row
-    set locked {}
-    set lines  [dict create]
-    foreach inst [$block getInsts] {
-        set master [$inst getMaster]
-        set status [$inst getPlacementStatus]
-        if {[$master isBlock] || $status ni {PLACED FIRM FIXED LOCKED}} continue
-        if {$status eq "PLACED"} {
-            set name [$inst getName]
-            set kept [expr {[$master isFiller] || [string match *WELLTAP [$master getType]]}]
-            if {!$kept && [dict exists $frozen $name]} {
-                lassign [dict get $frozen $name] - x y orient
-                set kept [expr {[list {*}[$inst getLocation] [$inst getOrient]] eq [list $x $y $orient]}]
-            }
-            if {!$kept} continue
-            lappend locked $inst
-        }
-        set box [$inst getBBox]
-        dict lappend lines [$box yMin] [list [$box xMin] [$box xMax] $inst]
-    }
-
-    # Cells that grew too far
-    foreach {y cells} $lines {
-        set cells [lsort -integer -index 0 $cells]
-        set segments [expr {[dict exists $rows $y] ? [dict get $rows $y] : {}}]
-        for {set index 0} {$index < [llength $cells]} {incr index} {
-            lassign [lindex $cells $index] x0 x1 inst
-            set name [$inst getName]
-            if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $base $name]} continue
-            set base_master [[ord::get_db] findMaster [dict get $base $name]]
-            if {[[$inst getMaster] getWidth] <= [$base_master getWidth]} continue
-            set limit [expr {$index + 1 < [llength $cells] ? [lindex $cells $index+1 0] : 1 << 62}]
-            set end -1
-            foreach segment $segments {
-                lassign $segment low high
-                if {$low <= $x0 && $x0 < $high} { set end $high }
-            }
-            set limit [expr {min($limit, $end)}]
-            set group [$inst getGroup]
-            if {$group ne "NULL"} {
-                foreach box [[$group getRegion] getBoundaries] {
-                    if {[$box xMin] <= $x0 && $x0 < [$box xMax] && [$box yMin] <= $y && $y < [$box yMax]} {
-                        set limit [expr {min($limit, [$box xMax])}]
-                    }
-                }
-            }
-            if {$x1 <= $limit} continue
-            replace_cell [get_cells [timing_name $name]] [lindex [get_lib_cells [$base_master getName]] 0]
-            hold_cell $name
-        }
-    }
-
-    foreach inst $locked { $inst setPlacementStatus LOCKED }
-    detailed_placement
-    foreach inst $locked { $inst setPlacementStatus PLACED }
-}
-
 # Setup, then hold with the kit's delay cells allowed, as in the routing
-# stage. Setup repair takes out no buffer, since a removed frozen cell
-# breaks the frozen placement, and leaves out its last pass, which may
-# change the clock tree. The cells that it moves are put back later.
+# stage. Setup repair takes out no buffer, so that the frozen cells stay,
+# and leaves out its last pass, which may change the clock tree. Hold
+# repair keeps the setup margin.
 proc repair_eco {} {
     global eco_setup_margin eco_hold_margin hold_cells hold_buffer_percent
     repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal -skip_last_gasp
     unset_dont_use [get_lib_cells $hold_cells]
-    repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
+    repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin \
+        -max_buffer_percent $hold_buffer_percent
     set_dont_use [get_lib_cells $hold_cells]
+}
+
+# Slew and capacitance with the case analysis lifted. This timer gives the
+# nets behind a held input no slew at all, where the sign-off's timer gives
+# them their full slew.
+proc repair_slew {margin} {
+    global case_values
+    dict for {port value} $case_values { unset_case_analysis [get_ports $port] }
+    repair_design -slew_margin $margin
+    dict for {port value} $case_values { set_case_analysis $value [get_ports $port] }
 }
 
 # ============================================================================
@@ -335,10 +272,13 @@ foreach bterm [$block getBTerms] {
 }
 set frozen_held {}
 set port_held   0
+set reset_held  0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[regexp {^(port_buffer_.*|output\d+)$} [$inst getName]]} {
         incr port_held
+    } elseif {[regexp {^(reset|apb_presetn)_delay_\d+$} [$inst getName]]} {
+        incr reset_held
     } elseif {!([$inst isFixed] && [$master getType] eq "CORE")} {
         continue
     }
@@ -355,7 +295,9 @@ foreach net [$block getNets] {
 if {![llength $trunk_nets]} { error "eco: no net of the clock trunk in $frozen_def" }
 set_dont_touch [get_cells [lmap name $frozen_held { timing_name $name }]]
 set_dont_touch [get_nets [lmap name $trunk_nets { timing_name $name }]]
-puts "eco: [llength $frozen_held] cells held ($port_held port buffers), [llength $trunk_nets] trunk nets"
+if {$reset_held == 0} { error "eco: no reset delay cells found by name" }
+puts "eco: [llength $frozen_held] cells held ($port_held port buffers, $reset_held reset delay cells),\
+    [llength $trunk_nets] trunk nets"
 
 # The tree was balanced by hand against the slices' clock latency, and
 # repair may otherwise resize its buffers or gates. Every cell that drives
@@ -376,9 +318,26 @@ puts "eco: [llength $clock_held] clock cells held through repair"
 # ============================================================================
 # Frozen top at the new capacitance
 # ============================================================================
+# Cut resistance
+# The technology LEF gives the vias none, so each cut layer takes the kit's
+# value from its RC settings, which the update leaves as they were.
+set channel [open $kit_dir/setRC.tcl]
+set rc_text [read $channel]
+close $channel
+set cut_count 0
+foreach {- layer kohm} [regexp -all -inline {set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $rc_text] {
+    [[ord::get_db_tech] findLayer $layer] setResistance [expr {1000.0 * $kohm}]
+    incr cut_count
+}
+if {$cut_count == 0} { error "eco: no via resistance in $kit_dir/setRC.tcl" }
+
+# The constraints are read again after the parasitics, so that the port
+# delays count from the registers' extracted clock arrival.
 extract_parasitics -ext_model_file $eco_rules
 write_spef $eco_spef
 foreach corner {SS FF} { read_spef -corner $corner $eco_spef }
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
 
 # A second file leaves out the nets of the banned cells, so that their new
 # pins take estimates while every other net keeps its extracted wires.
@@ -512,16 +471,8 @@ foreach inst $banned {
 }
 global_connect
 
-# Each frozen cell may go back to its frozen master, or a replaced cell to
-# the cell that replaced it.
-set base_masters [dict create]
-dict for {name state} $frozen_states {
-    set inst [$block findInst $name]
-    dict set base_masters $name [expr {[dict exists $replaced $name] ? [[$inst getMaster] getName] : [lindex $state 0]}]
-}
-set eco_held {}
-
-place_changed $frozen_states $base_masters
+detailed_placement
+check_placement -verbose
 
 estimate_parasitics -placement
 foreach corner {SS FF} { read_spef -corner $corner $kept_spef }
@@ -529,85 +480,7 @@ file delete $kept_spef
 lappend timing_rows [timing_row "banned cells replaced"]
 
 # ============================================================================
-# Repair at the new capacitance
-# ============================================================================
-# Routed nets keep their extracted parasitics and changed nets take
-# estimates, so the repairs see the new capacitance throughout. The input
-# ports' own hold margin of the tree stage is not used, because their wires
-# are extracted here. Capacitance is repaired to the limit.
-repair_design -slew_margin $eco_slew_margin
-repair_eco
-place_changed $frozen_states $base_masters
-
-# Frozen cells keep their places. Repair shifts cells along late paths and
-# out of the way of its hold buffers, held cells too. Such a cell goes back
-# to its place, at its base size if it grew, and is kept from further
-# repair, which runs again around it. The last round only puts cells back.
-for {set round 1} {$round <= $eco_repair_rounds + 1} {incr round} {
-    set moved [moved_cells $frozen_states]
-    puts "eco: round $round, [llength $moved] frozen cells moved"
-    if {![llength $moved]} break
-    foreach name $moved {
-        lassign [dict get $frozen_states $name] - x y orient
-        set inst        [$block findInst $name]
-        set base_master [$db findMaster [dict get $base_masters $name]]
-        if {[[$inst getMaster] getWidth] > [$base_master getWidth]} {
-            replace_cell [get_cells [timing_name $name]] [lindex [get_lib_cells [$base_master getName]] 0]
-        }
-        $inst setOrient $orient
-        $inst setLocation $x $y
-        hold_cell $name
-    }
-    if {$round <= $eco_repair_rounds} { repair_eco }
-    place_changed $frozen_states $base_masters
-}
-if {[llength $eco_held]} { unset_dont_touch [get_cells [lmap name $eco_held { timing_name $name }]] }
-if {[llength $clock_held]} { unset_dont_touch [get_cells [lmap name $clock_held { timing_name $name }]] }
-set moved [moved_cells $frozen_states]
-if {[llength $moved]} { error "eco: [llength $moved] frozen cells moved, [lrange $moved 0 9]" }
-lassign [changed_cells $frozen_states] changed removed
-if {[llength $removed]} { error "eco: [llength $removed] frozen cells removed, [lrange $removed 0 9]" }
-lappend timing_rows [timing_row "repaired, estimated"]
-
-# Wires of every net whose pins changed or moved are taken out, so the
-# router lays them anew instead of mending old wires to the old pins.
-set touched {}
-foreach name $changed {
-    set inst [$block findInst $name]
-    lappend touched {*}[signal_nets $inst]
-    if {[dict exists $frozen_nets $name]} { lappend touched {*}[dict get $frozen_nets $name] }
-}
-set rerouted 0
-foreach net_name [lsort -unique $touched] {
-    set net [$block findNet $net_name]
-    if {$net eq "NULL"} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr rerouted
-    }
-}
-puts "eco: [llength $changed] cells changed or added, wires of $rerouted nets taken out"
-
-global_route -end_incremental -congestion_report_file $report_dir/5_eco_congestion.rpt
-
-# ============================================================================
-# Fill and detailed route
-# ============================================================================
-# Gaps next to SLVT cells take the SLVT fillers, whose implant matches.
-set fill_cells [concat $kit_fill_cells [lmap cell $kit_fill_cells { regsub {_L$} $cell {_SL} }]]
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-
-detailed_route \
-    -output_drc           $report_dir/6_eco_route_drc.rpt \
-    -bottom_routing_layer $route_bottom \
-    -top_routing_layer    $route_top \
-    -verbose              1
-
-# ============================================================================
-# Results
+# Repair rounds at the new capacitance
 # ============================================================================
 set left {}
 foreach inst [$block getInsts] {
@@ -615,16 +488,106 @@ foreach inst [$block getInsts] {
 }
 if {[llength $left]} { error "eco: [llength $left] banned instances left, [lrange $left 0 9]" }
 
-# The database and DEF are written before extraction, which drops the
-# router's patches.
-write_db      $out_dir/6_final.odb
-write_def     $out_dir/6_final.def
-write_verilog $out_dir/6_final.v
+set case_values {}
+set channel [open $sdc_file]
+set sdc_text [read $channel]
+close $channel
+foreach {- value port} [regexp -all -inline {set_case_analysis\s+([01])\s+\[get_ports\s+([^]\s]+)\]} $sdc_text] {
+    dict set case_values $port $value
+}
+if {![dict size $case_values]} { error "eco: no case analysis found in $sdc_file" }
 
-extract_parasitics -ext_model_file $eco_rules
-write_spef $eco_spef
-foreach corner {SS FF} { read_spef -corner $corner $eco_spef }
-lappend timing_rows [timing_row "routed, extracted"]
+source [file join [file dirname [info script]] .. flow top gate_enables.tcl]
+
+# Each round repairs, routes the changed nets and extracts the whole top
+# again. In the first, routed nets keep their extracted parasitics and
+# changed nets take estimates. The second repairs on the extraction of the
+# first, where a net split on estimates may read slower.
+set routed_states $frozen_states
+set routed_nets   $frozen_nets
+for {set eco_round 1} {$eco_round <= $eco_rounds} {incr eco_round} {
+    if {$eco_round > 1} {
+        set_dont_touch [get_cells [lmap name $clock_held { timing_name $name }]]
+        set routed_states [cell_states]
+        set routed_nets   [dict create]
+        foreach name [dict keys $routed_states] {
+            dict set routed_nets $name [signal_nets [$block findInst $name]]
+        }
+        remove_fillers
+        set_routing_layers -signal $route_bottom-$route_top -clock $clock_bottom-$route_top
+        set_global_routing_layer_adjustment $route_bottom-$route_top $route_adjustment
+        global_route -start_incremental
+    }
+
+    # Repair
+    set slew_margin [expr {$eco_round == $eco_rounds ? $eco_last_slew_margin : $eco_slew_margin}]
+    set ::gate_enable_nets {}
+    repair_slew $slew_margin
+    repair_eco
+    tap_gate_enables $eco_gate_setup_margin $eco_hold_margin
+    repair_slew $slew_margin
+    detailed_placement
+    check_placement -verbose
+    unset_dont_touch [get_cells [lmap name $clock_held { timing_name $name }]]
+    lassign [changed_cells $frozen_states] changed removed
+    puts "eco: round $eco_round, [llength $changed] cells changed or added, [llength $removed] removed,\
+        [llength [moved_cells $frozen_states]] frozen cells moved"
+    lappend timing_rows [timing_row "round $eco_round, estimated"]
+
+    # Wires of every net whose cells changed or came since the last route,
+    # or whose pins moved to another net, are taken out, so that the router
+    # lays them anew instead of mending old wires to the old pins.
+    set touched $::gate_enable_nets
+    set round_changed 0
+    dict for {name state} [cell_states] {
+        if {[dict exists $routed_states $name] && [dict get $routed_states $name] eq $state} continue
+        incr round_changed
+        lappend touched {*}[signal_nets [$block findInst $name]]
+        if {[dict exists $routed_nets $name]} { lappend touched {*}[dict get $routed_nets $name] }
+    }
+    dict for {name nets} $routed_nets {
+        if {[$block findInst $name] eq "NULL"} { lappend touched {*}$nets }
+    }
+    set rerouted 0
+    foreach net_name [lsort -unique $touched] {
+        set net [$block findNet $net_name]
+        if {$net eq "NULL"} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr rerouted
+        }
+    }
+    puts "eco: round $eco_round, $round_changed cells changed or added, wires of $rerouted nets taken out"
+
+    global_route -end_incremental -congestion_report_file $report_dir/5_eco_congestion_$eco_round.rpt
+
+    # Fill and detailed route
+    # Gaps next to SLVT cells take the SLVT fillers, whose implant matches.
+    set fill_cells [concat $kit_fill_cells [lmap cell $kit_fill_cells { regsub {_L$} $cell {_SL} }]]
+    filler_placement $fill_cells
+    global_connect
+    check_placement -verbose
+
+    detailed_route \
+        -output_drc           $report_dir/6_eco_route_drc.rpt \
+        -bottom_routing_layer $route_bottom \
+        -top_routing_layer    $route_top \
+        -verbose              1
+
+    # The database and DEF are written before extraction, which drops the
+    # router's patches.
+    write_db      $out_dir/6_final.odb
+    write_def     $out_dir/6_final.def
+    write_verilog $out_dir/6_final.v
+
+    extract_parasitics -ext_model_file $eco_rules
+    write_spef $eco_spef
+    foreach corner {SS FF} { read_spef -corner $corner $eco_spef }
+    read_sdc $sdc_file
+    set_propagated_clock [all_clocks]
+    lappend timing_rows [timing_row "round $eco_round, extracted"]
+}
 
 # ============================================================================
 # Reports

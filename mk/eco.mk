@@ -65,15 +65,18 @@ banned-check: $(ECO_BANNED)
 # Instances changed by the ECO
 # ============================================================================
 # The limit binds each slice. COUNT_SIGNOFF_REPORT names the ECO's sign-off
-# report, whose [frozen] figures are printed beside the count.
+# report, whose [frozen] figures are printed beside the count. COUNT_KEPT
+# names masters that must keep their place, the slices at the top.
 COUNT_FROZEN_DEF     ?= $(SLICE_DIR)/6_final.def
 COUNT_ECO_DEF        ?= $(ECO_SLICE_DIR)/6_final.def
 COUNT_LIMIT          ?= 8
 COUNT_SIGNOFF_REPORT ?=
 COUNT_LEFS           ?= $(KIT_LEFS)
+COUNT_KEPT           ?=
 
 count-changes:
 	$(COUNT_CHANGES) $(COUNT_FROZEN_DEF) $(COUNT_ECO_DEF) --limit $(COUNT_LIMIT) --lef $(COUNT_LEFS) \
+	    $(if $(COUNT_KEPT),--kept $(COUNT_KEPT)) \
 	    $(if $(COUNT_SIGNOFF_REPORT),--signoff-report $(COUNT_SIGNOFF_REPORT))
 
 # ============================================================================
@@ -120,3 +123,9 @@ eco-selftest:
 	    fi; \
 	    echo "$$case: fails as it must"; \
 	done
+	$(COUNT_CHANGES) $(ECO_CASES)/changes/frozen.def $(ECO_CASES)/changes/kept_bad_moved.def
+	@if $(COUNT_CHANGES) $(ECO_CASES)/changes/frozen.def $(ECO_CASES)/changes/kept_bad_moved.def \
+	        --kept SDFHx1_ASAP7_75t_L > /dev/null; then \
+	    echo "kept_bad_moved.def: passed with a kept flop moved, but must fail"; exit 1; \
+	fi; \
+	echo "kept_bad_moved.def: fails as it must with --kept"

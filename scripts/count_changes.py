@@ -139,6 +139,8 @@ def main():
                         help="highest share of the frozen instances that may change, in percent")
     parser.add_argument("--lef", nargs="*", default=[], help="cell LEFs that tell physical-only masters")
     parser.add_argument("--signoff-report", help="report.json of the ECO's sign-off, for its [frozen] figures")
+    parser.add_argument("--kept", nargs="*", default=[],
+                        help="masters whose instances must keep their master and place, such as hardened blocks")
     parser.add_argument("--shown", type=int, default=10, help="instances listed of each kind")
     args = parser.parse_args()
 
@@ -187,6 +189,22 @@ def main():
             return 1
         print("sign-off [frozen]: " + ", ".join(f"{name} {value if value is not None else 'absent'}"
                                                 for name, value in figures.items()))
+
+    # Blocks that the ECO must not move. The sign-off's [frozen] check has
+    # no item for them alone when the placement of other cells may change.
+    kept = sorted(name for name, (master, place) in frozen_design.items() if master in args.kept)
+    missing = [master for master in args.kept if not any(frozen_design[name][0] == master for name in kept)]
+    if missing:
+        print(f"count_changes: FAIL, no instance of {', '.join(missing)} in {args.frozen}")
+        return 1
+    kept_changed = [name for name in kept if frozen_design[name] != eco_design.get(name)]
+    if args.kept:
+        print(f"kept instances of {', '.join(args.kept)}: {len(kept)}, changed {len(kept_changed)}")
+    if kept_changed:
+        for name in kept_changed[:args.shown]:
+            print(f"  kept     {name}: {frozen_design[name]} to {eco_design.get(name)}")
+        print(f"count_changes: FAIL, {len(kept_changed)} kept instances changed or moved")
+        return 1
 
     if share > args.limit:
         print(f"count_changes: FAIL, {len(changed)} of {len(frozen_design)} instances changed ({share:.2f}%)")

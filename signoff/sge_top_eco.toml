@@ -40,15 +40,15 @@ rcx  = "$kit/rcx_patterns.rules"
 # Frozen top
 # ============================================================================
 # Pins, their order along each edge and the outline are what the chip's
-# floorplan was built against. Placement holds every cell of the frozen top
-# where it stood, the eight slices among them, because the sign-off has no
-# item for the macros alone. The ECO keeps the other cells in place too. A
-# replacement gate takes the name and place of the banned cell, repair
-# takes out no cell, and only new cells are placed.
+# floorplan was built against. The memory and result stages were placed up
+# to 98% in the frozen top, so the ECO's repair must move cells there to
+# make room, and the placement of standard cells is not kept. The eight
+# slices are fixed and the grid is not rebuilt; the project's change count
+# holds the slices to their frozen places.
 [frozen]
 start  = "$frozen/6_final.def"
-keep   = ["pins", "pin_order", "outline", "placement"]
-reason = "the chip's floorplan takes the top's pins and outline as given, and the top's power grid and clock balance were built around the slices' places"
+keep   = ["pins", "pin_order", "outline"]
+reason = "the chip's floorplan takes the top's pins and outline as given"
 
 # ============================================================================
 # Modes
