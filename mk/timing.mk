@@ -18,7 +18,9 @@ TIMING_CASES         := tests/cases/timing
 # The routed levels are the default. While the levels are only placed,
 # TIMING_STAGE=placed takes the placed netlists and databases, with wires
 # estimated from the placement, and TIMING_CLOCKS=ideal leaves out the
-# unbuilt trees. Every input can also be named on its own.
+# unbuilt trees. TIMING_STAGE=signoff takes the netlists and parasitics
+# that the levels' last sign-off runs wrote, whose one set of rules serves
+# every corner. Every input can also be named on its own.
 TIMING_STAGE         ?= final
 TIMING_CLOCKS        ?= propagated
 
@@ -29,6 +31,13 @@ TIMING_SLICE_DB      ?= $(SLICE_DIR)/6_final.odb
 TIMING_TOP_DB        ?= $(TOP_DIR)/6_final.odb
 TIMING_SLICE_SPEF    ?= $(SLICE_DIR)/6_final.spef
 TIMING_TOP_SPEF      ?= $(TOP_DIR)/6_final.spef
+else ifeq ($(TIMING_STAGE),signoff)
+TIMING_SLICE_NETLIST ?= $(BUILD)/signoff/$(SLICE)/layout/final.v
+TIMING_TOP_NETLIST   ?= $(BUILD)/signoff/$(TOP)/layout/final.v
+TIMING_SLICE_DB      ?= $(BUILD)/signoff/$(SLICE)/layout/final.odb
+TIMING_TOP_DB        ?= $(BUILD)/signoff/$(TOP)/layout/final.odb
+TIMING_SLICE_SPEF    ?= $(BUILD)/signoff/$(SLICE)/parasitics/SS.spef
+TIMING_TOP_SPEF      ?= $(BUILD)/signoff/$(TOP)/parasitics/SS.spef
 else ifeq ($(TIMING_STAGE),placed)
 TIMING_SLICE_NETLIST ?= $(SLICE_DIR)/3_place.v
 TIMING_TOP_NETLIST   ?= $(TOP_DIR)/placed.v
@@ -37,7 +46,7 @@ TIMING_TOP_DB        ?= $(TOP_DIR)/placed.odb
 TIMING_SLICE_SPEF    ?= $(TIMING_DIR)/estimate/$(SLICE).spef
 TIMING_TOP_SPEF      ?= $(TIMING_DIR)/estimate/$(TOP).spef
 else
-$(error TIMING_STAGE is '$(TIMING_STAGE)', not final or placed)
+$(error TIMING_STAGE is '$(TIMING_STAGE)', not final, signoff or placed)
 endif
 
 TIMING_SLICE_LIB_DIR ?= $(SLICE_DIR)
