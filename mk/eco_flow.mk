@@ -89,6 +89,40 @@ $(ECO_TOP_DIR)/6_final.spef &: $(ECO_TOP_DIR)/eco.md5
 	$(ECO_TOP_ENV) $(PNR) eco/top_eco.tcl 2>&1 | tee $(ECO_TOP_DIR)/logs/6_eco.log
 
 # ============================================================================
+# Top ECO repair on the sign-off's extraction
+# ============================================================================
+# A trial second pass, kept apart from the ECO database: the sign-off
+# extracts the ECO top in a folder of its own, and the pass repairs on
+# that extraction and routes again into ECO_TOP_FIX_DIR. In r15 it came
+# within 4.9 ps of setup but broke hold, slew and the 8% bound.
+.PHONY: eco-top-fix
+
+ECO_TOP_FIX_DIR    ?= $(BUILD)/eco/$(TOP)_fix
+ECO_TOP_SIGNOFF_RC := $(ECO_TOP_FIX_DIR)/signoff/parasitics/SS.spef
+ECO_FIX_ENV         = $(ECO_TOP_ENV) ECO_FIX_DB=$(abspath $(ECO_TOP_DIR)/6_final.odb) \
+                      ECO_FIX_SPEF=$(abspath $(ECO_TOP_SIGNOFF_RC)) ECO_OUT_DIR=$(abspath $(ECO_TOP_FIX_DIR))
+
+eco-top-fix: $(ECO_TOP_FIX_DIR)/6_final.odb
+
+$(ECO_TOP_FIX_DIR)/rc.md5: $(ECO_TOP_DIR)/6_final.def FORCE
+	@mkdir -p $(ECO_TOP_FIX_DIR)/logs
+	$(call stamp,$< signoff/sge_top_eco.toml $(ECO_KIT_DIR)/rcx_patterns.rules)
+
+$(ECO_TOP_SIGNOFF_RC): $(ECO_TOP_FIX_DIR)/rc.md5
+	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/sge_top_eco.toml --only parasitics \
+	    --out $(ECO_TOP_FIX_DIR)/signoff > $(ECO_TOP_FIX_DIR)/logs/7_signoff_rc.log 2>&1 \
+	    || { tail -n 20 $(ECO_TOP_FIX_DIR)/logs/7_signoff_rc.log; exit 1; }
+	test -s $@
+
+$(ECO_TOP_FIX_DIR)/fix.md5: $(ECO_TOP_DIR)/6_final.odb $(ECO_TOP_SIGNOFF_RC) FORCE
+	$(call stamp,$(ECO_TOP_DIR)/6_final.odb $(ECO_TOP_SIGNOFF_RC) $(ECO_KIT_FILES) $(TOP_SDC) $(TOP_FLOW) \
+	    eco/top_eco_fix.tcl)
+
+$(ECO_TOP_FIX_DIR)/6_final.odb $(ECO_TOP_FIX_DIR)/6_final.def $(ECO_TOP_FIX_DIR)/6_final.v \
+$(ECO_TOP_FIX_DIR)/6_final.spef &: $(ECO_TOP_FIX_DIR)/fix.md5
+	$(ECO_FIX_ENV) $(PNR) eco/top_eco_fix.tcl 2>&1 | tee $(ECO_TOP_FIX_DIR)/logs/8_eco_fix.log
+
+# ============================================================================
 # Top GDS
 # ============================================================================
 # The ECO slice's own layout takes the place of its abstract.
