@@ -266,10 +266,17 @@ changed instances                      at most 8% of any slice's instances
 The flow never uses SLVT flops or clock gates, so the SLVT bans touch no
 instance. Each level's ECO has a sign-off configuration of its own with the
 same limits (``signoff/sge_slice_eco.toml`` and
-``signoff/sge_top_eco.toml``). The count of replaced and changed instances
-on the ECO databases is still to be measured, and the ECO run records will
-give it. The pins and outline are those of the frozen block, so the chip's
-floorplan does not change.
+``signoff/sge_top_eco.toml``).
+
+At the slice, 44 banned instances were replaced and 1,415 of about 96,000
+instances changed (1.50%), with macro placement, pins, pin order and
+outline kept; its whole sign-off run passed (r14). The top holds no banned
+instance. Its memory and result stages were placed up to 98% before the
+update, so its ECO moves standard cells to make room and keeps the eight
+slices, pins, pin order and outline. It changed 5,449 of 123,393
+instances (4.42%) in its first pass and then repairs on the sign-off's own
+extraction (r15). The pins and outline are those of the frozen blocks, so
+the chip's floorplan does not change.
 
 10 Protocol at the boundary
 ===========================
@@ -310,23 +317,19 @@ The engine is handed over with the open items below. Each stands in
 =============================================  ===========================================================
 key in ``signoff/pending``                     item
 =============================================  ===========================================================
-``sge_slice:ir``                               slice static drop over its 1.0% share
-``sge_slice:clocks``                           slice clock slew at TT over the limit on some register
-                                               clock pins
-``sge_top:slack``                              top setup, hold at the selection ports, and removal at
-                                               ``rst_n`` in ``shift``
-``sge_top:electrical``                         top pins over the slew limit at SS
-``sge_top:clocks``, ``sge_top:sdc``,           the sign-off's timing audit, which does not finish at the
-``sge_top:constrained``,                       top; the clock report and the early run stand in
+``sge_top:clocks``, ``sge_top:sdc``,           the sign-off's timing audit, measured at about 6 hours at
+``sge_top:constrained``,                       the top; the clock report and the early run stand in
 ``sge_top:exceptions``
-``sge_top:drc``                                the top's DRC, not run in full
-``sge_top:record``, ``sge_top:levels``         no recorded top figures while its timing is open, and
-                                               the slice's run not passing
+``sge_top:drc``                                markers inside the register files' own abstracts
+``sge_top:record``, ``sge_top:levels``         no whole sign-off run of the top has finished
+``sge_top_flow_slack``                         the flow's own timer reads the top 4.6 ps short of setup
+                                               at the selection ports' stages, where sign-off passes
 ``sge_top_placed_utilization``                 memory strips over the utilization ceiling after the
                                                input delay cells and hold repair
-``sge_top_flat_*``                             flat timing across the hierarchy, setup and hold between
-                                               the top and the slices
+``sge_top_flat_setup_worst_func_SS``           flat timing on the flow's extraction, 4.9 ps short at
+                                               the same stages; on the sign-off's extraction it meets
+``sge_top_eco:*``                              the top's ECO database, whose sign-off is not complete
 =============================================  ===========================================================
 
-These items were found on the frozen databases. The sign-off runs of the
-ECO databases will add or close rows under the ECO configurations' names.
+The slice and its ECO database are signed off. The rows under
+``sge_top_eco`` give the figures of the top's ECO database.

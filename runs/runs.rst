@@ -40,6 +40,9 @@ r14     223ddfa  slice  whole sign-off         +13.1     0            +1.9      
 r14     474febf  top    routed, slack check    -1.7      see r14      -0.8      none      0      46,862
 r14     726d9df  top    routed, slack check    +0.8      0            +1.2      none      0      46,862
 r14     726d9df  both   flat timing, func SS   -40.4     -34,180      -2.9      none      none   none
+r15     223ddfa  slice  whole sign-off         +13.1     0            +1.9      none      0      79,867
+r15     8403ede  both   flat timing, func SS   +0.03     0            +2.05     none      none   none
+r15     e83f1c8  top    ECO, slack check       -26.4     -202.4       +0.8      none      0      46,862
 ======  =======  =====  =====================  ========  ===========  ========  ========  =====  ======
 
 The records are:
@@ -58,6 +61,7 @@ The records are:
 - r12_top_clock_structure.rst: the top's H-tree, port buffers and hold
 - r13_closure_second_pass.rst: slice drop and clock slew, the top's full DRC, port nets, closing stage, first ECO runs
 - r14_port_clock_balance.rst: slice leaf clusters and its passing whole run, the top's west clock branch, slew on constant and long nets, port buffers, clock gate enables, the top's timing met at sign-off
+- r15_top_runs_and_eco.rst: the flat port reference, the top's sign-off runs and audit rate, the top's ECO attempts, a test for a mutant survivor
 
 RTL freeze
 ==========
