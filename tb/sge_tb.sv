@@ -1791,8 +1791,10 @@ module sge_tb;
   // field shares a bank with the first beat's last, so a false read of the
   // next word would hold the second beat back past the latency bound. Other
   // slices take single fields at word and line boundaries, lines 127 and
-  // 255 among them. The first four also take single BSS values, each of
-  // which reaches the packer at the age at which its beat is due.
+  // 255 among them. The first four are also offered single BSS values,
+  // each of which reaches the packer at the age at which its beat is due.
+  // At slices 0 and 3 every such value meets a bank conflict and is left
+  // out; due_arrival covers every slice.
   task automatic test_word_edge();
     job_t        job;
     position_t   beat[$];
