@@ -236,7 +236,7 @@ of the H-tree. The findings are listed below.
        and the slice pin hangs on its tap behind a chain that puts it one
        slice latency ahead of that mean, so the residual is the column's own
        spread. Flat timing holds the slice interfaces at SS and FF.
-     - flat timing runs, r12 and r15 (run g: top to slice +23.2 ps and
+     - flat timing runs, r12 and r15 (run h: top to slice +23.2 ps and
        slice to top +24.5 ps of hold at FF)
    * - C3
      - The balance target and mechanism were not stated
@@ -292,7 +292,7 @@ of the H-tree. The findings are listed below.
        ``apb_presetn`` ahead of every load, and the sign-off's removal and
        hold checks in ``shift`` pass.
      - sign-off slack run in ``shift``, r13 and r14 (run h); flat timing
-       in ``shift`` on the sign-off's extraction, r15 (run g, hold +2.05 ps
+       in ``shift`` on the sign-off's extraction, r15 (run h, hold +2.05 ps
        at FF)
    * - C8
      - Taps 3 and 4 share only the root buffer

@@ -26,9 +26,11 @@ d     top ECO stage, standard cells free to move      commit e83f1c8 on the top 
 e     the same with a setup margin of 30 ps           commit e83f1c8 with that one setting
 f     trial pass repairing on the sign-off's          commit 909bca9 (``make eco-top-fix``) on run d
       extraction
-g     flat timing on the flow's and the sign-off's    top of commit 8403ede, slice of 223ddfa
+g     run f's pass with hold repaired to 2 ps and     909bca9 with those settings, not kept
+      slew repaired after it
+h     flat timing on the flow's and the sign-off's    top of commit 8403ede, slice of 223ddfa
       extraction
-h     mutant check of both levels, a directed test    commit 65aae97
+i     mutant check of both levels, a directed test    commit 65aae97
       added
 ====  ==============================================  ==================================================
 
@@ -46,7 +48,7 @@ in ``flow/flat_timing.tcl``); outside flat timing the constraints are
 unchanged. ``TIMING_STAGE=signoff`` reads the netlists and parasitics
 that the levels' last sign-off runs wrote (commit caf65d1).
 
-The table gives the worst slack in ps of run g for each extraction.
+The table gives the worst slack in ps of run h for each extraction.
 
 =============  =====================  =====================  =====================  =====================
 run            setup, flow            hold, flow             setup, sign-off        hold, sign-off
@@ -163,11 +165,12 @@ two extractions agree on those nets (1,904 and 1,917 ohm, 31.7 and
 in the parasitics. The flow's timer reading the sign-off's SPEF gives
 -26.5 ps on that path, as the sign-off does.
 
-Two further attempts followed, whose sign-off figures are listed below
+Three further attempts followed, whose sign-off figures are listed below
 beside run d's. Run e repaired setup with a margin of 30 ps in place of
 5 ps. Run f (``make eco-top-fix``) had the sign-off extract run d's
 database in a folder of its own, repaired on that extraction and routed
-again.
+again. Run g repeated run f with hold repaired only to 2 ps and slew
+repaired after it, with the case analysis lifted.
 
 ======  ===========  ==========  =====================  ========  =========
 run     setup (ps)   hold (ps)   slew                   changed   frozen
@@ -175,6 +178,7 @@ run     setup (ps)   hold (ps)   slew                   changed   frozen
 d       -26.4 (23)   +0.8        pass                   4.42%     pass
 e       -20.7 (15)   -1.8 (3)    pass                   4.45%     pass
 f       -4.9 (12)    -4.2 (4)    2 pins, 0.4027 ns      9.78%     pass
+g       -27.6 (24)   +0.3        pass                   6.14%     pass
 ======  ===========  ==========  =====================  ========  =========
 
 Setup is the worst at SS in ``func`` and hold at FF, with the number of
@@ -182,12 +186,29 @@ failing ends in parentheses. Run f's repair inserted 1,394 cells and its
 legalization moved 5,195 more frozen cells, past the 8% that the ECO's
 configuration allows the top too, and its hold buffers went in on the
 sign-off's extraction while the routed result read hold 6.1 ps short in
-the flow. The ECO database stays that of run d. Its misses follow from
+the flow. In run g the slew repair on the sign-off's extraction took setup
+from -4.3 back to -35.0 ps before routing. The ECO database stays that of
+run d, and ``make eco-top-fix`` that of run f. Its misses follow from
 the frozen top: the port and link stages were closed with under 1 ps of
 setup and hold and their strips filled to 98%, so the 10% of added wire
 capacitance leaves neither margin nor room for repair.
 
-5 Mutants
+5 Hand-off views
+================
+
+``make handoff`` built the 22 views of both levels from the ECO databases
+(the slice's, and the top's of run d) and checked its manifest:
+
+::
+
+  handoff_manifest: wrote build/handoff/manifest.json, 22 views
+  handoff_manifest: PASS, 22 views of 2 levels
+
+The slice's views took about 3 minutes and the top's about 6. The top's
+views come from an ECO database that misses setup at sign-off, so they
+show that the hand-off builds and are not yet the release.
+
+6 Mutants
 =========
 
 The top's draw left a survivor in ``sge_packer`` that held lane 0's
@@ -197,7 +218,7 @@ beat. No run sent such beats to slices 0 and 3. The test ``due_arrival``
 (commit 65aae97) sends beats of one to eight consecutive rows, each alone,
 to every slice with the latency check on; run with the drawn change made
 by hand in slice 0 it fails three times ("presented 16 cycles after its
-selection beat"). The mutant check (run h) now catches 29 of 30 at the top
+selection beat"). The mutant check (run i) now catches 29 of 30 at the top
 (18 of 20 in control logic) and 28 of 30 at the slice (17 of 20); the
 bench keeps twelve runs and takes 27.4 s.
 
@@ -214,12 +235,12 @@ The trace also showed that the packer's age counters wrap at 64 cycles, so
 a value that waits 64 cycles or more would look young; no run waits that
 long, and the specification's latency bound is 15 cycles.
 
-6 Open
+7 Open
 ======
 
 - No whole sign-off run of the top has finished on this layout (run b);
   ``record`` and ``levels`` stay open with the audit's tool rows.
-- The top's ECO misses setup at sign-off by 26.4 ps (run d) after three
+- The top's ECO misses setup at sign-off by 26.4 ps (run d) after four
   attempts; closing it needs a frozen top with setup margin on its long
   links and room in its strips.
 - The memory stages of columns 0 to 3 are placed up to 98.4% against the
