@@ -499,6 +499,140 @@ if {![dict size $case_values]} { error "eco: no case analysis found in $sdc_file
 
 source [file join [file dirname [info script]] .. flow top gate_enables.tcl]
 
+# ============================================================================
+# Clock of the far link stages
+# ============================================================================
+# The west strip's port registers stand behind the trunk's pad cells, which
+# the frozen top needs for its port budgets, so a link's port stage is
+# clocked about 96 ps after the slice stage at the far end of the row
+# (r15 run d, link 7). Those links cross the row, and the sign-off's
+# extraction reads them up to 42 ps slower than the flow's: it puts the
+# capacitance of a long straight wire at its far end, where the flow's
+# spreads it along the wire. At the new capacitance link 7 missed setup at
+# sign-off by 26.4 ps, with 106.7 ps to spare after its slice stage and
+# 105.4 ps of hold at its clock gates' enables (both at sign-off). A slice
+# stage whose input setup reads under eco_link_floor in the flow, a floor
+# that covers that gap, therefore takes clock pad cells ahead of its clock
+# gates, the fewest that bring it over the floor, while the paths that
+# leave the stage keep their setup floor and the paths into it and into
+# its gates' enables keep their hold floor at both corners.
+set eco_link_floor       55.0
+set eco_link_leave_floor 30.0
+set eco_link_hold_floor  20.0
+set eco_link_pad_cell    [lindex $clock_pad_cells 0]
+set eco_link_pads_max    6
+
+proc path_slack {delay corner args} {
+    set path [lindex [find_timing_paths {*}$args -path_delay $delay -corner $corner -group_path_count 1] 0]
+    if {$path eq ""} { return 1e9 }
+    return [get_property $path slack]
+}
+
+# Setup into the stage's registers and out of them at SS; hold into them
+# and into the clock gates' enables at SS and FF, the worse of the two
+proc link_slacks {link} {
+    set ends  [get_pins -quiet "u_link_pipe_${link}.u_slice_stage.g_entry*entry_q*/D"]
+    set flops [get_cells -quiet "u_link_pipe_${link}.u_slice_stage.g_entry*entry_q*"]
+    set gates [get_pins -quiet "u_link_pipe_${link}.u_slice_stage.g_entry*u_gate.u_cell/ENA"]
+    if {![llength $ends] || ![llength $gates]} { error "eco: link $link has no slice stage registers or gates" }
+    set hold 1e9
+    foreach corner {SS FF} {
+        set hold [expr {min($hold, [path_slack min $corner -to $ends], [path_slack min $corner -to $gates])}]
+    }
+    return [list [path_slack max SS -to $ends] [path_slack max SS -from $flops] $hold]
+}
+
+proc link_chain {net loads count name} {
+    global eco_link_pad_cell
+    set block [ord::get_db_block]
+    set box [[lindex $loads 0] getBBox]
+    set location [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set group [[[lindex $loads 0] getInst] getGroup]
+    foreach load $loads { $load disconnect }
+    set insts {}
+    set input $net
+    for {set step 0} {$step < $count} {incr step} {
+        set inst [odb::dbInst_create $block [[ord::get_db] findMaster $eco_link_pad_cell] ${name}_$step]
+        $inst setLocation {*}$location
+        $inst setPlacementStatus PLACED
+        if {$group ne "NULL"} { $group addInst $inst }
+        [$inst findITerm A] connect $input
+        set input [odb::dbNet_create $block ${name}_${step}_out]
+        $input setSigType CLOCK
+        [$inst findITerm Y] connect $input
+        lappend insts $inst
+    }
+    foreach load $loads { $load connect $input }
+    return $insts
+}
+
+proc link_unchain {net loads insts} {
+    foreach load $loads { $load disconnect }
+    foreach inst $insts {
+        set output [[$inst findITerm Y] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+    }
+    foreach load $loads { $load connect $net }
+}
+
+# The clock gates are held with the rest of the tree, and a held cell's
+# pins can't be moved to another net, so the gates are let go meanwhile.
+set link_gates [get_cells -quiet "u_link_pipe_*.u_slice_stage.g_entry*u_gate.u_cell"]
+if {![llength $link_gates]} { error "eco: no clock gates found in the link slice stages" }
+unset_dont_touch $link_gates
+
+set link_rows [list [format "%-6s %8s %8s %8s %5s %8s %8s %8s" link "in" "out" "hold" pads "in" "out" "hold"]]
+set link_pads {}
+for {set link 0} {$link < $slice_count} {incr link} {
+    lassign [link_slacks $link] into leave hold
+    if {$into >= $eco_link_floor} {
+        lappend link_rows [format "%-6d %8.1f %8.1f %8.1f %5d" $link $into $leave $hold 0]
+        continue
+    }
+    # The gates' clock pins, by the net that feeds them
+    set by_net [dict create]
+    foreach pin [get_pins "u_link_pipe_${link}.u_slice_stage.g_entry*u_gate.u_cell/CLK"] {
+        set iterm [$block findITerm [get_full_name $pin]]
+        dict lappend by_net [[$iterm getNet] getName] $iterm
+    }
+    set chosen {}
+    for {set count 1} {$count <= $eco_link_pads_max} {incr count} {
+        set chains [dict create]
+        set index 0
+        dict for {net_name loads} $by_net {
+            dict set chains $net_name [link_chain [$block findNet $net_name] $loads $count link_pad_${link}_[incr index]]
+        }
+        lassign [link_slacks $link] got_into got_leave got_hold
+        set fits [expr {$got_leave >= $eco_link_leave_floor && $got_hold >= $eco_link_hold_floor}]
+        if {$fits} { set chosen [list $count $got_into $got_leave $got_hold] }
+        dict for {net_name insts} $chains {
+            link_unchain [$block findNet $net_name] [dict get $by_net $net_name] $insts
+        }
+        if {!$fits || $got_into >= $eco_link_floor} break
+    }
+    if {$chosen eq ""} {
+        lappend link_rows [format "%-6d %8.1f %8.1f %8.1f %5d" $link $into $leave $hold 0]
+        continue
+    }
+    lassign $chosen count got_into got_leave got_hold
+    set index 0
+    dict for {net_name loads} $by_net {
+        set insts [link_chain [$block findNet $net_name] $loads $count link_pad_${link}_[incr index]]
+        lappend link_pads {*}[lmap inst $insts { $inst getName }]
+    }
+    lappend link_rows [format "%-6d %8.1f %8.1f %8.1f %5d %8.1f %8.1f %8.1f" $link $into $leave $hold \
+        $count $got_into $got_leave $got_hold]
+}
+set_dont_touch $link_gates
+if {[llength $link_pads]} {
+    lappend clock_held {*}$link_pads
+    set_dont_touch [get_cells [lmap name $link_pads { timing_name $name }]]
+}
+puts "eco: link stage clocks, setup in and out at SS and hold at SS and FF, before and after (ps)"
+puts [join $link_rows \n]
+lappend timing_rows [timing_row "far link stages padded"]
+
 # Each round repairs, routes the changed nets and extracts the whole top
 # again. In the first, routed nets keep their extracted parasitics and
 # changed nets take estimates. The second repairs on the extraction of the
@@ -597,6 +731,9 @@ set report [open $report_dir/6_eco_cells.rpt w]
 puts $report "banned instances replaced: [llength $replaced_rows]"
 puts $report [format "%-40s %-24s %-24s %-8s %8s" instance banned gate "to AND2" slack]
 foreach row $replaced_rows { puts $report $row }
+puts $report ""
+puts $report "link stage clocks, setup in and out at SS and hold at SS and FF, before and after (ps):"
+foreach row $link_rows { puts $report $row }
 puts $report ""
 puts $report "cells with logic, frozen: [dict size $frozen_states]"
 puts $report "changed or added:         [llength $changed]"
