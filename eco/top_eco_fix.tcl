@@ -1,5 +1,5 @@
 # ============================================================================
-# top_eco_fix.tcl: top ECO repair on the sign-off's extraction
+# top_eco_fix.tcl: last top ECO misses mended on the sign-off's extraction
 # ============================================================================
 
 source [file join [file dirname [info script]] .. flow top config.tcl]
@@ -12,11 +12,31 @@ set out_dir     $::env(ECO_OUT_DIR)
 set report_dir  $out_dir/reports
 file mkdir $report_dir
 
-# The sign-off's extraction of the first ECO pass reads the long links
-# across the row up to 42 ps slower than the flow's own (r15, run d), with
-# the same resistance and capacitance per net. This trial pass repairs on the
-# sign-off's parasitics, routes the changed nets and extracts them with
-# the flow's rules.
+# The sign-off's extraction reads some paths of the ECO top a few ps
+# slower or faster than the flow's own: the long links, the west ports'
+# input hold and the enables of clock gates fed from ports (r15 run d, r16).
+# A repair of the whole top on that extraction changed 2,100 cells and
+# missed hold again once routed (r16), so this pass mends only the ends
+# that miss on it, each by the smallest change that meets both setup and
+# hold there, and routes those nets again:
+#   - a clock gate whose enable misses setup takes the LVT gate of ICGx4 or
+#     more that gives the enable the most setup, if its gated clock moves
+#     by at most fix_gate_shift_max,
+#   - a register input that misses setup takes a smaller delay cell in
+#     place of one on its path, last first, while hold through that cell
+#     keeps its target at SS and FF,
+#   - a register input that misses hold takes the smallest delay cell at
+#     its pin that meets hold while setup keeps its target.
+# Each trial is undone unless it meets its target. A buffer or delay cell
+# changes no logic, so the netlist stays equivalent.
+set fix_setup_target   3.0
+set fix_hold_target    3.0
+set fix_gate_shift_max 10.0
+set fix_gate_strength  4.0
+# Delay cells from the most delay to the least, then the buffer that the
+# hold repair starts from
+set fix_delay_cells {HB4xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_L BUFx2_ASAP7_75t_L}
+
 read_db $first_db
 apply_tool_settings
 read_corner_views {SS FF}
@@ -29,6 +49,7 @@ read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
+set db    [ord::get_db]
 
 # ============================================================================
 # Procedures
@@ -37,8 +58,18 @@ proc timing_name {name} {
     regsub -all {([][*?\\])} $name {\\\1}
 }
 
+proc path_slack {delay corner args} {
+    set path [lindex [find_timing_paths {*}$args -path_delay $delay -corner $corner -group_path_count 1] 0]
+    if {$path eq ""} { return 1e9 }
+    return [get_property $path slack]
+}
+
+proc hold_slack {args} {
+    expr {min([path_slack min SS {*}$args], [path_slack min FF {*}$args])}
+}
+
 proc timing_row {stage} {
-    set row [format "%-24s" $stage]
+    set row [format "%-28s" $stage]
     foreach corner {SS FF} {
         foreach delay {max min} {
             set path [lindex [find_timing_paths -path_delay $delay -corner $corner -sort_by_slack -group_path_count 1] 0]
@@ -47,7 +78,9 @@ proc timing_row {stage} {
     }
     set failing [find_timing_paths -path_delay max -corner SS -slack_max 0 \
         -group_path_count 100000 -endpoint_path_count 1]
-    append row [format " %9d" [llength $failing]]
+    set holding [find_timing_paths -path_delay min -corner FF -slack_max 0 \
+        -group_path_count 100000 -endpoint_path_count 1]
+    append row [format " %9d %9d" [llength $failing] [llength $holding]]
     puts "eco fix timing: $row"
     return $row
 }
@@ -66,24 +99,37 @@ proc signal_nets {inst} {
     return $nets
 }
 
+proc clock_arrival {pin corner} {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+    set at [string first "(clk ^) r " $text]
+    if {$at < 0} { error "eco fix: no rising clk edge at [get_full_name $pin]" }
+    scan [string range $text [expr {$at + 10}] end] %f:%f early late
+    return [expr {($early + $late) / 2}]
+}
+
+proc gate_strength {master} {
+    if {![regexp {^ICGx(\d+)(?:p(\d+))?} $master -> whole part]} { return 0.0 }
+    return [expr {$part eq "" ? double($whole) : double("$whole.$part")}]
+}
+
+# The instances of the delay cells along a path's data, last first
+proc path_delay_cells {path} {
+    global fix_delay_cells
+    set block [ord::get_db_block]
+    set cells {}
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output"} continue
+        set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+        if {$inst eq "NULL" || [$inst isDoNotTouch]} continue
+        if {[[$inst getMaster] getName] in [lrange $fix_delay_cells 0 end-1]} { lappend cells $inst }
+    }
+    return [lreverse $cells]
+}
+
 # ============================================================================
 # Routed state
 # ============================================================================
-# The clock cells are held as in the ECO's rounds. The port buffers and
-# reset delay cells keep the marks that the first pass gave them.
-set clock_held {}
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {![$iterm isOutputSignal] || [[$inst getMaster] isBlock] || [$inst isDoNotTouch]} continue
-        lappend clock_held [$inst getName]
-    }
-}
-set clock_held [lsort -unique $clock_held]
-if {![llength $clock_held]} { error "eco fix: no clock cells found" }
-set_dont_touch [get_cells [lmap name $clock_held { timing_name $name }]]
-
 set routed_states [dict create]
 set routed_nets   [dict create]
 foreach inst [$block getInsts] {
@@ -93,41 +139,166 @@ foreach inst [$block getInsts] {
     dict set routed_nets   [$inst getName] [signal_nets $inst]
 }
 
-set timing_rows [list [format "%-24s %9s %9s %9s %9s %9s" stage "SS setup" "SS hold" "FF setup" "FF hold" "SS fails"]]
-lappend timing_rows [timing_row "first pass, sign-off rc"]
+set timing_rows [list [format "%-28s %9s %9s %9s %9s %9s %9s" stage "SS setup" "SS hold" "FF setup" "FF hold" \
+    "SS fails" "FF fails"]]
+lappend timing_rows [timing_row "ECO top, sign-off rc"]
+set fix_rows {}
 
 # ============================================================================
-# Repair
+# Clock gates
+# ============================================================================
+set gate_masters [lsort -unique [lmap cell [get_lib_cells -quiet ICG*_ASAP7_75t_L] {
+    set name [get_name $cell]
+    if {$name in $eco_dont_use || [gate_strength $name] < $fix_gate_strength} continue
+    set name
+}]]
+if {![llength $gate_masters]} { error "eco fix: no LVT clock gate of ICGx4 or more in the libraries" }
+
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match ICG* $master]} continue
+    set name [timing_name [$inst getName]]
+    set ena  [get_pins $name/ENA]
+    set before [path_slack max SS -to $ena]
+    if {$before >= $fix_setup_target} continue
+    set cell [get_cells $name]
+    set gclk [get_pins $name/GCLK]
+    set start [lmap corner {SS FF} { clock_arrival $gclk $corner }]
+    set touch [$inst isDoNotTouch]
+    if {$touch} { unset_dont_touch $cell }
+    set best $master
+    set best_setup $before
+    foreach candidate $gate_masters {
+        if {$candidate eq $master} continue
+        replace_cell $cell [lindex [get_lib_cells $candidate] 0]
+        set setup [path_slack max SS -to $ena]
+        set shift 0.0
+        foreach corner {SS FF} was $start {
+            set shift [expr {max($shift, abs([clock_arrival $gclk $corner] - $was))}]
+        }
+        if {$shift <= $fix_gate_shift_max && $setup > $best_setup} {
+            set best $candidate
+            set best_setup $setup
+        }
+    }
+    replace_cell $cell [lindex [get_lib_cells $best] 0]
+    if {$touch} { set_dont_touch $cell }
+    lappend fix_rows [format "gate  %-52s %-24s %8.1f  %-24s %8.1f" [$inst getName] $master $before $best $best_setup]
+}
+
+# ============================================================================
+# Setup: smaller delay cells
+# ============================================================================
+set setup_paths [find_timing_paths -path_delay max -corner SS -slack_max $fix_setup_target \
+    -group_path_count 10000 -endpoint_path_count 1]
+foreach path $setup_paths {
+    set end    [get_property $path endpoint]
+    set before [get_property $path slack]
+    if {[get_property $end direction] ne "input"} continue
+    set setup $before
+    set changes {}
+    foreach inst [path_delay_cells $path] {
+        if {$setup >= $fix_setup_target} break
+        set cell   [get_cells [timing_name [$inst getName]]]
+        set output [get_pins [timing_name [$inst getName]]/Y]
+        set kept   [[$inst getMaster] getName]
+        set index  [lsearch -exact $fix_delay_cells $kept]
+        foreach candidate [lrange $fix_delay_cells [expr {$index + 1}] end] {
+            replace_cell $cell [lindex [get_lib_cells $candidate] 0]
+            set got [path_slack max SS -to $end]
+            if {[hold_slack -through $output] < $fix_hold_target} break
+            set kept  $candidate
+            set setup $got
+            if {$setup >= $fix_setup_target} break
+        }
+        replace_cell $cell [lindex [get_lib_cells $kept] 0]
+        set setup [path_slack max SS -to $end]
+        lappend changes "[$inst getName]:$kept"
+    }
+    lappend fix_rows [format "setup %-52s %8.1f  %8.1f  %s" [get_full_name $end] $before $setup [join $changes " "]]
+}
+
+# ============================================================================
+# Hold: a delay cell at the pin
+# ============================================================================
+set hold_ends {}
+foreach corner {SS FF} {
+    foreach path [find_timing_paths -path_delay min -corner $corner -slack_max $fix_hold_target \
+                      -group_path_count 10000 -endpoint_path_count 1] {
+        set end [get_property $path endpoint]
+        if {[get_property $end direction] ne "input"} continue
+        dict set hold_ends [get_full_name $end] 1
+    }
+}
+set fix_count 0
+foreach end_name [dict keys $hold_ends] {
+    set end    [get_pins [timing_name $end_name]]
+    set before [hold_slack -to $end]
+    if {$before >= $fix_hold_target} continue
+    regexp {^(.*)/([^/]+)$} $end_name - inst_name term_name
+    set load [[$block findInst $inst_name] findITerm $term_name]
+    set net  [$load getNet]
+    set box  [$load getBBox]
+    set inst [odb::dbInst_create $block [$db findMaster [lindex $fix_delay_cells end]] eco_fix_hold_[incr fix_count]]
+    $inst setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $inst setPlacementStatus PLACED
+    set group [[$load getInst] getGroup]
+    if {$group ne "NULL"} { $group addInst $inst }
+    set new_net [odb::dbNet_create $block eco_fix_hold_net_$fix_count]
+    $load disconnect
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $new_net
+    $load connect $new_net
+    set cell [get_cells [timing_name [$inst getName]]]
+    set kept ""
+    foreach candidate [lreverse $fix_delay_cells] {
+        replace_cell $cell [lindex [get_lib_cells $candidate] 0]
+        set hold  [hold_slack -to $end]
+        set setup [path_slack max SS -to $end]
+        if {$setup < $fix_setup_target} break
+        set kept $candidate
+        if {$hold >= $fix_hold_target} break
+    }
+    if {$kept eq ""} {
+        $load disconnect
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $new_net
+        $load connect $net
+        lappend fix_rows [format "hold  %-52s %8.1f  none fits" $end_name $before]
+        continue
+    }
+    replace_cell $cell [lindex [get_lib_cells $kept] 0]
+    lappend fix_rows [format "hold  %-52s %8.1f  %8.1f  %s:%s (setup %.1f)" $end_name $before \
+        [hold_slack -to $end] [$inst getName] $kept [path_slack max SS -to $end]]
+}
+puts [join $fix_rows \n]
+lappend timing_rows [timing_row "mended, sign-off rc"]
+
+# ============================================================================
+# Legalization and incremental routing
 # ============================================================================
 remove_fillers
 set_routing_layers -signal $route_bottom-$route_top -clock $clock_bottom-$route_top
 set_global_routing_layer_adjustment $route_bottom-$route_top $route_adjustment
 global_route -start_incremental
-
-repair_timing -setup -setup_margin $close_setup_margin -skip_buffer_removal -skip_last_gasp
-unset_dont_use [get_lib_cells $hold_cells]
-repair_timing -hold -hold_margin $close_hold_margin -setup_margin $close_setup_margin \
-    -max_buffer_percent $hold_buffer_percent
-set_dont_use [get_lib_cells $hold_cells]
 detailed_placement
 check_placement -verbose
-unset_dont_touch [get_cells [lmap name $clock_held { timing_name $name }]]
-lappend timing_rows [timing_row "repaired, sign-off rc"]
 
 # Wires of every net whose cells changed, moved, came or went are taken out
 set touched {}
 set changed 0
+set moved   0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isFiller] || [$master isBlock]} continue
     set name [$inst getName]
     if {[dict exists $routed_states $name] && [dict get $routed_states $name] eq [cell_state $inst]} continue
     incr changed
+    if {[dict exists $routed_states $name] && [lindex [dict get $routed_states $name] 0] eq [[$inst getMaster] getName]} {
+        incr moved
+    }
     lappend touched {*}[signal_nets $inst]
     if {[dict exists $routed_nets $name]} { lappend touched {*}[dict get $routed_nets $name] }
-}
-dict for {name nets} $routed_nets {
-    if {[$block findInst $name] eq "NULL"} { lappend touched {*}$nets }
 }
 set rerouted 0
 foreach net_name [lsort -unique $touched] {
@@ -139,13 +310,9 @@ foreach net_name [lsort -unique $touched] {
         incr rerouted
     }
 }
-puts "eco fix: $changed cells changed or added, wires of $rerouted nets taken out"
-
+puts "eco fix: $changed cells changed or added ($moved only moved), wires of $rerouted nets taken out"
 global_route -end_incremental -congestion_report_file $report_dir/5_fix_congestion.rpt
 
-# ============================================================================
-# Fill and detailed route
-# ============================================================================
 set fill_cells [concat $kit_fill_cells [lmap cell $kit_fill_cells { regsub {_L$} $cell {_SL} }]]
 filler_placement $fill_cells
 global_connect
@@ -167,7 +334,8 @@ write_db      $out_dir/6_final.odb
 write_def     $out_dir/6_final.def
 write_verilog $out_dir/6_final.v
 
-# Cut resistance, from the kit's RC settings as in the ECO's rounds
+# The flow's own extraction of the result, for its report and the SPEF that
+# the stage writes. The sign-off extracts the DEF again.
 set channel [open $kit_dir/setRC.tcl]
 set rc_text [read $channel]
 close $channel
@@ -187,7 +355,10 @@ lappend timing_rows [timing_row "routed, flow rc"]
 set report [open $report_dir/6_fix_timing.rpt w]
 puts $report [join $timing_rows \n]
 puts $report ""
-puts $report "cells changed or added: $changed"
+puts $report "cells changed or added: $changed, of them only moved: $moved"
+puts $report ""
+puts $report "mended ends (kind, end, slack before, slack after, changes):"
+puts $report [join $fix_rows \n]
 close $report
 puts [join $timing_rows \n]
 

@@ -62,65 +62,67 @@ $(ECO_SLICE_DIR)/6_final.gds: $(ECO_SLICE_DIR)/gds.md5
 # ============================================================================
 # Top ECO stage
 # ============================================================================
+# The top's ECO runs in three steps. The rounds replace banned cells, pad
+# the far link stages' clocks and repair at the new capacitance on the
+# flow's extraction, into ECO_TOP_ROUNDS_DIR. The sign-off then extracts
+# that layout in a folder of its own, and the mending pass mends the ends
+# that miss on that extraction and routes them again into ECO_TOP_DIR,
+# which is the ECO database.
+#
 # The frozen top's DEF is read and never written. The ECO slice's abstract
 # and its SS and FF views come first, one corner at a time. They are
 # order-only here because the stamp holds their content. The frozen
 # slice's abstract is read too, to prove that pins and outline are kept.
-ECO_TOP_FROZEN := $(TOP_DIR)/6_final.def
-ECO_SLICE_LEF  := $(ECO_SLICE_DIR)/$(SLICE).lef
-ECO_SLICE_LIBS := $(foreach corner,SS FF,$(ECO_SLICE_DIR)/$(SLICE)_$(corner).lib)
-ECO_TOP_ENV     = BUILD_DIR=$(abspath $(TOP_DIR)) TOP_SDC=$(abspath $(TOP_SDC)) \
-                  TOP_NETLIST=$(abspath $(TOP_DIR)/synth/$(TOP).v) SLICE_LEF=$(abspath $(ECO_SLICE_LEF)) \
-                  SLICE_LIB_SS=$(abspath $(ECO_SLICE_DIR)/$(SLICE)_SS.lib) \
-                  SLICE_LIB_FF=$(abspath $(ECO_SLICE_DIR)/$(SLICE)_FF.lib) \
-                  ECO_FROZEN_DEF=$(abspath $(ECO_TOP_FROZEN)) ECO_FROZEN_SLICE_LEF=$(abspath $(SLICE_LEF)) \
-                  ECO_KIT_DIR=$(abspath $(ECO_KIT_DIR)) ECO_OUT_DIR=$(abspath $(ECO_TOP_DIR))
+.PHONY: eco-top-rounds
 
-eco-top:     $(ECO_TOP_DIR)/6_final.odb
-eco-gds-top: $(ECO_TOP_DIR)/6_final.gds
+ECO_TOP_ROUNDS_DIR ?= $(BUILD)/eco/$(TOP)_rounds
+ECO_TOP_FROZEN     := $(TOP_DIR)/6_final.def
+ECO_SLICE_LEF      := $(ECO_SLICE_DIR)/$(SLICE).lef
+ECO_SLICE_LIBS     := $(foreach corner,SS FF,$(ECO_SLICE_DIR)/$(SLICE)_$(corner).lib)
+ECO_TOP_ENV         = BUILD_DIR=$(abspath $(TOP_DIR)) TOP_SDC=$(abspath $(TOP_SDC)) \
+                      TOP_NETLIST=$(abspath $(TOP_DIR)/synth/$(TOP).v) SLICE_LEF=$(abspath $(ECO_SLICE_LEF)) \
+                      SLICE_LIB_SS=$(abspath $(ECO_SLICE_DIR)/$(SLICE)_SS.lib) \
+                      SLICE_LIB_FF=$(abspath $(ECO_SLICE_DIR)/$(SLICE)_FF.lib) \
+                      ECO_FROZEN_DEF=$(abspath $(ECO_TOP_FROZEN)) ECO_FROZEN_SLICE_LEF=$(abspath $(SLICE_LEF)) \
+                      ECO_KIT_DIR=$(abspath $(ECO_KIT_DIR)) ECO_OUT_DIR=$(abspath $(ECO_TOP_ROUNDS_DIR))
 
-$(ECO_TOP_DIR)/eco.md5: $(ECO_TOP_FROZEN) $(ECO_KIT_FILES) FORCE | eco-views-slice
+eco-top-rounds: $(ECO_TOP_ROUNDS_DIR)/6_final.odb
+eco-top:        $(ECO_TOP_DIR)/6_final.odb
+eco-gds-top:    $(ECO_TOP_DIR)/6_final.gds
+
+$(ECO_TOP_ROUNDS_DIR)/eco.md5: $(ECO_TOP_FROZEN) $(ECO_KIT_FILES) FORCE | eco-views-slice
+	@mkdir -p $(ECO_TOP_ROUNDS_DIR)/logs
 	$(call stamp,$(ECO_TOP_FROZEN) $(ECO_KIT_FILES) $(ECO_SLICE_LEF) $(ECO_SLICE_LIBS) $(SLICE_LEF) $(TOP_SDC) \
 	    $(TOP_FLOW) eco/top_eco.tcl)
 
-$(ECO_TOP_DIR)/6_final.odb $(ECO_TOP_DIR)/6_final.def $(ECO_TOP_DIR)/6_final.v \
-$(ECO_TOP_DIR)/6_final.spef &: $(ECO_TOP_DIR)/eco.md5
-	@mkdir -p $(ECO_TOP_DIR)/logs
-	$(ECO_TOP_ENV) $(PNR) eco/top_eco.tcl 2>&1 | tee $(ECO_TOP_DIR)/logs/6_eco.log
+$(ECO_TOP_ROUNDS_DIR)/6_final.odb $(ECO_TOP_ROUNDS_DIR)/6_final.def $(ECO_TOP_ROUNDS_DIR)/6_final.v \
+$(ECO_TOP_ROUNDS_DIR)/6_final.spef &: $(ECO_TOP_ROUNDS_DIR)/eco.md5
+	$(ECO_TOP_ENV) $(PNR) eco/top_eco.tcl 2>&1 | tee $(ECO_TOP_ROUNDS_DIR)/logs/6_eco.log
 
-# ============================================================================
-# Top ECO repair on the sign-off's extraction
-# ============================================================================
-# A trial second pass, kept apart from the ECO database: the sign-off
-# extracts the ECO top in a folder of its own, and the pass repairs on
-# that extraction and routes again into ECO_TOP_FIX_DIR. In r15 it came
-# within 4.9 ps of setup but broke hold, slew and the 8% bound.
-.PHONY: eco-top-fix
+# The sign-off's extraction of the rounds' layout, with its own --out
+ECO_TOP_SIGNOFF_RC := $(ECO_TOP_ROUNDS_DIR)/signoff/parasitics/SS.spef
 
-ECO_TOP_FIX_DIR    ?= $(BUILD)/eco/$(TOP)_fix
-ECO_TOP_SIGNOFF_RC := $(ECO_TOP_FIX_DIR)/signoff/parasitics/SS.spef
-ECO_FIX_ENV         = $(ECO_TOP_ENV) ECO_FIX_DB=$(abspath $(ECO_TOP_DIR)/6_final.odb) \
-                      ECO_FIX_SPEF=$(abspath $(ECO_TOP_SIGNOFF_RC)) ECO_OUT_DIR=$(abspath $(ECO_TOP_FIX_DIR))
-
-eco-top-fix: $(ECO_TOP_FIX_DIR)/6_final.odb
-
-$(ECO_TOP_FIX_DIR)/rc.md5: $(ECO_TOP_DIR)/6_final.def FORCE
-	@mkdir -p $(ECO_TOP_FIX_DIR)/logs
+$(ECO_TOP_ROUNDS_DIR)/rc.md5: $(ECO_TOP_ROUNDS_DIR)/6_final.def FORCE
 	$(call stamp,$< signoff/sge_top_eco.toml $(ECO_KIT_DIR)/rcx_patterns.rules)
 
-$(ECO_TOP_SIGNOFF_RC): $(ECO_TOP_FIX_DIR)/rc.md5
-	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/sge_top_eco.toml --only parasitics \
-	    --out $(ECO_TOP_FIX_DIR)/signoff > $(ECO_TOP_FIX_DIR)/logs/7_signoff_rc.log 2>&1 \
-	    || { tail -n 20 $(ECO_TOP_FIX_DIR)/logs/7_signoff_rc.log; exit 1; }
+$(ECO_TOP_SIGNOFF_RC): $(ECO_TOP_ROUNDS_DIR)/rc.md5
+	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/sge_top_eco.toml -D build=$(ECO_TOP_ROUNDS_DIR) --only parasitics \
+	    --out $(ECO_TOP_ROUNDS_DIR)/signoff > $(ECO_TOP_ROUNDS_DIR)/logs/7_signoff_rc.log 2>&1 \
+	    || { tail -n 20 $(ECO_TOP_ROUNDS_DIR)/logs/7_signoff_rc.log; exit 1; }
 	test -s $@
 
-$(ECO_TOP_FIX_DIR)/fix.md5: $(ECO_TOP_DIR)/6_final.odb $(ECO_TOP_SIGNOFF_RC) FORCE
-	$(call stamp,$(ECO_TOP_DIR)/6_final.odb $(ECO_TOP_SIGNOFF_RC) $(ECO_KIT_FILES) $(TOP_SDC) $(TOP_FLOW) \
+# The mending pass, into the ECO database
+ECO_FIX_ENV = $(ECO_TOP_ENV) ECO_FIX_DB=$(abspath $(ECO_TOP_ROUNDS_DIR)/6_final.odb) \
+              ECO_FIX_SPEF=$(abspath $(ECO_TOP_SIGNOFF_RC)) ECO_OUT_DIR=$(abspath $(ECO_TOP_DIR))
+
+$(ECO_TOP_DIR)/fix.md5: $(ECO_TOP_ROUNDS_DIR)/6_final.odb $(ECO_TOP_SIGNOFF_RC) FORCE
+	@mkdir -p $(ECO_TOP_DIR)/logs
+	$(call stamp,$(ECO_TOP_ROUNDS_DIR)/6_final.odb $(ECO_TOP_SIGNOFF_RC) $(ECO_KIT_FILES) $(TOP_SDC) $(TOP_FLOW) \
 	    eco/top_eco_fix.tcl)
 
-$(ECO_TOP_FIX_DIR)/6_final.odb $(ECO_TOP_FIX_DIR)/6_final.def $(ECO_TOP_FIX_DIR)/6_final.v \
-$(ECO_TOP_FIX_DIR)/6_final.spef &: $(ECO_TOP_FIX_DIR)/fix.md5
-	$(ECO_FIX_ENV) $(PNR) eco/top_eco_fix.tcl 2>&1 | tee $(ECO_TOP_FIX_DIR)/logs/8_eco_fix.log
+$(ECO_TOP_DIR)/6_final.odb $(ECO_TOP_DIR)/6_final.def $(ECO_TOP_DIR)/6_final.v \
+$(ECO_TOP_DIR)/6_final.spef &: $(ECO_TOP_DIR)/fix.md5
+	$(ECO_FIX_ENV) $(PNR) eco/top_eco_fix.tcl 2>&1 | tee $(ECO_TOP_DIR)/logs/8_eco_fix.log
 
 # ============================================================================
 # Top GDS
