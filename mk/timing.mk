@@ -20,7 +20,8 @@ TIMING_CASES         := tests/cases/timing
 # estimated from the placement, and TIMING_CLOCKS=ideal leaves out the
 # unbuilt trees. TIMING_STAGE=signoff takes the netlists and parasitics
 # that the levels' last sign-off runs wrote, whose one set of rules serves
-# every corner. Every input can also be named on its own.
+# every corner, and TIMING_STAGE=eco those of the ECO configurations'
+# runs, at the new capacitance. Every input can also be named on its own.
 TIMING_STAGE         ?= final
 TIMING_CLOCKS        ?= propagated
 
@@ -38,6 +39,13 @@ TIMING_SLICE_DB      ?= $(BUILD)/signoff/$(SLICE)/layout/final.odb
 TIMING_TOP_DB        ?= $(BUILD)/signoff/$(TOP)/layout/final.odb
 TIMING_SLICE_SPEF    ?= $(BUILD)/signoff/$(SLICE)/parasitics/SS.spef
 TIMING_TOP_SPEF      ?= $(BUILD)/signoff/$(TOP)/parasitics/SS.spef
+else ifeq ($(TIMING_STAGE),eco)
+TIMING_SLICE_NETLIST ?= $(BUILD)/signoff/$(SLICE)_eco/layout/final.v
+TIMING_TOP_NETLIST   ?= $(BUILD)/signoff/$(TOP)_eco/layout/final.v
+TIMING_SLICE_DB      ?= $(BUILD)/signoff/$(SLICE)_eco/layout/final.odb
+TIMING_TOP_DB        ?= $(BUILD)/signoff/$(TOP)_eco/layout/final.odb
+TIMING_SLICE_SPEF    ?= $(BUILD)/signoff/$(SLICE)_eco/parasitics/SS.spef
+TIMING_TOP_SPEF      ?= $(BUILD)/signoff/$(TOP)_eco/parasitics/SS.spef
 else ifeq ($(TIMING_STAGE),placed)
 TIMING_SLICE_NETLIST ?= $(SLICE_DIR)/3_place.v
 TIMING_TOP_NETLIST   ?= $(TOP_DIR)/placed.v
@@ -46,7 +54,7 @@ TIMING_TOP_DB        ?= $(TOP_DIR)/placed.odb
 TIMING_SLICE_SPEF    ?= $(TIMING_DIR)/estimate/$(SLICE).spef
 TIMING_TOP_SPEF      ?= $(TIMING_DIR)/estimate/$(TOP).spef
 else
-$(error TIMING_STAGE is '$(TIMING_STAGE)', not final, signoff or placed)
+$(error TIMING_STAGE is '$(TIMING_STAGE)', not final, signoff, eco or placed)
 endif
 
 TIMING_SLICE_LIB_DIR ?= $(SLICE_DIR)
