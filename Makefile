@@ -229,13 +229,14 @@ sim: $(BUILD)/sim/icg_lvt.v
 # ============================================================================
 # Layout pictures
 # ============================================================================
+# The pictures show the layouts that are handed off, the ECO databases.
 .PHONY: pictures
 pictures:
 	@mkdir -p doc/images
-	PICTURE_DEF=$(SLICE_DIR)/6_final.def PICTURE_PNG=doc/images/sge_slice_layout.png PICTURE_RESOLUTION=0.15 \
+	PICTURE_DEF=$(ECO_SLICE_DIR)/6_final.def PICTURE_PNG=doc/images/sge_slice_layout.png PICTURE_RESOLUTION=0.15 \
 	    PICTURE_LAYERS="M4 M5" QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl
-	PICTURE_DEF=$(TOP_DIR)/6_final.def PICTURE_PNG=doc/images/sge_top_layout.png PICTURE_RESOLUTION=0.4 \
-	    PICTURE_LAYERS="M6 M7" PICTURE_LEFS=$(SLICE_DIR)/sge_slice.lef QT_QPA_PLATFORM=offscreen \
+	PICTURE_DEF=$(ECO_TOP_DIR)/6_final.def PICTURE_PNG=doc/images/sge_top_layout.png PICTURE_RESOLUTION=0.4 \
+	    PICTURE_LAYERS="M6 M7" PICTURE_LEFS=$(ECO_SLICE_DIR)/sge_slice.lef QT_QPA_PLATFORM=offscreen \
 	    openroad -exit flow/picture.tcl
 
 .PHONY: clean-slice
