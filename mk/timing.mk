@@ -42,8 +42,9 @@ TIMING_TOP_SPEF      ?= $(BUILD)/signoff/$(TOP)/parasitics/SS.spef
 else ifeq ($(TIMING_STAGE),eco)
 TIMING_SLICE_NETLIST ?= $(BUILD)/signoff/$(SLICE)_eco/layout/final.v
 TIMING_TOP_NETLIST   ?= $(BUILD)/signoff/$(TOP)_eco/layout/final.v
-TIMING_SLICE_DB      ?= $(BUILD)/signoff/$(SLICE)_eco/layout/final.odb
-TIMING_TOP_DB        ?= $(BUILD)/signoff/$(TOP)_eco/layout/final.odb
+TIMING_SLICE_DB      ?= $(BUILD)/eco/$(SLICE)/6_final.odb
+TIMING_TOP_DB        ?= $(BUILD)/eco/$(TOP)/6_final.odb
+TIMING_SLICE_LIB_DIR ?= $(BUILD)/eco/$(SLICE)
 TIMING_SLICE_SPEF    ?= $(BUILD)/signoff/$(SLICE)_eco/parasitics/SS.spef
 TIMING_TOP_SPEF      ?= $(BUILD)/signoff/$(TOP)_eco/parasitics/SS.spef
 else ifeq ($(TIMING_STAGE),placed)
