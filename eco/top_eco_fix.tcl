@@ -145,6 +145,91 @@ lappend timing_rows [timing_row "ECO top, sign-off rc"]
 set fix_rows {}
 
 # ============================================================================
+# Clock buffers crowding one rail
+# ============================================================================
+# The sign-off's drop check read 2.08% on VDD against the top's 2.0% at
+# the tree of column 3's tap in the channel between slices 2 and 3 (r16
+# run i): within 4 um of one M1 rail stood two BUFx24, three BUFx12f and
+# their neighbours, 84 in drive strength (the x number of each buffer of
+# x12 or more and each clock gate), where the next most crowded rail of the
+# top held 66 and read 1.13%. The hand-placed balance cells (clock_level_*,
+# fixed by the tree stage) of a rail window over those 66 move to
+# the least crowded rail within fix_rail_rows_max rows above or below, an
+# even number of rows away so that the row's orientation and its supply
+# rails keep their order, and are legalized there. Their nets are routed
+# again below.
+set fix_rail_window    4.0
+set fix_rail_drive_max 66.0
+set fix_rail_rows_max  12
+
+proc rail_drive {inst} {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF|ICG)x(\d+)} $master -> kind drive]} { return 0 }
+    if {$kind eq "BUF" && $drive < 12} { return 0 }
+    return $drive
+}
+
+# The y of a cell's VDD rail in um: the bottom edge of a flipped row, the
+# top edge of an upright one
+proc vdd_rail {inst} {
+    set y [ord::dbu_to_microns [lindex [$inst getLocation] 1]]
+    if {[$inst getOrient] in {MX R180}} { return [format %.3f $y] }
+    return [format %.3f [expr {$y + [ord::dbu_to_microns [[$inst getMaster] getHeight]]}]]
+}
+
+set rail_cells [dict create]
+foreach inst [$block getInsts] {
+    set drive [rail_drive $inst]
+    if {$drive == 0} continue
+    dict lappend rail_cells [vdd_rail $inst] [list $inst [ord::dbu_to_microns [lindex [$inst getLocation] 0]] $drive]
+}
+proc window_drive {rail x {skip ""}} {
+    global rail_cells fix_rail_window
+    set sum 0
+    if {![dict exists $rail_cells $rail]} { return 0 }
+    foreach item [dict get $rail_cells $rail] {
+        lassign $item inst cell_x drive
+        if {$inst eq $skip} continue
+        if {abs($cell_x - $x) <= $fix_rail_window} { incr sum $drive }
+    }
+    return $sum
+}
+
+set row_height [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getHeight]]
+set moved_for_rail {}
+dict for {rail items} $rail_cells {
+    foreach item $items {
+        lassign $item inst x drive
+        if {![string match clock_level_* [$inst getName]] || ![$inst isFixed]} continue
+        set before [window_drive $rail $x]
+        if {$before <= $fix_rail_drive_max} continue
+        set best_rows 0
+        set best_drive $before
+        for {set rows 2} {$rows <= $fix_rail_rows_max} {incr rows 2} {
+            foreach sign {1 -1} {
+                set target [format %.3f [expr {$rail + $sign * $rows * $row_height}]]
+                set drive_there [expr {[window_drive $target $x $inst] + $drive}]
+                if {$drive_there < $best_drive} {
+                    set best_drive $drive_there
+                    set best_rows [expr {$sign * $rows}]
+                }
+            }
+        }
+        if {$best_rows == 0} continue
+        lassign [$inst getLocation] loc_x loc_y
+        $inst setPlacementStatus PLACED
+        $inst setLocation $loc_x [expr {$loc_y + $best_rows * [ord::microns_to_dbu $row_height]}]
+        lappend moved_for_rail [$inst getName]
+        # The window counts from now on with the cell at its new rail
+        set new_rail [vdd_rail $inst]
+        dict set rail_cells $rail [lsearch -all -inline -not -index 0 [dict get $rail_cells $rail] $inst]
+        dict lappend rail_cells $new_rail [list $inst $x $drive]
+        lappend fix_rows [format "rail  %-52s %8d  %8d  %+d rows" [$inst getName] $before $best_drive $best_rows]
+    }
+}
+puts "eco fix: [llength $moved_for_rail] balance cells moved off crowded rails"
+
+# ============================================================================
 # Clock gates
 # ============================================================================
 set gate_masters [lsort -unique [lmap cell [get_lib_cells -quiet ICG*_ASAP7_75t_L] {
@@ -283,6 +368,7 @@ set_global_routing_layer_adjustment $route_bottom-$route_top $route_adjustment
 global_route -start_incremental
 detailed_placement
 check_placement -verbose
+foreach name $moved_for_rail { [$block findInst $name] setPlacementStatus FIRM }
 
 # Wires of every net whose cells changed, moved, came or went are taken out
 set touched {}
