@@ -138,20 +138,20 @@ at the top's port registers, not from the ``clk`` pin. The chip must
 therefore clock its registers on the other side of each core interface at
 the same time as those port registers, which means that its clock must
 reach the ``clk`` entry point earlier than its own interface registers by
-the latency of the top's port registers, at each corner. The latency
-measured on the routed top before the ECO (r12, section 2) is listed below.
+the latency of the top's port registers, at each corner. The latency of
+the ECO database, on the sign-off's extraction (``make clock-report-top
+TIMING_STAGE=eco``, r16), is listed below.
 
 ======  ===============================  ===============================
 corner  port registers, mean latency     port registers, off their mean
 ======  ===============================  ===============================
-SS      465.5 ps                         32.4 ps
-TT      383.4 ps                         28.8 ps
-FF      340.7 ps                         27.3 ps
+SS      497.2 ps                         26.4 ps
+TT      409.7 ps                         23.5 ps
+FF      363.9 ps                         21.5 ps
 ======  ===============================  ===============================
 
-The latency of the ECO database is still to be measured. The top's ECO run
-record will give it in its clock latency section, and the top's Liberty
-views carry it as the clock arcs of every port. The APB ports count from
+The top's Liberty views carry this latency as the clock arcs of every
+port. The APB ports count from
 the mean arrival at the top's APB registers in the same way, with 4 ns of
 the 10 ns period outside.
 
@@ -273,10 +273,16 @@ instances changed (1.50%), with macro placement, pins, pin order and
 outline kept; its whole sign-off run passed (r14). The top holds no banned
 instance. Its memory and result stages were placed up to 98% before the
 update, so its ECO moves standard cells to make room and keeps the eight
-slices, pins, pin order and outline. It changed 5,449 of 123,393
-instances (4.42%) in its first pass and then repairs on the sign-off's own
-extraction (r15). The pins and outline are those of the frozen blocks, so
-the chip's floorplan does not change.
+slices, pins, pin order and outline. Its repair rounds also put two clock
+pad cells ahead of the clock gates of link 7's slice stage, at the far
+end of the row from the west port stage that feeds it, and a mending pass
+on the sign-off's extraction swapped the clock gate of link 0's launch
+stage for an ICGx4, put smaller delay cells on twelve memory inputs and
+a buffer on two selection inputs (r16). It changed 5,591 of 123,393
+instances (4.53%), and its slack, electrical, parasitics and frozen checks
+pass at sign-off (setup +1.4 ps at SS, hold +3.2 ps at FF). The pins and
+outline are those of the frozen blocks, so the chip's floorplan does not
+change.
 
 10 Protocol at the boundary
 ===========================
@@ -326,10 +332,15 @@ key in ``signoff/pending``                     item
                                                at the selection ports' stages, where sign-off passes
 ``sge_top_placed_utilization``                 memory strips over the utilization ceiling after the
                                                input delay cells and hold repair
-``sge_top_flat_setup_worst_func_SS``           flat timing on the flow's extraction, 4.9 ps short at
-                                               the same stages; on the sign-off's extraction it meets
-``sge_top_eco:*``                              the top's ECO database, whose sign-off is not complete
+``sge_top_flat_setup_worst_func_SS``           flat timing of the ECO levels, 8.3 ps short at the top's
+                                               own output ports against the flat reference; every path
+                                               between the top and the slices meets
+``sge_top_eco:*``                              the timing audit and the register-file DRC rule as at the
+                                               frozen top, and no whole run (``record``, ``levels``)
 =============================================  ===========================================================
 
-The slice and its ECO database are signed off. The rows under
-``sge_top_eco`` give the figures of the top's ECO database.
+The slice and its ECO database are signed off. Every check of the top's
+ECO database but the timing audit, ``record`` and ``levels`` has been run
+and passes but the register-file DRC rule (r16): setup +1.4 ps at SS,
+hold +3.1 ps at FF, drop 1.95% on VDD against the top's 2.0%. These
+margins are thin.

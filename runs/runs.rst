@@ -43,6 +43,10 @@ r14     726d9df  both   flat timing, func SS   -40.4     -34,180      -2.9      
 r15     223ddfa  slice  whole sign-off         +13.1     0            +1.9      none      0      79,867
 r15     8403ede  both   flat timing, func SS   +0.03     0            +2.05     none      none   none
 r15     e83f1c8  top    ECO, slack check       -26.4     -202.4       +0.8      none      0      46,862
+r16     af9eb14  top    ECO, slack check       -5.5      -7.9         +1.6      none      0      46,862
+r16     e5322e0  top    ECO, all but audit     +1.4      0            +3.2      none      0      46,862
+r16     fc5aacb  top    ECO, slack and drop    +1.4      0            +3.1      none      0      46,862
+r16     fc5aacb  both   ECO flat timing, SS    -8.32     -63.9        +23.8     none      none   none
 ======  =======  =====  =====================  ========  ===========  ========  ========  =====  ======
 
 The records are:
@@ -62,6 +66,7 @@ The records are:
 - r13_closure_second_pass.rst: slice drop and clock slew, the top's full DRC, port nets, closing stage, first ECO runs
 - r14_port_clock_balance.rst: slice leaf clusters and its passing whole run, the top's west clock branch, slew on constant and long nets, port buffers, clock gate enables, the top's timing met at sign-off
 - r15_top_runs_and_eco.rst: the flat port reference, the top's sign-off runs and audit rate, the top's ECO attempts, a test for a mutant survivor
+- r16_top_eco_closure.rst: the top's ECO closed at the sign-off's slack and drop
 
 RTL freeze
 ==========
