@@ -165,7 +165,8 @@ specification. They are listed below.
        own run's power by default, and the top's configuration sets no macro
        power for the slice. To be confirmed at the top's first sign-off run.
      - Top sign-off, IR drop check: 0.96% on VDD with each slice at its
-       own run's power (r08).
+       own run's power (r08); on the ECO top 1.95% on VDD, after two clock
+       balance cells moved off the most crowded rail (r16, runs i and k).
    * - S4
      - Back-to-back BSS beats
      - BSS job at ``LANES`` 8 with beats of eight values accepted in
@@ -237,7 +238,8 @@ of the H-tree. The findings are listed below.
        slice latency ahead of that mean, so the residual is the column's own
        spread. Flat timing holds the slice interfaces at SS and FF.
      - flat timing runs, r12 and r15 (run h: top to slice +23.2 ps and
-       slice to top +24.5 ps of hold at FF)
+       slice to top +24.5 ps of hold at FF); on the ECO levels, r16 (run m:
+       top to slice +27.5 ps and slice to top +22.5 ps at FF)
    * - C3
      - The balance target and mechanism were not stated
      - The tree builder has no latency target and ignores latencies set on
