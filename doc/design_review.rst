@@ -165,8 +165,11 @@ specification. They are listed below.
        own run's power by default, and the top's configuration sets no macro
        power for the slice. To be confirmed at the top's first sign-off run.
      - Top sign-off, IR drop check: 0.96% on VDD with each slice at its
-       own run's power (r08); on the ECO top 1.95% on VDD, after two clock
-       balance cells moved off the most crowded rail (r16, runs i and k).
+       own run's power (r08). On the current layout, with each slice at
+       its own run's 144.1 mW, 17.05% on VDD against 2.0% (r16, run n;
+       open as ``sge_top:ir``). The ECO top's 1.95% (r16, runs i and k)
+       counted the slices by their Liberty alone, the case this finding
+       describes.
    * - S4
      - Back-to-back BSS beats
      - BSS job at ``LANES`` 8 with beats of eight values accepted in

@@ -327,6 +327,8 @@ key in ``signoff/pending``                     item
 ``sge_top:constrained``,                       the top; the clock report and the early run stand in
 ``sge_top:exceptions``
 ``sge_top:drc``                                markers inside the register files' own abstracts
+``sge_top:ir``                                 the top's drop with each slice at its own run's power,
+                                               17.05% on VDD against 2.0%, cause not yet found
 ``sge_top:record``, ``sge_top:levels``         no whole sign-off run of the top has finished
 ``sge_top_flow_slack``                         the flow's own timer reads the top 4.6 ps short of setup
                                                at the selection ports' stages, where sign-off passes
@@ -342,5 +344,8 @@ key in ``signoff/pending``                     item
 The slice and its ECO database are signed off. Every check of the top's
 ECO database but the timing audit, ``record`` and ``levels`` has been run
 and passes but the register-file DRC rule (r16): setup +1.4 ps at SS,
-hold +3.1 ps at FF, drop 1.95% on VDD against the top's 2.0%. These
-margins are thin.
+hold +3.1 ps at FF. These margins are thin. Its drop check passed at 1.95%
+on VDD with the slices counted by their Liberty alone; with each slice at
+its own run's power the frozen top, on the same grid, reads 17.05% on VDD
+and 11.51% on VSS against the top's 2.0% (``sge_top:ir``, open), so the
+top's share of the drop is not met.

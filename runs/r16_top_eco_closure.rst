@@ -42,6 +42,9 @@ k     run h's pass with balance cells moved off the   commit fc5aacb (``make eco
       most crowded clock rail                         database
 l     ``--only drc,lvs,routing`` on run k's GDS       commit fc5aacb, ``-j 8``
 m     run j repeated on run k's top                   commit fc5aacb
+n     ``--only power,ir`` on the frozen top           commit fc5aacb, top of 8403ede
+o     ``--only power,ir`` on the ECO top after        commit fc5aacb
+      ``--only power`` of the ECO slice
 ====  ==============================================  ==================================================
 
 2 The far link stage
@@ -225,8 +228,8 @@ root of column 3's tree in the channel between slices 2 and 3: within
 their neighbours, 84 in drive strength counted as the x number of each
 buffer of x12 or more and each clock gate. The next most crowded rail
 window of the top held 66 and read 1.13%. The same cells stand at the
-same places in the frozen top, whose drop has not been measured on this
-layout (its whole run of r15 stopped before ``ir``).
+same places in the frozen top, whose drop run n measured with the slices'
+power (section 8).
 
 7 Crowded rail
 ==============
@@ -260,7 +263,10 @@ on that result:
 
 The worst drop is now 1.95% on VDD and 1.83% on VSS, at
 ``clkbuf_leaf_2_clock_tap_5_clk`` (499.1, 168.2), the tree of column 5,
-within 0.05 points of the top's share. ``make eco-top`` rebuilt the same
+within 0.05 points of the top's share. Like run i, this run counted the
+slices by their Liberty alone (its note: "the power of sge_slice is only
+what Liberty and power.macro_mw state"), since no run of the ECO slice
+stood in this build, so the slices' own current is left out (section 8). ``make eco-top`` rebuilt the same
 DEF from the committed files. Against the frozen top the ECO database
 changes 5,595 of 123,393 instances (4.53%: 2,742 added, 347 resized, 2,549
 moved, none removed), holds the eight slices in place, and neither
@@ -286,8 +292,16 @@ by up to 8.32 ps at func SS (``res6_tdata[501]`` and four more bits of
   1.95% against 2.0% at sign-off. The flow's own timing of the ECO top on
   its own extraction reads -2.6 ps of setup (2 ends), where the sign-off
   passes.
-- The frozen top's drop was not measured on its current layout, and the
-  crowded rail of column 3 stands in it as it stood in the ECO top before
-  this pass.
+- The frozen top's drop, measured at last on its current layout with
+  each slice at its own run's 144.1 mW (run n, ``--only power,ir``, 1,199.6
+  mW in all), reads 17.05% on VDD and 11.51% on VSS against the top's 2.0%,
+  worst at the slices (``u_slice_3`` at 354.6, 143.6 um on VDD). The
+  solver's report gives each slice a single node, at its centre on M1, for
+  its 206 mA. Whether the top's grid over the slices or that model of a
+  block's current is the cause is not yet found; r08 read 0.96% on the
+  layout of that time. The ECO top's 1.95% of runs i and k counts its
+  slices by their Liberty alone, since no run of the ECO slice stood in
+  this build (the run's note says so), and so leaves the slices' current
+  out; see run o below.
 - Flat timing misses setup at the top's own output ports against the flat
   reference (section 5), and the memory strips stay placed up to 98.4%.
