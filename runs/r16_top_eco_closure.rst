@@ -280,6 +280,10 @@ by up to 8.32 ps at func SS (``res6_tdata[501]`` and four more bits of
 ``u_link_pipe_0.u_port_stage.held_q[77]`` as the flat reference), hold is
 +23.8 ps at SS and +3.8 ps at FF, and the listed row takes that figure.
 
+Run l checked run k's GDS with ``--only drc,lvs,routing`` (``-j 8``):
+routing and LVS passed, and DRC found only M4.S.2, 499 markers, as in
+run i (4,828 s on 505 of the die's 2,523 windows, the deck's draw).
+
 8 Open
 ======
 
@@ -297,7 +301,10 @@ by up to 8.32 ps at func SS (``res6_tdata[501]`` and four more bits of
   mW in all), reads 17.05% on VDD and 11.51% on VSS against the top's 2.0%,
   worst at the slices (``u_slice_3`` at 354.6, 143.6 um on VDD). The
   solver's report gives each slice a single node, at its centre on M1, for
-  its 206 mA. Whether the top's grid over the slices or that model of a
+  its 206 mA, and its largest current in one resistor is 85.7 mA, so the
+  slice's current seems to enter the grid at one point rather than over
+  its 32 M5 supply pins; this was read in the solver's log and not traced
+  further. Whether the top's grid over the slices or that model of a
   block's current is the cause is not yet found; r08 read 0.96% on the
   layout of that time. The ECO top's 1.95% of runs i and k counts its
   slices by their Liberty alone, since no run of the ECO slice stood in
