@@ -309,6 +309,10 @@ run i (4,828 s on 505 of the die's 2,523 windows, the deck's draw).
   layout of that time. The ECO top's 1.95% of runs i and k counts its
   slices by their Liberty alone, since no run of the ECO slice stood in
   this build (the run's note says so), and so leaves the slices' current
-  out; see run o below.
+  out. Run o ran ``--only power`` on the ECO slice (144.82 mW) and then
+  ``--only power,ir`` on the ECO top: the top's power stayed 47.9 mW and
+  its drop passed as before, so a block's power came in only from a whole
+  run of it. The ECO top's drop with the slices' current stays unmeasured,
+  and the frozen top's figure, on the same grid, stands for it.
 - Flat timing misses setup at the top's own output ports against the flat
   reference (section 5), and the memory strips stay placed up to 98.4%.
