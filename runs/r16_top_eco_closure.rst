@@ -175,7 +175,7 @@ the top's DEFs and ``COUNT_KEPT=sge_slice``):
 ====================================
 
 Run j timed the ECO top with all eight ECO slices flat, on the netlists
-and extractions of the sign-off's runs of this session:
+and extractions of the sign-off's runs of r16:
 
 ==========  =========  ========  ==========  ==========  ==========  ==========
 run         setup      hold      t>s setup   s>t setup   t>s hold    s>t hold
