@@ -2,9 +2,9 @@
 .. r16_top_eco_closure.rst: the top's ECO closed at the sign-off's slack
 .. ===========================================================================
 
-=================================================
-r16 The top's kit-update ECO closed at sign-off
-=================================================
+=====================================================================
+r16 The top's kit-update ECO closed at the sign-off's slack
+=====================================================================
 
 1 Runs
 ======

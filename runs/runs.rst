@@ -66,7 +66,7 @@ The records are:
 - r13_closure_second_pass.rst: slice drop and clock slew, the top's full DRC, port nets, closing stage, first ECO runs
 - r14_port_clock_balance.rst: slice leaf clusters and its passing whole run, the top's west clock branch, slew on constant and long nets, port buffers, clock gate enables, the top's timing met at sign-off
 - r15_top_runs_and_eco.rst: the flat port reference, the top's sign-off runs and audit rate, the top's ECO attempts, a test for a mutant survivor
-- r16_top_eco_closure.rst: the top's ECO closed at the sign-off's slack and drop
+- r16_top_eco_closure.rst: the top's ECO closed at the sign-off's slack; the top's drop with the slices' power open
 
 RTL freeze
 ==========
