@@ -6,12 +6,15 @@
 
 Bumps stand on a regular grid over the die, VDD and VSS alternating in a
 checkerboard. Each bump is a square pad, and every top-layer strap of its
-net under the pad gets a feed point where the pad's centre line crosses it.
-The points replace the block between the two marker lines of the
-configuration, which says that it is generated.
+net whose centre line lies under the pad is fed along the pad's whole side:
+the analysis takes each point as a square of the strap's width, so points
+one strap width apart cover the strap where the pad lies on it. The points
+replace the block between the two marker lines of the configuration, which
+says that it is generated.
 """
 
 import argparse
+import math
 import re
 import sys
 
@@ -60,15 +63,22 @@ def feed_points(die_box, straps, net, parity, pitch, pad):
             center_x = x_min + margin_x + column * pitch
             center_y = y_min + margin_y + row * pitch
             for x0, y0, x1, y1, width in straps.get(net, []):
-                if x0 == x1:
-                    inside = abs(x0 - center_x) <= pad / 2 and min(y0, y1) <= center_y <= max(y0, y1)
-                    point = (x0, center_y)
-                else:
-                    inside = abs(y0 - center_y) <= pad / 2 and min(x0, x1) <= center_x <= max(x0, x1)
-                    point = (center_x, y0)
-                if inside:
-                    points.append(point)
-    return points
+                upright = x0 == x1
+                across, along = (x0, center_y) if upright else (y0, center_x)
+                low, high = sorted((y0, y1) if upright else (x0, x1))
+                if abs(across - (center_x if upright else center_y)) > pad / 2 or not low <= along <= high:
+                    continue
+                for offset in pad_offsets(pad, width):
+                    place = min(max(along + offset, low + width / 2), high - width / 2)
+                    points.append((x0, place) if upright else (place, y0))
+    return sorted(set(points), key=lambda point: (point[1], point[0]))
+
+
+def pad_offsets(pad, width):
+    """Offsets along a strap, one strap width apart, whose squares cover the pad's side."""
+    count = max(1, math.ceil(pad / width))
+    first = -(count - 1) * width / 2
+    return [first + index * width for index in range(count)]
 
 
 def main():
