@@ -31,6 +31,7 @@ signoff-slice-eco: signoff-slice eco-gds-slice eco-views-slice
 	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/sge_slice_eco.toml 2>&1 | tee $(ECO_SLICE_DIR)/logs/signoff.log
 
 signoff-top-eco: signoff-top signoff-slice-eco eco-gds-top
+	python3 scripts/bump_sources.py --def $(ECO_TOP_DIR)/6_final.def --config signoff/sge_top_eco.toml --check
 	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/sge_top_eco.toml 2>&1 | tee $(ECO_TOP_DIR)/logs/signoff.log
 
 # The last line of each run, and a failure if a run is missing or did not
@@ -48,8 +49,41 @@ signoff-summary:
 # whenever the top's grid moves. The routed top is read as it stands.
 bump-sources:
 	python3 scripts/bump_sources.py --def $(TOP_DIR)/6_final.def --config signoff/sge_top.toml
+	python3 scripts/bump_sources.py --def $(ECO_TOP_DIR)/6_final.def --config signoff/sge_top_eco.toml
 
 # Own checks of what the sign-off does not measure
 signoff-own: signoff-slice signoff-top signoff-slice-eco signoff-top-eco
 	$(MAKE) --no-print-directory slack-routed-slice slack-routed-top route-drc-slice route-drc-top \
-	    reset-x equiv banned-check count-changes
+	    reset-x equiv banned-check count-changes drop-top
+
+# ============================================================================
+# Top drop with the slices' pin currents
+# ============================================================================
+# The sign-off gives each slice's current to its pins at the one point of
+# each pin nearest the slice's centre. This analysis draws it where the
+# slice's own drop analysis draws it from its pins, with the top's cells at
+# a sign-off power run of the top. DROP_STAGE=frozen takes the frozen top.
+DROP_STAGE     ?= eco
+DROP_LIMIT_PCT ?= 2.0
+ifeq ($(DROP_STAGE),eco)
+DROP_DB        ?= $(ECO_TOP_DIR)/6_final.odb
+DROP_POWER     ?= $(SIGNOFF_OUT)/sge_top_eco/power/instances.tsv
+DROP_SLICE_IR  ?= $(SIGNOFF_OUT)/sge_slice_eco/ir
+DROP_CONFIG    ?= signoff/sge_top_eco.toml
+else ifeq ($(DROP_STAGE),frozen)
+DROP_DB        ?= $(TOP_DIR)/6_final.odb
+DROP_POWER     ?= $(SIGNOFF_OUT)/sge_top/power/instances.tsv
+DROP_SLICE_IR  ?= $(SIGNOFF_OUT)/sge_slice/ir
+DROP_CONFIG    ?= signoff/sge_top.toml
+else
+$(error DROP_STAGE is '$(DROP_STAGE)', not eco or frozen)
+endif
+DROP_DIR       ?= $(BUILD)/drop/$(DROP_STAGE)
+
+.PHONY: drop-top
+drop-top:
+	@mkdir -p $(DROP_DIR)
+	python3 scripts/drop_inputs.py --power $(DROP_POWER) --slice-ir $(DROP_SLICE_IR) \
+	    --config $(DROP_CONFIG) --out $(DROP_DIR)/inputs.tcl
+	DROP_DB=$(abspath $(DROP_DB)) DROP_DIR=$(abspath $(DROP_DIR)) DROP_INPUTS=$(abspath $(DROP_DIR))/inputs.tcl \
+	    DROP_LIMIT_PCT=$(DROP_LIMIT_PCT) $(PNR) flow/top/drop.tcl 2>&1 | tee $(DROP_DIR)/drop.log
