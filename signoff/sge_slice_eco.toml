@@ -2,8 +2,12 @@
 # sge_slice_eco.toml: sign-off configuration of the slice after the kit update
 # ============================================================================
 
-include = "signoff/sge_slice.limits.toml"
-design  = "designs/sge_slice.json"
+include  = "signoff/sge_slice.limits.toml"
+design   = "designs/sge_slice.json"
+# The timing audit traces each of the 1,290 ports on its own and took 130
+# minutes at SS in the frozen slice's run (r15, run a); with no patience
+# its sessions were stopped at 60 minutes (r17, run f).
+patience = 3
 
 [vars]
 build  = "build/eco/sge_slice"
