@@ -166,10 +166,15 @@ specification. They are listed below.
        power for the slice. To be confirmed at the top's first sign-off run.
      - Top sign-off, IR drop check: 0.96% on VDD with each slice at its
        own run's power (r08). On the current layout, with each slice at
-       its own run's 144.1 mW, 17.05% on VDD against 2.0% (r16, run n;
-       open as ``sge_top:ir``). The ECO top's 1.95% (r16, runs i and k)
-       counted the slices by their Liberty alone, the case this finding
-       describes.
+       its own run's 144.1 mW, 17.05% on VDD against 2.0% (r16, run n),
+       and 10.87% with the bump pads as feed areas (r17, run g). The ECO
+       top's 1.95% (r16, runs i and k) counted the slices by their
+       Liberty alone, the case this finding describes; with the ECO
+       slice's whole run in the build it reads 10.93% (r17, run h). The
+       solver gives a slice's current to its pins at their points nearest
+       the slice's centre, so ``make drop-top`` draws it where the slice's
+       own run draws it: 5.58% on VDD on the ECO top (r17, run i). Open as
+       ``sge_top:ir`` and ``sge_top_eco:ir``.
    * - S4
      - Back-to-back BSS beats
      - BSS job at ``LANES`` 8 with beats of eight values accepted in

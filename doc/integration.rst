@@ -208,10 +208,11 @@ bypasses both synchronizers.
 
 The top's supply pins ``VDD`` and ``VSS`` are its M9 straps. The engine
 expects them to be fed from bumps on a 50 um grid, ``VDD`` and ``VSS``
-alternating, each bump a 16 um pad over the M9 straps of its net. The
-static IR drop limit of 3% per rail is taken from those feed points, at the
-typical corner and with each SRAM taken as 3 mW. It is shared out between
-the levels, because their drops add.
+alternating, each bump a 16 um pad over the M9 straps of its net and in
+contact with them along its whole side. The static IR drop limit of 3% per
+rail is taken from those pads, at the typical corner and with each SRAM
+taken as 3 mW. It is shared out between the levels, because their drops
+add.
 
 =====  =====  ======
 level  share  drop
@@ -222,6 +223,26 @@ top    2.0%   14 mV
 
 Any drop between the chip's supply and the feed points is outside that
 limit and is the chip's own.
+
+The drop measured on the ECO databases is listed below (r17). The top's
+share is not met. The sign-off's figure is higher than the top's own
+analysis, because its solver gives each slice's current to the slice's
+pins at their points nearest its centre, where the top's own analysis
+(``make drop-top``) draws it where the slice's own run draws it.
+
+=========  =================================================  ========  ========
+level      analysis                                           VDD       VSS
+=========  =================================================  ========  ========
+slice      sign-off, its own workload                         0.94%     0.63%
+top        own analysis, each slice's current at its pins     5.58%     5.23%
+top        sign-off, each slice at its own run's power        10.93%    9.45%
+=========  =================================================  ========  ========
+
+At 1.2 W over 0.247 mm2 the M8 and M9 mesh between the bumps carries most
+of the top's drop. The top's own analysis reaches its 2.0% at the slice
+pins only with bumps on a 25 um grid and M8 and M9 straps about 4.4 um wide
+(r17, run k), and a chip that keeps the 50 um grid must allow for the
+figures above until the top's grid is redrawn.
 
 8 Test
 ======
@@ -327,8 +348,10 @@ key in ``signoff/pending``                     item
 ``sge_top:constrained``,                       the top; the clock report and the early run stand in
 ``sge_top:exceptions``
 ``sge_top:drc``                                markers inside the register files' own abstracts
-``sge_top:ir``                                 the top's drop with each slice at its own run's power,
-                                               17.05% on VDD against 2.0%, cause not yet found
+``sge_top:ir``, ``sge_top_eco:ir``,            the top's drop with the slices' current, 5.58% on VDD
+``sge_top_drop``                               against 2.0% in the top's own analysis, more at sign-off,
+                                               whose solver gives a slice's current to its pins at their
+                                               points nearest its centre (section 7)
 ``sge_top:record``, ``sge_top:levels``         no whole sign-off run of the top has finished
 ``sge_top_flow_slack``                         the flow's own timer reads the top 4.6 ps short of setup
                                                at the selection ports' stages, where sign-off passes
@@ -343,9 +366,6 @@ key in ``signoff/pending``                     item
 
 The slice and its ECO database are signed off. Every check of the top's
 ECO database but the timing audit, ``record`` and ``levels`` has been run
-and passes but the register-file DRC rule (r16): setup +1.4 ps at SS,
-hold +3.1 ps at FF. These margins are thin. Its drop check passed at 1.95%
-on VDD with the slices counted by their Liberty alone; with each slice at
-its own run's power the frozen top, on the same grid, reads 17.05% on VDD
-and 11.51% on VSS against the top's 2.0% (``sge_top:ir``, open), so the
-top's share of the drop is not met.
+and passes but the register-file DRC rule and the drop (r16, r17): setup
++1.4 ps at SS, hold +3.1 ps at FF. These margins are thin. The top's share
+of the drop is not met (section 7).

@@ -726,9 +726,10 @@ at the inner edge of the west bank column's halo, and single pairs stand at
 the east column's halo and the core's west edge. A rail then meets a strap
 at least every 2.88 um, and no rail ends more than a micron from one. The
 straps over the bank columns reach the banks' own M4 supply bars. The top
-has an M8 and M9 mesh fed from bumps on a regular grid, which the IR
-analysis takes as its sources, and M6 and M7 stacks down to the slices' M5
-pins and to the top's own rows.
+has an M8 and M9 mesh fed from bumps on a 50 um grid, and M6 and M7 stacks
+down to the slices' M5 pins and to the top's own rows. Each bump is a
+16 um pad, and the IR analysis feeds every M9 strap of the pad's net under
+it along the pad's whole side.
 
 The static IR drop limit of 3% per rail is shared out between the levels,
 because their drops add. It is taken at the typical corner (0.7 V), with each

@@ -47,6 +47,8 @@ r16     af9eb14  top    ECO, slack check       -5.5      -7.9         +1.6      
 r16     e5322e0  top    ECO, all but audit     +1.4      0            +3.2      none      0      46,862
 r16     fc5aacb  top    ECO, slack and drop    +1.4      0            +3.1      none      0      46,862
 r16     fc5aacb  both   ECO flat timing, SS    -8.32     -63.9        +23.8     none      none   none
+r17     106b99a  slice  ECO whole sign-off     +14.1     0            +10.9     none      0      79,867
+r17     63d9705  top    ECO, slack and drop    +1.4      0            +3.1      none      none   46,862
 ======  =======  =====  =====================  ========  ===========  ========  ========  =====  ======
 
 The records are:
@@ -67,6 +69,7 @@ The records are:
 - r14_port_clock_balance.rst: slice leaf clusters and its passing whole run, the top's west clock branch, slew on constant and long nets, port buffers, clock gate enables, the top's timing met at sign-off
 - r15_top_runs_and_eco.rst: the flat port reference, the top's sign-off runs and audit rate, the top's ECO attempts, a test for a mutant survivor
 - r16_top_eco_closure.rst: the top's ECO closed at the sign-off's slack; the top's drop with the slices' power open
+- r17_top_drop.rst: where the sign-off feeds a slice's current, the top's own drop analysis, bump pads as feed areas, what the grid could reach
 
 RTL freeze
 ==========
