@@ -39,6 +39,8 @@ j     flat timing at func SS with the top's           ECO top of r16 run i, ECO 
 k     run i on VDD with bumps on a finer grid         ECO top, feed points written by
                                                       ``scripts/bump_sources.py --pitch`` into a copy
                                                       of the configuration
+l     flat timing at func SS, and the top alone in    ECO top's netlist and extraction of run h, ECO
+      the flow's timer, on the same extraction        slice's of its run started after run f
 ====  ==============================================  ==================================================
 
 2 Where the sign-off's solver puts a slice's current
@@ -238,9 +240,16 @@ vias on the banks' supply bars without their M4, so it was not tried.
   DRC pass rests on the deck's draw of windows.
 - The ECO top's margins stay thin (setup +1.4 ps, hold +3.1 ps), and the
   memory strips stay placed up to 98.4%.
-- Flat timing misses setup at the top's own output ports. Run j timed the
-  top of r16 run i flat with the reference register that the top's own
-  sign-off picks (``u_link_pipe_4.u_slice_stage.g_entry[2].entry_q[55]``),
-  which the flat run picks there too: ``scan_out[7]`` misses by 6.8 ps
-  both ways, where the top's own sign-off passes it, so the choice of
-  reference is not the cause, and the cause is not yet found.
+- Flat timing misses setup at the top's own output ports, and the cause is
+  the choice of the ports' reference register. On run h's netlist and
+  extraction (run l), flat timing and the top alone in the flow's timer
+  both take ``u_link_pipe_0.u_port_stage.held_q[77]`` as the register
+  nearest the mean clock arrival, and both read ``res6_tdata[501]`` 8.32 ps
+  short; the sign-off's own session takes
+  ``u_link_pipe_1.u_slice_stage.g_entry[2].entry_q[18]``, on another branch
+  of the tree, and passes it. The launch from column 6 shares only the
+  clock root with the first (4.7 ps of common-path credit), so the ports'
+  margin moves by about 10 ps with the register that a timer finds nearest
+  the mean. Run j, on r16 run i's top, where both picked the same register,
+  read ``scan_out[7]`` 6.8 ps short in flat timing; that top was not timed
+  alone.
