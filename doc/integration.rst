@@ -178,6 +178,14 @@ every port in ``shift``                  all       ``clk``, ``apb_pclk``   4 ns
 The reverse signal of each interface (a ready, or ``tready`` on the result
 streams) has the same share as its data.
 
+The top meets these shares against the register that the sign-off finds
+nearest the mean clock arrival. A register on another branch of the tree,
+as close to the mean, gives a path less common-path credit: taken as the
+reference by the layout tool's timer, it leaves the result ports up to
+8.3 ps short at SS (r17, run l). A chip whose own registers share none of
+the top's tree should allow the result ports that much less than their
+share until the top is closed against such a reference.
+
 6 Resets
 ========
 
