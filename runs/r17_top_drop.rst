@@ -250,6 +250,10 @@ vias on the banks' supply bars without their M4, so it was not tried.
   of the tree, and passes it. The launch from column 6 shares only the
   clock root with the first (4.7 ps of common-path credit), so the ports'
   margin moves by about 10 ps with the register that a timer finds nearest
-  the mean. Run j, on r16 run i's top, where both picked the same register,
+  the mean. With SS and FF loaded in one session the flow's timer finds yet
+  another, and then 27 ports read under 3 ps, ``scan_out[7]`` 4.87 ps
+  short and ``res6_tdata[501]`` +2.76 ps. Closing the ports with about
+  10 ps of margin against any such register is left to the next closure
+  pass. Run j, on r16 run i's top, where both picked the same register,
   read ``scan_out[7]`` 6.8 ps short in flat timing; that top was not timed
   alone.
