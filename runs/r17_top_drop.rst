@@ -207,7 +207,10 @@ failed: the sign-off stopped each of its sessions at 60 minutes, since the
 ECO configuration set no patience, where the frozen slice's audit took 130
 minutes at SS in r15 (run a). ``record`` then missed the audit's three
 figures. The ECO configuration now takes the frozen slice's patience of 3
-(commit 1a12ec9), and its whole run was started again.
+(commit 1a12ec9), and its whole run again (run m, ``-j 4``, commit 1a12ec9)
+ended in SIGNOFF PASS: 30 checks passed, the audit's in 8,612 s, with the
+figures of run f and of r14 (power 144.82 mW, setup +14.1 ps, hold
++10.9 ps).
 
 7 The top's DRC rule
 ====================

@@ -48,6 +48,7 @@ r16     e5322e0  top    ECO, all but audit     +1.4      0            +3.2      
 r16     fc5aacb  top    ECO, slack and drop    +1.4      0            +3.1      none      0      46,862
 r16     fc5aacb  both   ECO flat timing, SS    -8.32     -63.9        +23.8     none      none   none
 r17     106b99a  slice  ECO whole sign-off     +14.1     0            +10.9     none      0      79,867
+r17     1a12ec9  slice  ECO whole sign-off     +14.1     0            +10.9     none      0      79,867
 r17     63d9705  top    ECO, slack and drop    +1.4      0            +3.1      none      none   46,862
 ======  =======  =====  =====================  ========  ===========  ========  ========  =====  ======
 
