@@ -106,7 +106,7 @@ module sge_slice_ctrl
       stride_1     <= rows[12:0];
       stride_2     <= {rows[11:0], 1'b0};
       stride_3     <= rows[12:0] + {rows[11:0], 1'b0};
-      blocks_total <= 10'((17'(rows) + (17'd127 << block_code)) >> (7 + block_code));
+      blocks_total <= 10'((17'(rows) + ((17'd128 << block_code) - 17'd1)) >> (7 + block_code));
       bss_lines    <= 8'((17'(rows) + 17'd15) >> 4);
     end
   end
