@@ -14,6 +14,7 @@ module sge_job_dist (
   input  logic [1:0]      job_block,
   input  logic [15:0]     job_rows,
   output logic [7:0]      job_busy,
+  output logic [7:0]      busy_next,
   output logic [7:0]      job_done,
 
   // slice stages
@@ -49,6 +50,7 @@ module sge_job_dist (
   logic             job_start;
   logic             job_drop;
   logic             job_full_d;
+  logic [7:0]       busy_d;
 
   // ==========================================================================
   // job register
@@ -91,6 +93,10 @@ module sge_job_dist (
   // handover and completion
   // ==========================================================================
 
+  // The link ports load their ready flops from the next busy state, so a
+  // link accepts nothing in a cycle in which its busy bit is low.
+  assign busy_d = (busy_q & ~done_q) | (slice_select & {8{job_start}});
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       start_q <= 8'h00;
@@ -100,7 +106,7 @@ module sge_job_dist (
     end else begin
       start_q <= slice_select & {8{job_start}};
       drop_q  <= slice_select & {8{job_drop}};
-      busy_q  <= (busy_q & ~done_q) | (slice_select & {8{job_start}});
+      busy_q  <= busy_d;
       done_q  <= slice_done;
     end
   end
@@ -120,6 +126,7 @@ module sge_job_dist (
 
   assign job_ready = job_ready_q;
   assign job_busy  = busy_q;
+  assign busy_next = busy_d;
   assign job_done  = done_q;
 
 endmodule

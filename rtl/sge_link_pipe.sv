@@ -32,6 +32,7 @@ module sge_link_pipe (
   logic [WIDTH-1:0] link_data;
   logic             link_valid;
   logic             link_credit;
+  logic             link_slow;
 
   // ==========================================================================
   // port stage, west strip
@@ -52,7 +53,8 @@ module sge_link_pipe (
     .in_ready    (in_ready),
     .link_data   (link_data),
     .link_valid  (link_valid),
-    .link_credit (link_credit)
+    .link_credit (link_credit),
+    .link_slow   (link_slow)
   );
 
   // ==========================================================================
@@ -68,6 +70,7 @@ module sge_link_pipe (
     .link_data   (link_data),
     .link_valid  (link_valid),
     .link_credit (link_credit),
+    .link_slow   (link_slow),
     .out_data    (out_data),
     .out_keep    (out_keep),
     .out_last    (out_last),

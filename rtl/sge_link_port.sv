@@ -18,7 +18,8 @@ module sge_link_port #(
   output logic             in_ready,
   output logic [WIDTH-1:0] link_data,
   output logic             link_valid,
-  input  logic             link_credit
+  input  logic             link_credit,
+  input  logic             link_slow
 );
 
   // one select per 64 data bits, so no select needs a buffer tree
@@ -33,6 +34,8 @@ module sge_link_port #(
   logic [WIDTH-1:0]         launch_q;
   logic                     credit_q;
   logic [CREDITS-1:0]       credits_q;
+  logic                     slow_q;
+  logic                     lag_q;
 
   logic [CREDITS-1:0]       credits_kept;
   logic [CREDITS-1:0]       credits_spent;
@@ -45,6 +48,8 @@ module sge_link_port #(
   logic                     blocked;
   logic                     stall;
   logic                     ready_d;
+  logic                     lag;
+  logic                     extend;
   logic [WIDTH-1:0]         beat;
   logic [WIDTH-1:0]         launch_d;
   logic                     held_clk;
@@ -67,9 +72,16 @@ module sge_link_port #(
   // Ready falls when the next accepted beat might find the held entry
   // full and no credit, and after every accepted beat while throttled.
   // Terms without in_valid come from flops, so in_valid meets two gates.
+  //
+  // A throttled beat is admitted every other cycle, the rate at which the
+  // slice grants BSS beats, so a backlog left by a stall would never drain.
+  // Each time the slice has held its ready low, the throttle keeps ready low
+  // for one more cycle, until the slice keeps up again.
   assign blocked = held_valid_q & ~has_credit;
   assign stall   = ready_q & (~has_credit | (held_valid_q & last_credit) | throttle);
-  assign ready_d = accept & ~blocked & ~(in_valid & stall);
+  assign lag     = lag_q | slow_q;
+  assign extend  = throttle & ~ready_q & lag;
+  assign ready_d = accept & ~blocked & ~(in_valid & stall) & ~extend;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -79,6 +91,8 @@ module sge_link_port #(
       launch_valid_q <= 1'b0;
       credit_q       <= 1'b0;
       credits_q      <= '1;
+      slow_q         <= 1'b0;
+      lag_q          <= 1'b0;
     end else begin
       ready_q        <= ready_d;
       held_valid_q   <= held_next;
@@ -86,6 +100,8 @@ module sge_link_port #(
       launch_valid_q <= push;
       credit_q       <= link_credit;
       credits_q      <= push ? credits_spent : credits_kept;
+      slow_q         <= link_slow;
+      lag_q          <= lag & ~extend;
     end
   end
 

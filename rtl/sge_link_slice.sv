@@ -12,6 +12,7 @@ module sge_link_slice #(
   input  logic [WIDTH-1:0] link_data,
   input  logic             link_valid,
   output logic             link_credit,
+  output logic             link_slow,
   output logic [127:0]     out_data,
   output logic [7:0]       out_keep,
   output logic             out_last,
@@ -29,6 +30,7 @@ module sge_link_slice #(
   logic [1:0]               write_pointer_q;
   logic [1:0]               read_pointer_q [SELECT_COPIES];
   logic                     credit_q;
+  logic                     slow_q;
 
   logic [2:0]               count;
   logic [1:0]               write_slot;
@@ -56,6 +58,7 @@ module sge_link_slice #(
       write_pointer_q <= 2'd0;
       read_pointer_q  <= '{default: 2'd0};
       credit_q        <= 1'b0;
+      slow_q          <= 1'b0;
     end else begin
       arrived_q       <= link_valid;
       occupied_q      <= (count_next != 3'd0);
@@ -65,6 +68,7 @@ module sge_link_slice #(
         read_pointer_q[copy] <= read_pointer_q[copy] + {1'b0, pop};
       end
       credit_q        <= pop;
+      slow_q          <= ~out_ready;
     end
   end
 
@@ -101,6 +105,7 @@ module sge_link_slice #(
   assign {out_last, out_keep, out_data} = head;
   assign out_valid   = occupied_q | arrived_q;
   assign link_credit = credit_q;
+  assign link_slow   = slow_q;
 
 `ifndef SYNTHESIS
   // The checks start once this stage has seen its reset. Registers power up

@@ -196,6 +196,7 @@ module sge_top (
   logic [7:0]          res_valid;
   logic                job_ready_core;
   logic [7:0]          job_busy_core;
+  logic [7:0]          job_busy_next;
   logic [7:0]          job_done_core;
   logic [7:0]          throttle;
 
@@ -405,6 +406,7 @@ module sge_top (
     .job_block    (job_block),
     .job_rows     (job_rows),
     .job_busy     (job_busy_core),
+    .busy_next    (job_busy_next),
     .job_done     (job_done_core),
     .slice_start  (dist_start),
     .slice_drop   (dist_drop),
@@ -557,6 +559,9 @@ module sge_top (
     assign slice_job_format[k] = job_format_q;
     assign slice_job_block[k]  = job_block_q;
     assign slice_job_rows[k]   = job_rows_q;
+    // The memory register slice loads its ready from stage_busy of the
+    // cycle before. stage_busy falls at least three cycles ahead of
+    // job_busy, so the memory stream takes no line once job_busy is low.
     assign stage_busy[k]       = busy_q;
 
     // The slice ends its job once the tlast beat has entered the result
@@ -606,7 +611,7 @@ module sge_top (
     .clk       (clk),
     .rst_n     (reset_slice_n_q[0]),
     .scan_en   (scan_en),
-    .accept    (job_busy_core[0]),
+    .accept    (job_busy_next[0]),
     .throttle  (throttle[0]),
     .in_data   (sel0_data),
     .in_keep   (sel0_keep),
@@ -690,7 +695,7 @@ module sge_top (
     .clk       (clk),
     .rst_n     (reset_slice_n_q[1]),
     .scan_en   (scan_en),
-    .accept    (job_busy_core[1]),
+    .accept    (job_busy_next[1]),
     .throttle  (throttle[1]),
     .in_data   (sel1_data),
     .in_keep   (sel1_keep),
@@ -774,7 +779,7 @@ module sge_top (
     .clk       (clk),
     .rst_n     (reset_slice_n_q[2]),
     .scan_en   (scan_en),
-    .accept    (job_busy_core[2]),
+    .accept    (job_busy_next[2]),
     .throttle  (throttle[2]),
     .in_data   (sel2_data),
     .in_keep   (sel2_keep),
@@ -858,7 +863,7 @@ module sge_top (
     .clk       (clk),
     .rst_n     (reset_slice_n_q[3]),
     .scan_en   (scan_en),
-    .accept    (job_busy_core[3]),
+    .accept    (job_busy_next[3]),
     .throttle  (throttle[3]),
     .in_data   (sel3_data),
     .in_keep   (sel3_keep),
@@ -942,7 +947,7 @@ module sge_top (
     .clk       (clk),
     .rst_n     (reset_slice_n_q[4]),
     .scan_en   (scan_en),
-    .accept    (job_busy_core[4]),
+    .accept    (job_busy_next[4]),
     .throttle  (throttle[4]),
     .in_data   (sel4_data),
     .in_keep   (sel4_keep),
@@ -1026,7 +1031,7 @@ module sge_top (
     .clk       (clk),
     .rst_n     (reset_slice_n_q[5]),
     .scan_en   (scan_en),
-    .accept    (job_busy_core[5]),
+    .accept    (job_busy_next[5]),
     .throttle  (throttle[5]),
     .in_data   (sel5_data),
     .in_keep   (sel5_keep),
@@ -1110,7 +1115,7 @@ module sge_top (
     .clk       (clk),
     .rst_n     (reset_slice_n_q[6]),
     .scan_en   (scan_en),
-    .accept    (job_busy_core[6]),
+    .accept    (job_busy_next[6]),
     .throttle  (throttle[6]),
     .in_data   (sel6_data),
     .in_keep   (sel6_keep),
@@ -1194,7 +1199,7 @@ module sge_top (
     .clk       (clk),
     .rst_n     (reset_slice_n_q[7]),
     .scan_en   (scan_en),
-    .accept    (job_busy_core[7]),
+    .accept    (job_busy_next[7]),
     .throttle  (throttle[7]),
     .in_data   (sel7_data),
     .in_keep   (sel7_keep),
