@@ -60,16 +60,16 @@
     "plusargs": [
       "+test=workload",
       "+test=line_rate,sparse_tail",
-      "+test=latency,word_edge,due_arrival",
+      "+test=latency,word_edge,due_arrival,bss_recovery",
       "+test=bss,lane_clash",
       "+test=header_stall,held_results",
       "+test=grant_rule,slow_lines",
-      "+test=window_edge,job_chain",
+      "+test=window_edge,job_chain,last_block,last_block_sweep",
       "+test=core_reset,reset_access",
       "+test=apb_reset",
       "+test=backpressure,spill",
       "+test=errors",
-      "+test=registers,register_writes"
+      "+test=registers,register_writes,job_handover"
     ],
     "timescale": "1ns/1ps"
   },

@@ -22,6 +22,7 @@ module sge_tb;
   localparam int     STAGE_DEPTH    = 2;    // lines a memory register stage holds ahead of its slice
   localparam int     LINK_DEPTH     = 5;    // beats a selection link pipeline holds ahead of its slice
   localparam int     APB_TIMEOUT    = 40;
+  localparam int     RECOVERY       = 32;   // cycles after the last delayed value before the bound holds again
   localparam real    APB_PERIOD_NS  = 10.0;
   localparam longint NEVER          = 64'h7fff_ffff_ffff_ffff;
 
@@ -300,6 +301,8 @@ module sge_tb;
   int     mem_period;
   logic [SLICES-1:0] check_latency;
   logic [SLICES-1:0] sel_hold;
+  logic [SLICES-1:0] latency_log;
+  bit                job_hold;
 
   // jobs by number
   job_t    job_param        [MAX_JOBS];
@@ -315,6 +318,10 @@ module sge_tb;
   int      job_first_values [MAX_JOBS];
   longint  job_first        [MAX_JOBS];
   longint  job_last         [MAX_JOBS];
+  bit      job_after_accept [MAX_JOBS];
+  longint  job_line_open    [MAX_JOBS];
+  longint  job_lines_done   [MAX_JOBS];
+  longint  job_ended        [MAX_JOBS];
   int      job_total;
   int      job_issue_q      [$];
 
@@ -346,6 +353,8 @@ module sge_tb;
   bit           res_held_last [SLICES];
   int           stall_left   [SLICES];
   int           res_low_run  [SLICES];
+  longint       logged_accept  [SLICES][$];
+  int           logged_latency [SLICES][$];
 
   // per-slice counts since the last clear or core reset
   int           values_sent   [SLICES];
@@ -529,6 +538,10 @@ module sge_tb;
     job_first_values[id] = 0;
     job_first[id]        = 0;
     job_last[id]         = 0;
+    job_after_accept[id] = 1'b0;
+    job_line_open[id]    = 0;
+    job_lines_done[id]   = 0;
+    job_ended[id]        = 0;
     flags_expected[slice] |= errors;
     job_issue_q.push_back(id);
 
@@ -576,6 +589,9 @@ module sge_tb;
   // ==========================================================================
 
   function automatic void flush_core();
+    for (int id = 0; id < job_total; id++)
+      if (job_accepted[id] && job_ended[id] == 0)
+        job_ended[id] = -1;
     job_issue_q = {};
     for (int s = 0; s < SLICES; s++) begin
       mem_line_q[s]     = {};
@@ -632,6 +648,14 @@ module sge_tb;
     return mask;
   endfunction
 
+  // The job that a slice's next job_done ends. Dropped jobs never start.
+  function automatic int oldest_job(input int slice);
+    for (int id = 0; id < job_total; id++)
+      if (job_slice_of[id] == slice && job_accepted[id] && job_ended[id] == 0 && !job_dropped(job_param[id]))
+        return id;
+    return -1;
+  endfunction
+
   always @(posedge clk) begin
     int     id;
     int     count;
@@ -664,7 +688,7 @@ module sge_tb;
       job_accepted[id] = 1'b1;
       last_progress    = cycle;
     end
-    if (!(job_valid && !job_ready) && job_issue_q.size() > 0) begin
+    if (!(job_valid && !job_ready) && job_issue_q.size() > 0 && !job_hold) begin
       id = job_issue_q[0];
       job_valid  <= 1'b1;
       job_slice  <= job_slice_of[id][2:0];
@@ -676,6 +700,10 @@ module sge_tb;
     end
 
     for (int s = 0; s < SLICES; s++) begin
+
+      // a slice with no job accepts nothing
+      if (!in_reset && job_busy[s] === 1'b0 && (sel_ready[s] !== 1'b0 || mem_tready[s] !== 1'b0))
+        fail($sformatf("slice %0d: sel_ready %b and mem_tready %b while job_busy is 0", s, sel_ready[s], mem_tready[s]));
 
       // memory stream
       if (mem_tvalid[s] && mem_tready[s] && !in_reset) begin
@@ -692,8 +720,11 @@ module sge_tb;
         end
         if (s == trace_slice)
           $display("trace cycle %0d: line %0d of job %0d, tlast %0d", cycle, job_lines_in[id] - 1, id, mem_tlast[s]);
-        if (job_lines_in[id] == job_lines[id] && job_wait_lines[id])
-          job_open[id] = cycle + RESIDENT_WAIT;
+        if (job_lines_in[id] == job_lines[id]) begin
+          job_lines_done[id] = cycle;
+          if (job_wait_lines[id])
+            job_open[id] = cycle + RESIDENT_WAIT;
+        end
         last_progress = cycle;
       end
       if (mem_tvalid[s] && !mem_tready[s]) begin
@@ -707,8 +738,9 @@ module sge_tb;
         mem_stall_run[s] = 0;
       end
       if (!(mem_tvalid[s] && !mem_tready[s])) begin
-        if (mem_line_q[s].size() > 0 && $urandom_range(99) >= mem_gap_percent &&
-            (mem_period == 0 || cycle % mem_period == 0)) begin
+        if (mem_line_q[s].size() > 0 && job_line_open[mem_job_q[s][0]] <= cycle &&
+            (job_accepted[mem_job_q[s][0]] || !job_after_accept[mem_job_q[s][0]]) &&
+            $urandom_range(99) >= mem_gap_percent && (mem_period == 0 || cycle % mem_period == 0)) begin
           mem_tvalid[s] <= 1'b1;
           mem_tdata[s]  <= mem_line_q[s][0];
           mem_tlast[s]  <= mem_last_q[s][0];
@@ -746,6 +778,7 @@ module sge_tb;
         sel_pushback[s]++;
       if (!(sel_valid[s] && !sel_ready[s])) begin
         if (sel_data_q[s].size() > 0 && !sel_hold[s] && job_open[sel_job_q[s][0]] <= cycle &&
+            (job_accepted[sel_job_q[s][0]] || !job_after_accept[sel_job_q[s][0]]) &&
             sel_idle[s] >= sel_delay_q[s][0] && $urandom_range(99) >= sel_gap_percent) begin
           sel_valid[s] <= 1'b1;
           sel_data[s]  <= sel_data_q[s][0];
@@ -778,6 +811,10 @@ module sge_tb;
             end
             latency = int'(cycle - accept_q[s][k]);
             latency_samples++;
+            if (latency_log[s]) begin
+              logged_accept[s].push_back(accept_q[s][k]);
+              logged_latency[s].push_back(latency);
+            end
             if (latency > max_latency[s])
               max_latency[s] = latency;
             if (check_latency[s] && latency > LATENCY_LIMIT)
@@ -861,6 +898,13 @@ module sge_tb;
           fail($sformatf("slice %0d: job_done without job_busy", s));
         if (done_count[s] > tlast_count[s] + 1)
           fail($sformatf("slice %0d: job_done of a job whose tlast beat is not yet sent", s));
+        id = oldest_job(s);
+        if (id >= 0) begin
+          job_ended[id] = cycle;
+          if (job_lines_in[id] != job_lines[id])
+            fail($sformatf("slice %0d: job_done of job %0d after %0d of its %0d lines", s, id,
+                           job_lines_in[id], job_lines[id]));
+        end
       end
     end
 
@@ -2128,6 +2172,307 @@ module sge_tb;
     $display("CHECK register_writes: ID, STATUS, VALUES and JOBS written with ones, CLEAR with bit 0 at 0, nothing changed");
   endtask
 
+  // Positions accepted before cause_end were delayed by a line not yet held,
+  // by res_tready low or by a bank conflict, and those behind them may wait
+  // with them. The bound holds again for every position accepted RECOVERY
+  // cycles or more after the last delayed one reached its result beat.
+  function automatic void check_recovery(input int slice, input longint cause_end, input string what);
+    longint settled;
+    longint from;
+    longint result;
+    longint worst_accept;
+    int     delayed;
+    int     count;
+    int     late;
+    int     worst;
+
+    settled = 0;
+    delayed = 0;
+    for (int k = 0; k < logged_accept[slice].size(); k++) begin
+      result = logged_accept[slice][k] + logged_latency[slice][k];
+      if (logged_accept[slice][k] < cause_end) begin
+        delayed++;
+        if (result > settled)
+          settled = result;
+      end
+    end
+
+    from         = settled + RECOVERY;
+    count        = 0;
+    late         = 0;
+    worst        = 0;
+    worst_accept = 0;
+    for (int k = 0; k < logged_accept[slice].size(); k++)
+      if (logged_accept[slice][k] >= from) begin
+        count++;
+        if (logged_latency[slice][k] > LATENCY_LIMIT)
+          late++;
+        if (logged_latency[slice][k] > worst) begin
+          worst        = logged_latency[slice][k];
+          worst_accept = logged_accept[slice][k];
+        end
+      end
+
+    $display("slice %0d, %s: %0d delayed values, the last at its result beat in cycle %0d, %0d values accepted from cycle %0d, worst latency %0d cycles",
+             slice, what, delayed, settled, count, from, worst);
+    if (delayed == 0)
+      fail($sformatf("slice %0d, %s: no value was delayed", slice, what));
+    if (count < 64)
+      fail($sformatf("slice %0d, %s: only %0d values accepted after the recovery window", slice, what, count));
+    if (late > 0)
+      fail($sformatf("slice %0d, %s: %0d of %0d values accepted from cycle %0d took more than %0d cycles, the worst %0d cycles (accepted in cycle %0d)",
+                     slice, what, late, count, from, LATENCY_LIMIT, worst, worst_accept));
+  endfunction
+
+  // BSS, N 2000, every row in aligned beats of eight, which the model finds
+  // free of bank conflicts and byte pair clashes
+  function automatic int recovery_bss(input int slice, input bit wait_lines);
+    job_t        job;
+    position_t   present[$];
+    int unsigned sizes[$];
+
+    job = make_job(FORMAT_BSS, 0, 2000);
+    stage_bss(job);
+    for (int row = 0; row < job.rows; row++)
+      stage_positions.push_back(16'(row));
+    present = stage_positions;
+    for (int beat = 0; beat < job.rows / 8; beat++)
+      sizes.push_back(8);
+    if (bss_conflict(job, present, sizes))
+      fail("the recovery beats have a bank conflict in the model");
+    stage_pack(0);
+    return submit(slice, job, wait_lines);
+  endfunction
+
+  // Slice 1 gets its lines 100 cycles after its job starts, while beats are
+  // offered at full rate from the cycle after acceptance. Slice 2 has its
+  // lines first and a 40-cycle stall of res_tready at its first beat. Slice 3
+  // is a FOR job whose first beat reads one bank at eight lines.
+  task automatic test_bss_recovery();
+    job_t        job;
+    position_t   beat[$];
+    position_t   present[$];
+    int unsigned widths[$];
+    int          late_job;
+    int          stalled_job;
+    longint      stall_end;
+    bit          started;
+
+    set_traffic(0, 0, 100, 0, 0);
+    latency_log = 8'b0000_1110;
+    for (int s = 1; s < 4; s++) begin
+      logged_accept[s]  = {};
+      logged_latency[s] = {};
+    end
+
+    // lines late
+    late_job = recovery_bss(1, 1'b0);
+    job_after_accept[late_job] = 1'b1;
+    job_line_open[late_job]    = NEVER;
+
+    // lines first, result stream stalled
+    stalled_job = recovery_bss(2, 1'b1);
+
+    // FOR control
+    job    = make_job(FORMAT_FOR, 3, 4096);
+    widths = {12};
+    stage_for(job, widths);
+    for (int k = 0; k < 8; k++)
+      beat.push_back(16'(43 * k));
+    if (!for_conflict(job, stage_lines, beat))
+      fail("the first FOR beat has no bank conflict in the model");
+    stage_beat(beat, 0);
+    for (int row = 304; row < 304 + 8 * 200; row++)
+      stage_positions.push_back(16'(row));
+    present = stage_positions;
+    if (for_conflict(job, stage_lines, present))
+      fail("the later FOR beats have a bank conflict in the model");
+    stage_pack(0);
+    void'(submit(3, job, 1'b1));
+
+    // line release and stall
+    started   = 1'b0;
+    stall_end = 0;
+    for (int k = 0; k < 4000 && !(started && stall_end > 0); k++) begin
+      @(negedge clk);
+      if (!started && job_accepted[late_job] && job_busy[1] === 1'b1) begin
+        job_line_open[late_job] = cycle + 100;
+        started = 1'b1;
+      end
+      if (stall_end == 0 && job_accepted[stalled_job] && sel_valid[2] === 1'b1) begin
+        stall_left[2] = 41;
+        stall_end     = cycle + 41;
+      end
+    end
+    if (!started || stall_end == 0)
+      fail("the recovery jobs did not start");
+
+    drain(20000);
+    check_recovery(1, job_lines_done[late_job] + RESIDENT_WAIT, "BSS, lines from 100 cycles after the start");
+    check_recovery(2, stall_end, "BSS, lines first, res_tready low for 40 cycles");
+    check_recovery(3, logged_accept[3].size() > 0 ? logged_accept[3][0] + 1 : 0,
+                   "FOR, lines first, first beat on one bank at eight lines");
+    $display("CHECK bss_recovery: latency within %0d cycles from %0d cycles after delayed values, BSS after late lines and a stall, FOR after a conflict",
+             LATENCY_LIMIT, RECOVERY);
+  endtask
+
+  function automatic string cycle_text(input longint at);
+    return at > 0 ? $sformatf("cycle %0d", at) : "none";
+  endfunction
+
+  // A job has ended after all of its lines, with every value.
+  function automatic void check_job_end(input int id);
+    if (job_lines_in[id] != job_lines[id])
+      fail($sformatf("job %0d took %0d of its %0d lines", id, job_lines_in[id], job_lines[id]));
+    if (job_seen[id] != job_values[id])
+      fail($sformatf("job %0d gave %0d of its %0d values", id, job_seen[id], job_values[id]));
+    if (job_ended[id] <= 0)
+      fail($sformatf("job %0d on slice %0d never ended", id, job_slice_of[id]));
+    else if (job_ended[id] <= job_lines_done[id])
+      fail($sformatf("job %0d: job_done in cycle %0d, its last line in cycle %0d", id, job_ended[id], job_lines_done[id]));
+  endfunction
+
+  // Chunks whose last block holds fewer than BLOCK / 128 rows. The second
+  // job on slice 1 follows the first with its lines back to back, so lines
+  // of a dropped last block would go to it.
+  task automatic test_last_block();
+    job_t        job;
+    position_t   beat[$];
+    int unsigned widths[$];
+    int          id[3];
+
+    set_traffic(0, 0, 100, 0, 0);
+
+    // BLOCK 1024, 1025 rows, two blocks of 33 lines
+    job    = make_job(FORMAT_FOR, 3, 1025);
+    widths = {16};
+    stage_for(job, widths);
+    beat = {0, 1024};
+    stage_beat(beat, 0);
+    id[0] = submit(0, job, 1'b0);
+
+    // a chunk of the same shape, then a job of BLOCK 128
+    stage_for(job, widths);
+    beat = {0, 5};
+    stage_beat(beat, 0);
+    id[1] = submit(1, job, 1'b0);
+    job    = make_job(FORMAT_FOR, 0, 500);
+    widths = {12};
+    stage_for(job, widths);
+    stage_random_positions(0, job.rows, 10);
+    stage_pack(0);
+    id[2] = submit(1, job, 1'b0);
+
+    if (job_lines[id[0]] != 66)
+      fail($sformatf("the model gives %0d lines for 1025 rows of width 16, 66 expected", job_lines[id[0]]));
+    drain(3000);
+    foreach (id[k]) begin
+      check_job_end(id[k]);
+      $display("job %0d on slice %0d: %0d of %0d lines, %0d of %0d values, last line %s, job_done %s",
+               id[k], job_slice_of[id[k]], job_lines_in[id[k]], job_lines[id[k]], job_seen[id[k]], job_values[id[k]],
+               cycle_text(job_lines_done[id[k]]), cycle_text(job_ended[id[k]]));
+    end
+    $display("CHECK last_block: 1025 rows at BLOCK 1024 alone and followed by another job, every line and value, job_done after the last line");
+  endtask
+
+  // Every remainder of rows by BLOCK from 1 to BLOCK / 128 - 1, and a chunk
+  // of 3 rows at BLOCK 512, each with positions in its last block. Each job
+  // is followed on its slice by a job of BLOCK 128 whose lines come straight
+  // after. The followers are issued last, so that a slice which never ends
+  // its job holds back no job of the sweep itself.
+  task automatic test_last_block_sweep();
+    int          codes  [12] = '{1, 2, 2, 2, 2, 3, 3, 3, 3, 3, 3, 3};
+    int          rows   [12] = '{769, 513, 1026, 3, 1539, 1025, 2050, 1027, 3076, 1029, 2054, 1031};
+    int          widths [12] = '{3, 7, 1, 12, 5, 2, 9, 4, 3, 6, 1, 11};
+    job_t        job;
+    int unsigned width[$];
+    int          last_start;
+    int          id[12];
+    int          follower[12];
+
+    set_traffic(0, 0, 100, 0, 0);
+    foreach (codes[k]) begin
+      job        = make_job(FORMAT_FOR, codes[k], rows[k]);
+      width      = {widths[k]};
+      last_start = (rows[k] - 1) / block_rows(job) * block_rows(job);
+      stage_for(job, width);
+      stage_random_positions(0, last_start, 10);
+      for (int row = last_start; row < rows[k]; row++)
+        stage_positions.push_back(16'(row));
+      stage_pack(0);
+      id[k] = submit(k % SLICES, job, 1'b0);
+    end
+    foreach (codes[k])
+      follower[k] = random_for(k % SLICES, 0, 300, 5, 20, 0, 1'b0);
+    drain(5000);
+
+    foreach (id[k]) begin
+      $display("BLOCK %0d, rows %0d, remainder %0d: %0d of %0d lines, %0d of %0d values, job_done %s",
+               block_rows(job_param[id[k]]), rows[k], rows[k] % block_rows(job_param[id[k]]),
+               job_lines_in[id[k]], job_lines[id[k]], job_seen[id[k]], job_values[id[k]], cycle_text(job_ended[id[k]]));
+      check_job_end(id[k]);
+      check_job_end(follower[k]);
+    end
+    $display("CHECK last_block_sweep: BLOCK 256 remainder 1, BLOCK 512 remainders 1 to 3 and 3 rows, BLOCK 1024 remainders 1 to 7, each followed by a job");
+  endtask
+
+  // BSS job A runs on slice 0. Job B for slice 0 is accepted in the cycle of
+  // A's job_done, and its first beat and line are offered from the next
+  // cycle, in which job_busy[0] is 0. Neither may be taken before B starts.
+  task automatic test_job_handover();
+    int     first;
+    int     second;
+    longint done_at;
+    int     idle;
+
+    set_traffic(0, 0, 100, 0, 0);
+    first = random_bss(0, 300, 30, 0, 1'b0);
+    for (int k = 0; k < 100 && !job_accepted[first]; k++)
+      clocks(1);
+    job_hold = 1'b1;
+    second = random_for(0, 0, 1000, 7, 20, 0, 1'b0);
+    job_after_accept[second] = 1'b1;
+
+    // job B alongside A's job_done
+    done_at = 0;
+    for (int k = 0; k < 5000; k++) begin
+      @(negedge clk);
+      if (job_done[0] === 1'b1) begin
+        done_at = cycle;
+        break;
+      end
+    end
+    if (done_at == 0 || job_busy[0] !== 1'b1 || job_ready !== 1'b1) begin
+      fail($sformatf("job A: job_done %b, job_busy %b, job_ready %b", job_done[0], job_busy[0], job_ready));
+    end else begin
+      job_valid  = 1'b1;
+      job_slice  = 3'd0;
+      job_format = job_param[second].format;
+      job_block  = job_param[second].block;
+      job_rows   = job_param[second].rows;
+      job_hold   = 1'b0;
+    end
+
+    // nothing taken while slice 0 has no job
+    @(negedge clk);
+    if (job_busy[0] !== 1'b0 || sel_valid[0] !== 1'b1 || mem_tvalid[0] !== 1'b1)
+      fail($sformatf("cycle after job_done: job_busy %b, sel_valid %b, mem_tvalid %b", job_busy[0], sel_valid[0], mem_tvalid[0]));
+    idle = 0;
+    while (job_busy[0] === 1'b0 && idle < 20) begin
+      if (sel_valid[0] && sel_ready[0])
+        fail($sformatf("slice 0 took a beat of job B in cycle %0d, with job_busy 0", cycle + 1));
+      if (mem_tvalid[0] && mem_tready[0])
+        fail($sformatf("slice 0 took a line of job B in cycle %0d, with job_busy 0", cycle + 1));
+      idle++;
+      @(negedge clk);
+    end
+    $display("job B accepted with job_done of job A in cycle %0d, slice 0 without a job for %0d cycles", done_at + 1, idle);
+    drain(5000);
+    check_job_end(first);
+    check_job_end(second);
+    $display("CHECK job_handover: job accepted in the cycle of job_done, its first beat and line held while job_busy is 0, both jobs complete");
+  endtask
+
   task automatic run_test(input string name);
     case (name)
       "workload":       test_workload();
@@ -2152,6 +2497,10 @@ module sge_tb;
       "reset_access":   test_reset_access();
       "held_results":   test_held_results();
       "register_writes":test_register_writes();
+      "bss_recovery":   test_bss_recovery();
+      "last_block":     test_last_block();
+      "last_block_sweep": test_last_block_sweep();
+      "job_handover":   test_job_handover();
       default:          fail($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -2172,6 +2521,8 @@ module sge_tb;
     apb_checks      = 1'b0;
     check_latency   = '0;
     sel_hold        = '0;
+    latency_log     = '0;
+    job_hold        = 1'b0;
     mem_period      = 0;
     job_total       = 0;
     latency_samples = 0;
@@ -2180,17 +2531,21 @@ module sge_tb;
     beats_early     = 0;
     set_traffic(0, 0, 100, 0, 0);
     for (int id = 0; id < MAX_JOBS; id++) begin
-      job_param[id]    = '0;
-      job_slice_of[id] = -1;
-      job_lines[id]    = 0;
-      job_lines_in[id] = 0;
-      job_beats_in[id] = 0;
-      job_accepted[id] = 1'b0;
-      job_open[id]     = NEVER;
-      job_values[id]   = 0;
-      job_seen[id]     = 0;
-      job_first[id]    = 0;
-      job_last[id]     = 0;
+      job_param[id]        = '0;
+      job_slice_of[id]     = -1;
+      job_lines[id]        = 0;
+      job_lines_in[id]     = 0;
+      job_beats_in[id]     = 0;
+      job_accepted[id]     = 1'b0;
+      job_open[id]         = NEVER;
+      job_values[id]       = 0;
+      job_seen[id]         = 0;
+      job_first[id]        = 0;
+      job_last[id]         = 0;
+      job_after_accept[id] = 1'b0;
+      job_line_open[id]    = 0;
+      job_lines_done[id]   = 0;
+      job_ended[id]        = 0;
     end
     flush_core();
     for (int s = 0; s < SLICES; s++) begin
@@ -2256,6 +2611,8 @@ module sge_tb;
           start = k + 1;
           check_latency = '0;
           sel_hold      = '0;
+          latency_log   = '0;
+          job_hold      = 1'b0;
           mem_period    = 0;
           run_test(name);
           drain(20000);
