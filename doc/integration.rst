@@ -128,7 +128,8 @@ length to one tap for each column (Tamarack-SGE specification, section
 item                             condition
 ===============================  ===========================================================
 ``clk``                          1.4 GHz (0.714 ns) in ``func``, 100 MHz in ``shift``
-``apb_pclk``                     100 MHz, asynchronous to ``clk``, no phase relation needed
+``apb_pclk``                     100 MHz, asynchronous to ``clk`` in ``func``
+``clk`` and ``apb_pclk``         from one tester clock, in phase, while ``scan_en`` is 1
 clock uncertainty                20 ps for setup and 8 ps for hold, for jitter and for any
                                  mismatch against the latency below
 ===============================  ===========================================================
@@ -206,10 +207,10 @@ clocks running. While the core is in reset, every ready and valid output of
 the core streams and links, ``job_ready``, ``job_busy`` and ``job_done``
 are 0, and they fall within two ``clk`` cycles of ``rst_n`` falling. After
 ``rst_n`` rises, the core ports accept transfers again within 16 ``clk``
-cycles, at the 5th edge at the earliest. An APB access to a core-side
-register during a core reset ends at once with ``apb_pslverr``. While the
-APB domain is in reset, ``apb_pready`` is 0. In test, ``test_mode`` at 1
-bypasses both synchronizers.
+cycles, the first at the 6th ``clk`` edge after the rise at the earliest.
+An APB access to a core-side register during a core reset ends at once
+with ``apb_pslverr``. While the APB domain is in reset, ``apb_pready`` is
+0. In test, ``test_mode`` at 1 bypasses both synchronizers.
 
 7 Power
 =======
@@ -262,7 +263,8 @@ twelve chains of at most 1,200 flops (1,146 to 1,149 in r07). Top chain
 ``j div 2``, between two halves of its share of the top's own flops, so all
 96 slice chains are stitched. The APB-domain flops head chain 0 behind a
 lockup latch (``DLLx1_ASAP7_75t_L``), so ``scan_in[0]`` is timed against
-``apb_pclk``.
+``apb_pclk``. From the latch the chain passes on to core flops, and that hop
+is timed with ``clk`` and ``apb_pclk`` in phase (section 4).
 
 The kit's scan flops have an inverted output only, so a chain may invert its
 data. The scan shift check (``make scan-shift-top``) reports each chain's
@@ -319,16 +321,18 @@ change.
 The points below are those that most often matter to the logic around the
 engine. Each is defined in the Tamarack-SGE interface, in the section given.
 
-* A job must be started before its lines and positions are sent, because the
-  memory stream and the selection link of a slice accept nothing while it
-  has no job. The job register holds one job, and a job for a busy slice
-  holds back every job behind it (section 2.5).
+* A job's lines and positions may be offered from the cycle after the job
+  was accepted on the job interface. The memory stream and the selection
+  link of a slice accept nothing until the job has passed to the slice, so
+  the job must not be held back until they are taken. The job register
+  holds one job, and a job for a busy slice holds back every job behind it
+  (section 2.5).
 * The memory stream must carry exactly the job's lines. ``mem<i>_tlast`` is
   checked and not used (section 4.2).
 * Positions must ascend within a job. A position out of order or out of
   range gives no value and sets an error flag (section 4.1).
 * During a BSS job, ``sel<i>_ready`` is 0 in the cycle after each accepted
-  beat (section 2.3).
+  beat, and a cycle longer while the slice works off a queue (section 2.3).
 * The memory stream and the selection link must be fed independently of
   each other and of the result stream. A slice holds ``mem<i>_tready`` low
   once its 128 lines or 16 headers are still needed, and only further
@@ -340,8 +344,8 @@ engine. Each is defined in the Tamarack-SGE interface, in the section given.
   selection link, and loses nothing (sections 4.4 and 4.5).
 * A job ends, and ``job_done`` pulses, once its last line has been taken and
   its ``tlast`` beat has left ``res<i>`` (section 2.5).
-* A core-side register access ends within 12 ``apb_pclk`` cycles
-  (section 5).
+* A core-side register access takes at most 12 ``apb_pclk`` cycles, its
+  setup cycle and the cycle with ``apb_pready`` included (section 5).
 
 11 Open items
 =============

@@ -41,18 +41,18 @@ parameter      value    meaning
 
 The clock, reset and test ports of the top are listed below.
 
-================  ====  =====  ====================================================
+================  ====  =====  ==============================================================
 port              dir   width  description
-================  ====  =====  ====================================================
+================  ====  =====  ==============================================================
 ``clk``           in    1      core clock, 1.4 GHz
 ``rst_n``         in    1      core reset, active low, asserted asynchronously
-``apb_pclk``      in    1      APB clock, 100 MHz, asynchronous to ``clk``
+``apb_pclk``      in    1      APB clock, 100 MHz, asynchronous to ``clk`` in functional use
 ``apb_presetn``   in    1      APB reset, active low, asserted asynchronously
 ``scan_en``       in    1      scan shift enable
 ``test_mode``     in    1      test mode: resets bypass their synchronizers
 ``scan_in``       in    16     scan chain inputs
 ``scan_out``      out   16     scan chain outputs
-================  ====  =====  ====================================================
+================  ====  =====  ==============================================================
 
 In functional use ``scan_en`` and ``test_mode`` are held at 0.
 
@@ -93,8 +93,10 @@ ignored. A beat may have any ``keep`` pattern, including none, so a job with
 no selected row is sent as one beat with ``keep`` zero and ``last`` set.
 
 During a BSS job, ``sel<i>_ready`` is 0 in the cycle after each accepted
-beat. A BSS beat of eight values needs two grant cycles, so beats at full
-rate would queue up and miss the latency bound one cycle more with each beat.
+beat, and for one more cycle after a beat while the slice has held back
+beats in the last few cycles. A BSS beat of eight values needs two grant
+cycles, so beats at full rate would queue up and miss the latency bound one
+cycle more with each beat, and a queue left by a delay must drain.
 
 2.4 Result streams
 ------------------
@@ -144,18 +146,27 @@ that register is empty and the core is out of reset, and it is a registered
 output, so it does not depend on the request. A job waits in the register
 until the slice named by ``job_slice`` has no job, and is then passed to it.
 A job for a busy slice therefore waits, and holds back every request behind
-it. A job whose ``job_rows`` is 0, or a BSS job whose ``job_rows`` is above
-2048, is accepted and dropped: the slice does not start, sets ``ERRORS.JOB``
-and gives no ``job_done``.
+it. ``job_ready`` rises again within 3 cycles of the later of the job's
+acceptance and the fall of its slice's ``job_busy`` bit.
+
+A job's lines and positions may be offered from the cycle after the job was
+accepted on the job interface. The memory stream and the selection link of
+a slice accept nothing while it has no job. While it has one, the top's
+register stages can take up to two lines and five selection beats ahead of
+the slice. Once the slice has taken the last line or selection beat of its
+job, these can already belong to the next job. They are held in order and
+go to that job when it starts.
 
 A slice's job ends when it has taken the job's last line from the memory
-stream and sent the result beat with ``tlast``. ``job_busy[<i>]`` falls in
-the cycle after ``job_done[<i>]`` pulses. The memory stream and the
-selection link of a slice accept nothing while it has no job. While it has
-one, the top's register stages can take up to two lines and five selection
-beats ahead of the slice. Once the slice has taken the last line or
-selection beat of its job, these can already belong to the next job. They
-are held in order and go to that job when it starts.
+stream and sent the result beat with ``tlast``. ``job_done[<i>]`` pulses
+within 8 cycles of the later of two transfers at the top's ports: the job's
+last line on ``mem<i>`` and its ``tlast`` beat on ``res<i>``.
+``job_busy[<i>]`` falls in the cycle after ``job_done[<i>]`` pulses.
+
+A job whose ``job_rows`` is 0, or a BSS job whose ``job_rows`` is above
+2048, is accepted and dropped in the cycle after its acceptance, whether or
+not its slice is busy. That slice does not start, its ``ERRORS.JOB`` is
+set and no ``job_done`` follows.
 
 2.6 APB
 -------
@@ -251,9 +262,10 @@ slice holds (section 2.5).
 ----------------------------
 
 With lines arriving every cycle and 10% of a 12-bit FOR column selected,
-``mem_tready`` stays high in the steady state. With the job's lines held
-and positions offered every cycle, each slice gives at least 0.6 values per
-cycle per lane on random selections.
+``mem_tready`` stays high from the job's 5th line to its last. With the
+job's lines held and positions offered every cycle, each slice gives at
+least 0.6 values per cycle per lane on random selections of 10% of the rows
+of a 12-bit FOR column (``BLOCK`` 1024), each row chosen independently.
 
 4.4 Latency
 -----------
@@ -270,9 +282,14 @@ one bank at two different lines. Each value of a FOR column is one gather,
 reading the word that holds its first bit and, when the field crosses into
 the next word, that word too. Each BSS value is two gathers of two bytes
 each (bytes 0 and 1, then bytes 2 and 3). When the two bytes of any such pair
-among the present positions of one selection beat lie in one bank at
-different lines, every value of that beat is instead four gathers of one
+among the positions of one selection beat that give a value lie in one bank
+at different lines, every value of that beat is instead four gathers of one
 byte, and each of these values counts as meeting a bank conflict.
+
+A position accepted while earlier positions of its job are delayed by a bank
+conflict, by a line not yet held or by ``res<i>_tready`` low may be delayed
+with them. The bound holds again for every position accepted 32 cycles or
+more after the last of those earlier positions has reached its result beat.
 
 4.5 Back-pressure
 -----------------
@@ -307,9 +324,14 @@ ERRORS bit cleared in the cycle of its event           the bit stays set
 
 The register map is listed below. APB-side registers answer with no wait
 state. A core-side register is reached through a handshake crossing, so its
-access ends some cycles later (at most 12 ``apb_pclk`` cycles). An address
-that is not listed ends with ``pslverr`` 1 and ``prdata`` 0, and has no
+access takes at most 12 ``apb_pclk`` cycles, counted from the setup cycle to
+the cycle with ``apb_pready``, both included. An address that is not listed
+ends with no wait state, with ``pslverr`` 1 and ``prdata`` 0, and has no
 effect. A write to a read-only register is ignored without error.
+
+The APB domain leaves reset within 5 ``apb_pclk`` cycles after
+``apb_presetn`` rises. An access begun before then waits with
+``apb_pready`` 0 and ends as any other.
 
 ==========================  ===========  =====  ======  ====================================================
 offset                      name         side   access  description
@@ -339,6 +361,8 @@ bit    name       event
 3      TLAST      ``mem_tlast`` missing on the last line or set on another
 4      JOB        a job with ``job_rows`` 0, or BSS with ``job_rows`` above 2048
 =====  =========  ================================================================
+
+Bits of STATUS and ERRORS that are not listed read 0 and ignore writes.
 
 6 Resets
 ========

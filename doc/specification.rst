@@ -226,12 +226,12 @@ Once every position has been passed the table has no limit. Ingest holds
 blocks (one line each at ``BLOCK`` 128 and width 3) can bring a header with
 every line.
 
-When a header line is accepted, the next line's position in the block layout
-is only known a cycle later. Ingest therefore takes the next line at once
-only when the block is not the job's last and the table has room for
-another header, and otherwise leaves ``mem_tready`` low for one cycle. At
-the last block of every job this costs one cycle, and the line-rate run
-(``+test=line_rate``) currently fails on it.
+When a header line is accepted, its width field, still on the memory
+stream, shows in time for the next ready whether the block takes a second
+line. Ingest therefore takes the next line at once, unless that line is a
+header with no table entry free or lies past the job's end. The job's last
+block costs no cycle, at the slice or at the top's ports, and the line-rate
+run (``+test=line_rate``) passes.
 
 The mapper passes the leading positions of a beat whose headers are present
 and holds only the rest. A beat whose positions span more than 16 blocks, or
@@ -382,8 +382,11 @@ handover (section 3.3), and is one hop of the core-side register access.
 A core-side register command leaves the crossing in the west strip and moves
 east one slice stage a cycle. The stage that it addresses decodes it, and
 the answer moves back west one stage a cycle to the crossing. Only one
-access is in flight, so answers never meet. A core-side APB access takes 6
-to 7 ``apb_pclk`` cycles, within the 12 that the interface allows.
+access is in flight, so answers never meet. A core-side APB access takes 7
+to 8 ``apb_pclk`` cycles from its setup cycle to the cycle with
+``apb_pready``, both included. One whose setup cycle falls while the APB
+domain leaves reset waits up to 4 cycles more, within the 12 that the
+interface allows.
 
 VALUES adds the registered ``stat_values`` every cycle and JOBS counts the
 stage's ``job_done``. A CLEAR restarts both counters from the count of its
@@ -403,7 +406,9 @@ job above 2,048 rows, is dropped from the register and sets ERRORS.JOB.
 The memory register slice accepts lines while the stage holds a job, and the
 link pipeline accepts beats while ``job_busy[i]`` is high. Their entries
 can therefore hold up to two lines and five selection beats ahead of the
-slice, as the Tamarack-SGE interface, section 2.5, allows.
+slice, as the Tamarack-SGE interface, section 2.5, allows. The link's ready
+flop loads from the job distributor's next busy state, so it is 0 in every
+cycle in which ``job_busy[i]`` is 0.
 
 The slice ends its job once the ``tlast`` beat has entered the result
 register slice, which may still hold it. The stage holds the slice's
@@ -423,6 +428,15 @@ stage of its link pipeline (``sge_link_pipe``) therefore holds
 distributor gives each link the format of its slice's current job. FOR jobs
 are not throttled.
 
+Beats admitted every other cycle arrive exactly as fast as the slice grants
+them, so a queue built while lines are not yet held or ``res<i>_tready`` is
+low would stay for the rest of the job. The slice stage therefore sends the
+port stage a flag, one flop at each end, in each cycle after the slice held
+its ``sel_ready`` low. On a flag the throttle keeps ``sel<i>_ready`` low for
+a second cycle after the next accepted beat, and the queue drains by one
+cycle with each such beat. A slice that keeps up sends no flag, and beats
+go in every other cycle again.
+
 4 Clocks, modes and resets
 ==========================
 
@@ -431,21 +445,21 @@ are not throttled.
 
 The design has two clocks and two modes. The periods are listed below.
 
-=============  =============  ================================  ==========
+=============  =============  ================================  ============================
 clock          port           ``func``                          ``shift``
-=============  =============  ================================  ==========
+=============  =============  ================================  ============================
 ``clk``        ``clk``        0.714 ns                          10 ns
-``apb_pclk``   ``apb_pclk``   10 ns, asynchronous to ``clk``    10 ns
-=============  =============  ================================  ==========
+``apb_pclk``   ``apb_pclk``   10 ns, asynchronous to ``clk``    10 ns, in phase with ``clk``
+=============  =============  ================================  ============================
 
 In ``shift``, ``scan_en`` and ``test_mode`` are 1 by case analysis, and in
 ``func`` both are 0. Uncertainty is 20 ps for setup and 8 ps for hold in both
 modes. Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF, with
 5% on-chip variation. The slice has ``clk`` alone, in both modes.
 
-Every crossing between the clocks is a handshake in ``sge_cdc`` built from
-``sge_sync``. Each crossing path is bounded by a maximum delay with its hold
-check removed, and no clock group is declared.
+Every functional crossing between the clocks is a handshake in ``sge_cdc``
+built from ``sge_sync``. Each crossing path is bounded by a maximum delay
+with its hold check removed, and no clock group is declared.
 
 4.2 Resets
 ----------
@@ -477,12 +491,14 @@ slice stage, one for each slice            beside the slice               4th
 control stage                              beside the control logic       4th
 =========================================  =============================  =======
 
-The slices leave reset after the 4th edge, and the top's port handshakes can
-first rise at the 5th. The tree lags an asynchronous assertion at ``rst_n``
-by its depth. To avoid a transfer in those cycles, the port handshakes
-(``mem<i>_tready``, ``sel<i>_ready``, ``res<i>_tvalid``, ``job_ready``,
-``job_busy`` and ``job_done``) are gated by the synchronizer's output, so
-they fall at once when ``rst_n`` is asserted.
+The slices leave reset after the 4th edge, the top's port handshakes can
+first rise after the 5th, and the first transfer at a core port takes place
+at the 6th ``clk`` edge after ``rst_n`` rises at the earliest. The tree lags
+an asynchronous assertion at ``rst_n`` by its depth. To avoid a transfer in
+those cycles, the port handshakes (``mem<i>_tready``, ``sel<i>_ready``,
+``res<i>_tvalid``, ``job_ready``, ``job_busy`` and ``job_done``) are gated
+by the synchronizer's output, so they fall at once when ``rst_n`` is
+asserted.
 
 On release, the gate's path from the synchronizer to those ports is a
 multicycle path of 3 cycles for setup and 2 for hold. It is a true
