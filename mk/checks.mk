@@ -44,20 +44,27 @@ slack-routed-slice:
 slack-routed-top:
 	$(CHECK_SLACK) --level $(TOP) --report $(TOP_DIR)/final_timing.rpt --checks setup,hold
 
-# Each case is a report, a pending list, the checks and the exit that it
-# must give.
+# Each case is a level, a report, a pending list, the checks and the exit
+# that it must give.
 check-slack-selftest:
-	@for case in "met.rpt pending_other setup 0" "missed.rpt pending_listed setup 0" \
-	             "missed.rpt pending_other setup 1" "unconstrained.rpt pending_listed setup 1" \
-	             "truncated.rpt pending_listed setup 1" "absent.rpt pending_listed setup 1" \
-	             "routed_met.rpt pending_other setup,hold 0" "hold_missed.rpt pending_other setup,hold 1" \
-	             "hold_missed.rpt pending_listed setup,hold 0" "no_hold.rpt pending_listed setup,hold 1" \
-	             "missed.rpt pending_flow setup 0" "hold_missed.rpt pending_flow setup,hold 0"; do \
+	@for case in "slice met.rpt pending_other setup 0" "slice missed.rpt pending_listed setup 0" \
+	             "slice missed.rpt pending_other setup 1" "slice unconstrained.rpt pending_listed setup 1" \
+	             "slice truncated.rpt pending_listed setup 1" "slice absent.rpt pending_listed setup 1" \
+	             "slice routed_met.rpt pending_other setup,hold 0" "slice hold_missed.rpt pending_other setup,hold 1" \
+	             "slice hold_missed.rpt pending_listed setup,hold 0" "slice no_hold.rpt pending_listed setup,hold 1" \
+	             "slice garbled_line.rpt pending_listed setup,hold 1" \
+	             "slice missed.rpt pending_flow setup 0" "slice hold_missed.rpt pending_flow setup,hold 1" \
+	             "slice missed.rpt pending_flow_unparsed setup 1" \
+	             "slice routed_met.rpt pending_flow_unparsed setup,hold 1" \
+	             "top top_setup_within.rpt pending_project setup,hold 0" \
+	             "top top_setup_beyond.rpt pending_project setup,hold 1" \
+	             "top top_missed.rpt pending_project setup,hold 1"; do \
 	    set -- $$case; \
-	    $(CHECK_SLACK) --level $(SLICE) --report $(SLACK_CASES)/$$1 --pending $(SLACK_CASES)/$$2 --checks $$3; \
+	    level=$(SLICE); [ $$1 = top ] && level=$(TOP); \
+	    $(CHECK_SLACK) --level $$level --report $(SLACK_CASES)/$$2 --pending $(SLACK_CASES)/$$3 --checks $$4; \
 	    status=$$?; \
-	    if [ $$status -ne $$4 ]; then echo "$$1 with $$2 ($$3): exit $$status, but must be $$4"; exit 1; fi; \
-	    echo "$$1 with $$2 ($$3): exit $$status as it must"; \
+	    if [ $$status -ne $$5 ]; then echo "$$2 at $$level with $$3 ($$4): exit $$status, but must be $$5"; exit 1; fi; \
+	    echo "$$2 at $$level with $$3 ($$4): exit $$status as it must"; \
 	done
 
 # ============================================================================

@@ -7,50 +7,94 @@ import argparse
 import fnmatch
 import re
 import sys
+from decimal import ROUND_HALF_UP, Decimal, InvalidOperation
 
-# A bare "worst slack" line is the setup figure of older reports.
+# A bare "worst slack" line is the setup figure of older reports. Every
+# other line that starts with "worst slack" fails the check.
 WORST_SLACK = {
-    "setup": re.compile(r"^\s*worst slack(?:\s+max)?\s+(\S+)\s*$", re.MULTILINE),
-    "hold":  re.compile(r"^\s*worst slack\s+min\s+(\S+)\s*$", re.MULTILINE),
+    "setup": re.compile(r"^\s*worst slack(?:\s+max)?\s+(\S+)\s*$"),
+    "hold":  re.compile(r"^\s*worst slack\s+min\s+(\S+)\s*$"),
 }
 
+# The reason of an own row LEVEL_flow_slack starts with the check, the
+# corner and the worst slack that the row lists, as in "setup SS -4.6 ps".
+FLOW_ROW = re.compile(r"^(setup|hold)\s+(SS|TT|FF)\s+(-\d+(?:\.\d+)?)\s+ps(?:\s|[,;.]|$)")
 
-def read_slack(path, check):
+
+def read_report(path, checks):
     try:
         with open(path) as report:
-            text = report.read()
+            lines = report.read().splitlines()
     except OSError as error:
-        return None, f"cannot read {path}: {error.strerror}"
-    found = WORST_SLACK[check].findall(text)
-    if len(found) != 1:
-        return None, f"{path} holds {len(found)} worst {check} slack lines, expected one"
-    try:
-        value = float(found[0])
-    except ValueError:
-        return None, f"{path} gives the worst {check} slack as '{found[0]}'"
-    if value != value or value in (float("inf"), float("-inf")):
-        return None, f"{path} gives no finite worst {check} slack ('{found[0]}')"
-    return value, ""
+        return None, [f"cannot read {path}: {error.strerror}"]
+
+    found = {check: [] for check in WORST_SLACK}
+    problems = []
+    for number, line in enumerate(lines, 1):
+        if not line.strip().startswith("worst slack"):
+            continue
+        kinds = [check for check, pattern in WORST_SLACK.items() if pattern.match(line)]
+        if len(kinds) != 1:
+            problems.append(f"{path} line {number} is not a worst slack line that the check reads: '{line.strip()}'")
+            continue
+        found[kinds[0]].append(WORST_SLACK[kinds[0]].match(line).group(1))
+
+    slacks = {}
+    for check in checks:
+        if len(found[check]) != 1:
+            problems.append(f"{path} holds {len(found[check])} worst {check} slack lines, expected one")
+            continue
+        try:
+            value = Decimal(found[check][0])
+        except InvalidOperation:
+            problems.append(f"{path} gives the worst {check} slack as '{found[check][0]}'")
+            continue
+        if not value.is_finite():
+            problems.append(f"{path} gives no finite worst {check} slack ('{found[check][0]}')")
+            continue
+        slacks[check] = value
+    return slacks, problems
 
 
-# A pending key is NAME:CHECK or NAME:CHECK:ITEM, and NAME may hold '*'.
-# The project's own row LEVEL_flow_slack lists a miss in the flow's own
-# timing where the sign-off's slack check passes, and so has no row of
-# its own.
+# A sign-off row NAME:slack or NAME:slack:ITEM, where NAME may hold '*',
+# lists every slack miss of its level. The project's own row
+# LEVEL_flow_slack lists a miss in the flow's own timing where the
+# sign-off's slack check passes, and so has no sign-off row. It lists only
+# the check that it names, down to its figure. The report gives the worst
+# of its corners, so the corner only records where the miss lies.
 def pending_rows(path, level):
-    rows = []
+    signoff_rows, own_rows, problems = [], {}, []
     with open(path) as pending:
         for line in pending:
             line = line.strip()
             if not line or line.startswith("#"):
                 continue
-            key = line.split()[0]
+            key, reason = (line.split(None, 1) + [""])[:2]
             fields = key.split(":")
             if len(fields) >= 2 and fields[1] == "slack" and fnmatch.fnmatchcase(level, fields[0]):
-                rows.append(line)
-            elif key == f"{level}_flow_slack":
-                rows.append(line)
-    return rows
+                signoff_rows.append(line)
+                continue
+            if key != f"{level}_flow_slack":
+                continue
+            match = FLOW_ROW.match(reason.strip())
+            if not match:
+                problems.append(f"{key} in {path} does not start with a check, a corner and a figure "
+                                f"such as 'setup SS -4.6 ps'")
+                continue
+            check, corner, figure = match.group(1), match.group(2), Decimal(match.group(3))
+            if figure >= 0:
+                problems.append(f"{key} in {path} lists {check} at {figure} ps, which is no miss")
+            elif check in own_rows:
+                problems.append(f"{key} in {path} lists {check} twice")
+            else:
+                own_rows[check] = (corner, figure, line)
+    return signoff_rows, own_rows, problems
+
+
+# The slack is rounded as the row writes its figure, so -4.6 ps lists
+# -4.649 ps but not -4.650 ps.
+def within(slack, figure):
+    return slack.quantize(figure, rounding=ROUND_HALF_UP) >= figure
 
 
 def main():
@@ -67,31 +111,49 @@ def main():
         print(f"{args.level}: FAIL, unknown checks {unknown}")
         return 1
 
-    missed = []
-    for check in checks:
-        slack, problem = read_slack(args.report, check)
-        if slack is None:
-            print(f"{args.level}: FAIL, {problem}")
-            return 1
-        print(f"{args.level}: {check} WNS {slack:.3f} ps ({args.report})")
-        if slack < 0:
-            missed.append(check)
-    if not missed:
-        print(f"{args.level}: pass")
-        return 0
-
+    slacks, problems = read_report(args.report, checks)
     try:
-        rows = pending_rows(args.pending, args.level)
+        signoff_rows, own_rows, pending_problems = pending_rows(args.pending, args.level)
+        problems += pending_problems
     except OSError as error:
-        print(f"{args.level}: FAIL, cannot read {args.pending}: {error.strerror}")
+        problems.append(f"cannot read {args.pending}: {error.strerror}")
+    if problems:
+        for problem in problems:
+            print(f"{args.level}: FAIL, {problem}")
         return 1
-    if rows:
-        print(f"{args.level}: negative {' and '.join(missed)} slack, listed in {args.pending}:")
-        for row in rows:
-            print(f"    {row}")
-        return 0
-    print(f"{args.level}: FAIL, negative {' and '.join(missed)} slack and no {args.level}:slack or {args.level}_flow_slack row in {args.pending}")
-    return 1
+
+    failed, listed = False, False
+    for check in checks:
+        slack = slacks[check]
+        print(f"{args.level}: {check} WNS {slack:.3f} ps ({args.report})")
+        own = own_rows.get(check)
+        if slack >= 0:
+            if own:
+                print(f"{args.level}: note: {check} is met, and the row listing {check} at {own[1]} ps "
+                      f"in {args.pending} can go")
+            continue
+        if signoff_rows:
+            listed = True
+            print(f"{args.level}: negative {check} slack, listed in {args.pending}:")
+            for row in signoff_rows:
+                print(f"    {row}")
+        elif own and within(slack, own[1]):
+            listed = True
+            print(f"{args.level}: {check} {slack:.3f} ps, within the {own[1]} ps at {own[0]} "
+                  f"listed in {args.pending}:")
+            print(f"    {own[2]}")
+        elif own:
+            failed = True
+            print(f"{args.level}: FAIL, {check} {slack:.3f} ps, below the {own[1]} ps that "
+                  f"{args.level}_flow_slack lists in {args.pending}")
+        else:
+            failed = True
+            print(f"{args.level}: FAIL, negative {check} slack and no {args.level}:slack row, nor a "
+                  f"{args.level}_flow_slack row for {check}, in {args.pending}")
+    if failed:
+        return 1
+    print(f"{args.level}: pass" + (", with listed misses" if listed else ""))
+    return 0
 
 
 if __name__ == "__main__":
