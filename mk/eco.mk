@@ -1,5 +1,5 @@
 # ============================================================================
-# eco.mk: kit update, banned cells and ECO change count
+# eco.mk: kit update and own checks of the ECO levels
 # ============================================================================
 
 .PHONY: eco-kit eco-kit-selftest banned-check count-changes eco-selftest
@@ -80,6 +80,39 @@ count-changes:
 	    $(if $(COUNT_SIGNOFF_REPORT),--signoff-report $(COUNT_SIGNOFF_REPORT))
 
 # ============================================================================
+# Scan shift, Vt mix and floorplan targets of the ECO levels
+# ============================================================================
+# The ECO databases are the ones handed off. The floorplan check reads the
+# frozen floorplans, which the ECO keeps, and takes the ECO levels' own
+# names in the pending list, so that no frozen level's row excuses them.
+.PHONY: scan-shift-slice-eco scan-shift-top-eco cell-mix-slice-eco cell-mix-top-eco \
+        check-floorplan-slice-eco check-floorplan-top-eco
+
+ECO_SLICE_NETLIST := $(ECO_SLICE_DIR)/6_final.v
+ECO_TOP_NETLIST   := $(ECO_TOP_DIR)/6_final.v
+
+scan-shift-slice-eco: $(ECO_SLICE_NETLIST)
+	@$(call scan_run,$(SCAN_DIR)/$(SLICE)_eco,$(ECO_SLICE_NETLIST),,$(SCAN_SLICE_PORTS))
+
+scan-shift-top-eco: $(ECO_TOP_NETLIST) $(ECO_SLICE_NETLIST)
+	@$(call scan_run,$(SCAN_DIR)/$(TOP)_eco,$(ECO_TOP_NETLIST),$(ECO_SLICE_NETLIST),$(SCAN_TOP_PORTS))
+
+cell-mix-slice-eco: $(ECO_SLICE_NETLIST)
+	$(CELL_MIX) $<
+
+cell-mix-top-eco: $(ECO_TOP_NETLIST)
+	$(CELL_MIX) $<
+
+check-floorplan-slice-eco: $(ECO_SLICE_DIR)/6_final.def
+	$(CHECK) --def $< --floorplan $(SLICE_DIR)/2_1_floorplan.def --config flow/slice/config.tcl \
+	    --limits signoff/sge_slice.limits.toml --pending signoff/pending --level $(SLICE)_eco
+
+check-floorplan-top-eco: $(ECO_TOP_DIR)/6_final.def $(ECO_SLICE_DIR)/$(SLICE).lef
+	$(CHECK) --lef $(ECO_SLICE_DIR)/$(SLICE).lef --def $< --floorplan $(TOP_DIR)/floorplan.def \
+	    --config flow/top/config.tcl --limits signoff/sge_top.limits.toml --pending signoff/pending \
+	    --level $(TOP)_eco
+
+# ============================================================================
 # Checks on their own cases
 # ============================================================================
 # The good cases must pass and every bad case must fail. A bad kit file must
@@ -129,3 +162,14 @@ eco-selftest:
 	    echo "kept_bad_moved.def: passed with a kept flop moved, but must fail"; exit 1; \
 	fi; \
 	echo "kept_bad_moved.def: fails as it must with --kept"
+	@if $(CHECK) --lef $(CASES)/blocks.lef --config $(CASES)/slice_config.tcl --limits signoff/sge_slice.limits.toml \
+	        --floorplan $(CASES)/slice_floorplan_good.def --def $(CASES)/slice_bad_crowded.def \
+	        --pending $(CASES)/pending_crowded --level $(SLICE)_eco > $(ECO_SELFTEST_KIT)/crowded.log 2>&1; then \
+	    cat $(ECO_SELFTEST_KIT)/crowded.log; \
+	    echo "crowded case as the ECO slice: passed with the frozen slice's row, but must fail"; exit 1; \
+	fi; \
+	if ! grep -qx 'floorplan check: FAIL $(SLICE)_eco *' $(ECO_SELFTEST_KIT)/crowded.log; then \
+	    cat $(ECO_SELFTEST_KIT)/crowded.log; echo "crowded case as the ECO slice: failed, but not on its target"; exit 1; \
+	fi; \
+	grep '^FAIL ' $(ECO_SELFTEST_KIT)/crowded.log; \
+	echo "crowded case as the ECO slice: fails as it must with the frozen slice's row"

@@ -51,10 +51,30 @@ bump-sources:
 	python3 scripts/bump_sources.py --def $(TOP_DIR)/6_final.def --config signoff/sge_top.toml
 	python3 scripts/bump_sources.py --def $(ECO_TOP_DIR)/6_final.def --config signoff/sge_top_eco.toml
 
+# ============================================================================
 # Own checks of what the sign-off does not measure
+# ============================================================================
+# Each check runs on the frozen and the ECO level of both slice and top,
+# where it applies, and every check runs even when one before it fails.
+# The frozen levels' Vt mix is taken on their routed netlists. Flat timing
+# reads the netlists and parasitics of the sign-off runs, the frozen ones
+# and then the ECO ones.
+SIGNOFF_OWN_CHECKS := slack-routed-slice slack-routed-top route-drc-slice route-drc-top \
+                      reset-x equiv banned-check count-changes drop-top \
+                      scan-shift-slice scan-shift-top scan-shift-slice-eco scan-shift-top-eco \
+                      cell-mix-slice cell-mix-top cell-mix-slice-eco cell-mix-top-eco \
+                      check-floorplan-slice check-floorplan-top check-floorplan-slice-eco \
+                      check-floorplan-top-eco
+SIGNOFF_MIX         = SLICE_MIX_NETLIST=$(SLICE_DIR)/6_final.v TOP_MIX_NETLIST=$(TOP_DIR)/6_final.v
+SIGNOFF_FLAT_STAGES := signoff eco
+
 signoff-own: signoff-slice signoff-top signoff-slice-eco signoff-top-eco
-	$(MAKE) --no-print-directory slack-routed-slice slack-routed-top route-drc-slice route-drc-top \
-	    reset-x equiv banned-check count-changes drop-top
+	@status=0; \
+	$(MAKE) --no-print-directory -k $(SIGNOFF_OWN_CHECKS) $(SIGNOFF_MIX) || status=1; \
+	for stage in $(SIGNOFF_FLAT_STAGES); do \
+	    $(MAKE) --no-print-directory flat-timing TIMING_STAGE=$$stage || status=1; \
+	done; \
+	exit $$status
 
 # ============================================================================
 # Top drop with the slices' pin currents

@@ -114,11 +114,12 @@ clock-report-slice clock-report-top:
 # ============================================================================
 # Flat timing
 # ============================================================================
-# One session per mode and corner, at most TIMING_JOBS side by side. The
-# summary fails on a missing or unreadable run and on negative slack that
-# signoff/pending does not list.
+# One session per mode and corner, at most TIMING_JOBS side by side, in a
+# folder of each stage. The summary fails on a missing or unreadable run
+# and on negative slack that signoff/pending does not list.
+FLAT_DIR       := $(TIMING_DIR)/flat/$(TIMING_STAGE)
 FLAT_RUNS      := $(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),$(mode)_$(corner)))
-FLAT_SUMMARIES := $(foreach run,$(FLAT_RUNS),$(TIMING_DIR)/flat/$(run)/summary.txt)
+FLAT_SUMMARIES := $(foreach run,$(FLAT_RUNS),$(FLAT_DIR)/$(run)/summary.txt)
 
 .PHONY: flat-timing flat-timing-summary
 
@@ -129,8 +130,8 @@ flat-timing:
 	exit $$status
 
 flat-timing-summary:
-	$(TIMING_SUMMARY) flat --pending signoff/pending --out $(TIMING_DIR)/flat_summary.txt \
-	    $(foreach run,$(FLAT_RUNS),--run $(run)=$(TIMING_DIR)/flat/$(run))
+	$(TIMING_SUMMARY) flat --pending signoff/pending --out $(FLAT_DIR)/summary.txt \
+	    $(foreach run,$(FLAT_RUNS),--run $(run)=$(FLAT_DIR)/$(run))
 
 # mode_corner, output folder
 define flat_session
@@ -149,7 +150,7 @@ ifeq ($(TIMING_STAGE),placed)
 $(FLAT_SUMMARIES): $(TIMING_SLICE_SPEF) $(TIMING_TOP_SPEF)
 endif
 
-$(TIMING_DIR)/flat/%/summary.txt: FORCE
+$(FLAT_DIR)/%/summary.txt: FORCE
 	@rm -f $@
 	$(call flat_session,$*,$(@D))
 
@@ -209,3 +210,57 @@ timing-selftest:
 	    --run func_FF=$(SELFTEST_DIR)/met_FF --pending $(TIMING_CASES)/pending_listed && \
 	run 0 clock_met         $(TIMING_SUMMARY) clock $(TIMING_CASES)/clock.txt && \
 	run 1 clock_cut         $(TIMING_SUMMARY) clock $(TIMING_CASES)/clock.txt $(SELFTEST_DIR)/clock_cut.txt
+
+# ============================================================================
+# Lockup latch hop of scan chain 0
+# ============================================================================
+# The session traces chain 0 from scan_in[0] to its lockup latch and the
+# first core flop after it, and reports that hop in shift. The check fails
+# unless the hop is timed for setup and hold from apb_pclk to clk by the
+# clocks themselves, half a period apart, and not by an exception. Any
+# stitched netlist of the top serves, the routed one by default.
+SCAN_HOP_DIR   := $(TIMING_DIR)/scan_hop
+SCAN_HOP_SDC   ?= constraints/$(TOP).shift.sdc
+SCAN_HOP_CHECK := python3 scripts/check_scan_hop.py
+SCAN_HOP_CASES := tests/cases/scan_hop
+
+.PHONY: scan-hop-top scan-hop-selftest
+
+scan-hop-top:
+	@rm -rf $(SCAN_HOP_DIR)/top
+	@mkdir -p $(SCAN_HOP_DIR)/top
+	HOP_NETLIST=$(TIMING_TOP_NETLIST) HOP_SDC=$(SCAN_HOP_SDC) HOP_SLICE_LIB=$(TIMING_SLICE_LIB_DIR)/$(SLICE)_SS.lib \
+	HOP_OUT=$(SCAN_HOP_DIR)/top TIMING_THREADS=$(TIMING_THREADS) \
+	    $(PNR) flow/scan_hop.tcl > $(SCAN_HOP_DIR)/top/session.log 2>&1 \
+	    || { tail -n 20 $(SCAN_HOP_DIR)/top/session.log; exit 1; }
+	$(SCAN_HOP_CHECK) $(SCAN_HOP_DIR)/top
+
+# The shift constraints are timed on a stand-in top whose chain 0 has the
+# hop, and must pass. Unrelated, grouped and shifted clocks, an unstitched
+# netlist and broken reports must each fail.
+scan-hop-selftest:
+	@rm -rf $(SCAN_HOP_DIR)/selftest
+	@mkdir -p $(SCAN_HOP_DIR)/selftest
+	@python3 $(SCAN_HOP_CASES)/stand_in.py --rtl rtl/$(TOP).sv $(SCAN_HOP_DIR)/selftest/design
+	@out=$(SCAN_HOP_DIR)/selftest; \
+	hop() { mkdir -p $$out/$$3 && \
+	    HOP_NETLIST=$$out/design/$$1.v HOP_SDC=$$2 HOP_OUT=$$out/$$3 TIMING_THREADS=1 $(PNR) flow/scan_hop.tcl && \
+	    $(SCAN_HOP_CHECK) $$out/$$3; }; \
+	run() { expected=$$1; label=$$2; shift 2; \
+	    "$$@" > $$out/$$label.log 2>&1; status=$$?; \
+	    if [ $$status -ne $$expected ]; then \
+	        cat $$out/$$label.log; echo "$$label: exit $$status, but must be $$expected"; return 1; \
+	    fi; \
+	    echo "$$label: exit $$status as it must"; }; \
+	run 0 shift_constraints hop stitched   $(SCAN_HOP_SDC) shift && \
+	run 1 unstitched        hop unstitched $(SCAN_HOP_SDC) unstitched && \
+	run 1 asynchronous      hop stitched   $(SCAN_HOP_CASES)/asynchronous.sdc asynchronous && \
+	run 1 clock_groups      hop stitched   $(SCAN_HOP_CASES)/clock_groups.sdc clock_groups && \
+	run 1 shifted           hop stitched   $(SCAN_HOP_CASES)/shifted.sdc shifted && \
+	cp -r $$out/shift $$out/cut && head -n 12 $$out/shift/hold.rpt > $$out/cut/hold.rpt && \
+	cp -r $$out/shift $$out/garbled && sed -i '9a\   4.000 5004.000   latch skew' $$out/garbled/setup.rpt && \
+	cp -r $$out/shift $$out/absent && rm $$out/absent/hold.rpt && \
+	run 0 report_met        $(SCAN_HOP_CHECK) $$out/shift && \
+	run 1 report_cut        $(SCAN_HOP_CHECK) $$out/cut && \
+	run 1 report_garbled    $(SCAN_HOP_CHECK) $$out/garbled && \
+	run 1 report_absent     $(SCAN_HOP_CHECK) $$out/absent

@@ -382,6 +382,7 @@ def main():
     parser.add_argument("--config", required=True, help="the level's flow settings")
     parser.add_argument("--limits", required=True, help="the level's locked limits")
     parser.add_argument("--pending", help="pending list whose LEVEL_TARGET rows excuse a failed target")
+    parser.add_argument("--level", help="the level's name in the pending list (default: the DEF's design)")
     parser.add_argument("--lef", action="append", default=[],
                         help="LEF files beyond the kit's, which come from the settings")
     args = parser.parse_args()
@@ -562,7 +563,10 @@ def main():
                  f"{problems[:4]}")
 
     # A failed target is excused only by a row of its own in the pending
-    # list, named LEVEL_TARGET with the target's words joined by '_'.
+    # list, named LEVEL_TARGET with the target's words joined by '_'. An ECO
+    # database keeps its frozen level's design name, so it is checked under
+    # a level name of its own.
+    level = args.level or design["name"]
     listed = []
     if result.failures and args.pending:
         try:
@@ -571,12 +575,12 @@ def main():
             print(f"floorplan check: FAIL, cannot read {args.pending}: {error.strerror}")
             return 1
         for name in result.failures:
-            key = f"{design['name']}_{name.replace(' ', '_')}"
+            key = f"{level}_{name.replace(' ', '_')}"
             if key in keys:
                 listed.append(name)
                 print(f"      {name}: listed in {args.pending} as {key}")
     unlisted = [name for name in result.failures if name not in listed]
-    print("floorplan check:", "FAIL" if unlisted else "PASS", design["name"],
+    print("floorplan check:", "FAIL" if unlisted else "PASS", level,
           f"({len(listed)} listed in pending)" if listed else "")
     return 1 if unlisted else 0
 
