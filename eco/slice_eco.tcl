@@ -300,6 +300,8 @@ for {set round 1} {$round <= $eco_repair_rounds + 1} {incr round} {
     set moved [moved_cells $frozen_states]
     puts "eco: round $round, [llength $moved] frozen cells moved"
     if {![llength $moved]} break
+    # A held cell that the placer pushed aside is put back too.
+    if {[llength $held]} { unset_dont_touch $held }
     foreach name $moved {
         lassign [dict get $frozen_states $name] master x y orient
         set cell [get_cells [timing_name $name]]
