@@ -7,9 +7,11 @@ source /opt/signoff/sdc.tcl
 # ============================================================================
 # Clocks
 # ============================================================================
-# ps and fF throughout, as in the libraries
-create_clock -name clk      -period 10000 [get_ports clk]
-create_clock -name apb_pclk -period 10000 [get_ports apb_pclk]
+# ps and fF throughout, as in the libraries. While scan_en is 1 both clocks
+# come from one tester clock and are in phase at the ports, so they are
+# declared alike and timed together.
+create_clock -name clk      -period 10000 -waveform {0 5000} [get_ports clk]
+create_clock -name apb_pclk -period 10000 -waveform {0 5000} [get_ports apb_pclk]
 
 set_clock_uncertainty -setup 20 [all_clocks]
 set_clock_uncertainty -hold  8  [all_clocks]
@@ -84,13 +86,19 @@ set_output_delay {*}$apb_edge -min 0    $apb_out
 # ============================================================================
 # Crossings between clk and apb_pclk
 # ============================================================================
-# The clocks stay asynchronous in shift. The functional crossings carry no
-# data while the chains shift, so they are bounded to one shift period.
-set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk]      -to [get_clocks apb_pclk]
-set_max_delay 10000 -ignore_clock_latency -from [get_clocks apb_pclk] -to [get_clocks clk]
+# Chain 0 passes from the APB flops to the core flops through a lockup latch
+# that opens as apb_pclk falls. With the clocks in phase that hop has half a
+# shift period for setup, and its hold is checked at the rising edge of clk,
+# so it takes no exception. No other shift path crosses between the clocks.
+set apb_flops [all_registers -clock apb_pclk -edge_triggered]
 
-# Hold has no meaning between unrelated edges. Chain 0 passes from the APB
-# flops to the core flops through a lockup latch, which holds the shifted
-# bit for half a cycle, so no other shift path crosses here.
-set_false_path -hold -from [get_clocks clk]      -to [get_clocks apb_pclk]
-set_false_path -hold -from [get_clocks apb_pclk] -to [get_clocks clk]
+# The functional crossings end at synchronizer stages and at the data inputs
+# of scan flops, and nothing captured there is used while the chains shift.
+# They are bounded to one shift period. The APB side is named by its
+# edge-triggered registers, so that the lockup latch stays out of the bound.
+set_max_delay 10000 -ignore_clock_latency -from $apb_flops              -to [get_clocks clk]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk]        -to [get_clocks apb_pclk]
+
+# For the same reason the hold of the functional crossings is not checked.
+set_false_path -hold -from $apb_flops       -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_pclk]
