@@ -19,7 +19,7 @@ CI_STEPS      := tools selftests reset-x \
                  route-drc-slice route-drc-top \
                  early-slice early-top \
                  floorplan-slice floorplan-top \
-                 scan-slice scan-top \
+                 scan-slice scan-top scan-hop-top \
                  equivalence
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
@@ -87,6 +87,7 @@ ci-signoff-top:
 ci-selftests:
 	$(MAKE) --no-print-directory check-slack-selftest check-route-selftest check-floorplan-selftest \
 	    cell-mix-selftest timing-selftest eco-selftest eco-kit-selftest handoff-selftest pin-spacing-selftest \
+	    scan-hop-selftest \
 	    > $(CI_DIR)/selftests.log 2>&1
 	@touch $(CI_DIR)/selftests.pass
 
@@ -172,6 +173,12 @@ ci-scan-slice: ci-route-slice
 ci-scan-top: ci-route-top
 	$(MAKE) --no-print-directory scan-shift-top > $(CI_DIR)/scan-top.log 2>&1
 	@touch $(CI_DIR)/scan-top.pass
+
+# Chain 0's hop from its lockup latch to the core flops, timed in shift on
+# the routed top's netlist
+ci-scan-hop-top: ci-route-top
+	$(MAKE) --no-print-directory scan-hop-top > $(CI_DIR)/scan-hop-top.log 2>&1
+	@touch $(CI_DIR)/scan-hop-top.pass
 
 # ============================================================================
 # Equivalence of the last netlist

@@ -1,5 +1,5 @@
 # ============================================================================
-# timing.mk: flat timing across the levels and clock reports
+# timing.mk: flat timing, clock reports and the scan lockup hop
 # ============================================================================
 
 TIMING_DIR           := $(BUILD)/timing
