@@ -5,8 +5,13 @@
 source [file join [file dirname [info script]] config.tcl]
 set_thread_count $route_threads
 
-# Repair rounds on the routed top, each ending in an extraction
-set close_rounds 2
+# Repair rounds on the routed top, each ending in an extraction. On the
+# layout of the mended RTL a second round, repairing on the first round's
+# extraction, diverged (setup -42.7 to -39.0 ps at SS, hold -3.4 to
+# -33.2 ps at FF, r18 run c), and a third went on to -223 ps, where one
+# round that repairs slew with the last round's margin read -10.1 and
+# -11.3 ps.
+set close_rounds 1
 # This timer reads the slew at the far end of a long wire well under the
 # sign-off's: 0.196 ns against 0.320 ns at a 200 um scan hop in the west
 # strip (r14, run e). The last round repairs slew with this margin, in
