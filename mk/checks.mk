@@ -47,11 +47,11 @@ slack-routed-top:
 # Each case is a level, a report, a pending list, the checks and the exit
 # that it must give.
 check-slack-selftest:
-	@for case in "slice met.rpt pending_other setup 0" "slice missed.rpt pending_listed setup 0" \
+	@for case in "slice met.rpt pending_other setup 0" "slice missed.rpt pending_listed setup 1" \
 	             "slice missed.rpt pending_other setup 1" "slice unconstrained.rpt pending_listed setup 1" \
 	             "slice truncated.rpt pending_listed setup 1" "slice absent.rpt pending_listed setup 1" \
 	             "slice routed_met.rpt pending_other setup,hold 0" "slice hold_missed.rpt pending_other setup,hold 1" \
-	             "slice hold_missed.rpt pending_listed setup,hold 0" "slice no_hold.rpt pending_listed setup,hold 1" \
+	             "slice hold_missed.rpt pending_listed setup,hold 1" "slice no_hold.rpt pending_listed setup,hold 1" \
 	             "slice garbled_line.rpt pending_listed setup,hold 1" \
 	             "slice missed.rpt pending_flow setup 0" "slice hold_missed.rpt pending_flow setup,hold 1" \
 	             "slice missed.rpt pending_flow_unparsed setup 1" \

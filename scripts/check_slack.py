@@ -57,10 +57,11 @@ def read_report(path, checks):
 
 
 # A sign-off row NAME:slack or NAME:slack:ITEM, where NAME may hold '*',
-# lists every slack miss of its level. The project's own row
-# LEVEL_flow_slack lists a miss in the flow's own timing where the
-# sign-off's slack check passes, and so has no sign-off row. It lists only
-# the check that it names, down to its figure. The report gives the worst
+# lists a slack miss of the sign-off's own run and names no figure of the
+# flow's timing, so it is shown and excuses nothing here. Only the
+# project's own row LEVEL_flow_slack lists a miss in the flow's timing. It
+# lists only the check that it names, down to its figure, and a level may
+# hold one such row for setup and one for hold. The report gives the worst
 # of its corners, so the corner only records where the miss lies.
 def pending_rows(path, level):
     signoff_rows, own_rows, problems = [], {}, []
@@ -132,12 +133,9 @@ def main():
                 print(f"{args.level}: note: {check} is met, and the row listing {check} at {own[1]} ps "
                       f"in {args.pending} can go")
             continue
-        if signoff_rows:
-            listed = True
-            print(f"{args.level}: negative {check} slack, listed in {args.pending}:")
-            for row in signoff_rows:
-                print(f"    {row}")
-        elif own and within(slack, own[1]):
+        for row in signoff_rows:
+            print(f"{args.level}: the sign-off's own miss, which excuses no figure here: {row}")
+        if own and within(slack, own[1]):
             listed = True
             print(f"{args.level}: {check} {slack:.3f} ps, within the {own[1]} ps at {own[0]} "
                   f"listed in {args.pending}:")
@@ -148,8 +146,8 @@ def main():
                   f"{args.level}_flow_slack lists in {args.pending}")
         else:
             failed = True
-            print(f"{args.level}: FAIL, negative {check} slack and no {args.level}:slack row, nor a "
-                  f"{args.level}_flow_slack row for {check}, in {args.pending}")
+            print(f"{args.level}: FAIL, negative {check} slack and no {args.level}_flow_slack row "
+                  f"for {check} in {args.pending}")
     if failed:
         return 1
     print(f"{args.level}: pass" + (", with listed misses" if listed else ""))
