@@ -230,14 +230,19 @@ sim: $(BUILD)/sim/icg_lvt.v
 # ============================================================================
 # Layout pictures
 # ============================================================================
-# The pictures show the layouts that are handed off, the ECO databases.
+# The pictures show the layouts that are handed off, the ECO databases,
+# unless another DEF is named.
+PICTURE_SLICE_DEF ?= $(ECO_SLICE_DIR)/6_final.def
+PICTURE_TOP_DEF   ?= $(ECO_TOP_DIR)/6_final.def
+PICTURE_TOP_LEF   ?= $(ECO_SLICE_DIR)/sge_slice.lef
+
 .PHONY: pictures
 pictures:
 	@mkdir -p doc/images
-	PICTURE_DEF=$(ECO_SLICE_DIR)/6_final.def PICTURE_PNG=doc/images/sge_slice_layout.png PICTURE_RESOLUTION=0.15 \
+	PICTURE_DEF=$(PICTURE_SLICE_DEF) PICTURE_PNG=doc/images/sge_slice_layout.png PICTURE_RESOLUTION=0.15 \
 	    PICTURE_LAYERS="M4 M5" QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl
-	PICTURE_DEF=$(ECO_TOP_DIR)/6_final.def PICTURE_PNG=doc/images/sge_top_layout.png PICTURE_RESOLUTION=0.4 \
-	    PICTURE_LAYERS="M6 M7" PICTURE_LEFS=$(ECO_SLICE_DIR)/sge_slice.lef QT_QPA_PLATFORM=offscreen \
+	PICTURE_DEF=$(PICTURE_TOP_DEF) PICTURE_PNG=doc/images/sge_top_layout.png PICTURE_RESOLUTION=0.4 \
+	    PICTURE_LAYERS="M6 M7" PICTURE_LEFS=$(PICTURE_TOP_LEF) QT_QPA_PLATFORM=offscreen \
 	    openroad -exit flow/picture.tcl
 
 .PHONY: clean-slice
