@@ -140,8 +140,10 @@ therefore clock its registers on the other side of each core interface at
 the same time as those port registers, which means that its clock must
 reach the ``clk`` entry point earlier than its own interface registers by
 the latency of the top's port registers, at each corner. The latency of
-the ECO database, on the sign-off's extraction (``make clock-report-top
-TIMING_STAGE=eco``, r16), is listed below.
+the ECO database of the RTL before the mend, on the sign-off's extraction
+(``make clock-report-top TIMING_STAGE=eco``, r16), is listed below. It was
+not measured again on the layout of the mended RTL, which has no ECO
+database yet (section 9).
 
 ======  ===============================  ===============================
 corner  port registers, mean latency     port registers, off their mean
@@ -182,8 +184,8 @@ streams) has the same share as its data.
 The top meets these shares against the register that the sign-off finds
 nearest the mean clock arrival. A register on another branch of the tree,
 as close to the mean, gives a path less common-path credit: taken as the
-reference by the layout tool's timer, it leaves the result ports up to
-8.3 ps short at SS (r17, run l). A chip whose own registers share none of
+reference by the layout tool's timer, it left the result ports of the ECO
+top before the mend up to 8.3 ps short at SS (r17, run l). A chip whose own registers share none of
 the top's tree should allow the result ports that much less than their
 share until the top is closed against such a reference.
 
@@ -233,7 +235,9 @@ top    2.0%   14 mV
 Any drop between the chip's supply and the feed points is outside that
 limit and is the chip's own.
 
-The drop measured on the ECO databases is listed below (r17). The top's
+The drop measured on the ECO databases of the RTL before the mend is
+listed below (r17). It was not measured again on the layouts of the
+mended RTL, where the slice's own run reads 0.77% on VDD (r18). The top's
 share is not met. The sign-off's figure is higher than the top's own
 analysis, because its solver gives each slice's current to the slice's
 pins at their points nearest its centre, where the top's own analysis
@@ -299,19 +303,15 @@ instance. Each level's ECO has a sign-off configuration of its own with the
 same limits (``signoff/sge_slice_eco.toml`` and
 ``signoff/sge_top_eco.toml``).
 
-At the slice, 44 banned instances were replaced and 1,415 of about 96,000
-instances changed (1.50%), with macro placement, pins, pin order and
-outline kept; its whole sign-off run passed (r14). The top holds no banned
-instance. Its memory and result stages were placed up to 98% before the
-update, so its ECO moves standard cells to make room and keeps the eight
-slices, pins, pin order and outline. Its repair rounds also put two clock
-pad cells ahead of the clock gates of link 7's slice stage, at the far
-end of the row from the west port stage that feeds it, and a mending pass
-on the sign-off's extraction swapped the clock gate of link 0's launch
-stage for an ICGx4, put smaller delay cells on twelve memory inputs and
-a buffer on two selection inputs (r16). It changed 5,591 of 123,393
-instances (4.53%), and its slack, electrical, parasitics and frozen checks
-pass at sign-off (setup +1.4 ps at SS, hold +3.2 ps at FF). The pins and
+At the slice of the mended RTL, 39 banned instances were replaced and 991
+instances changed or were added, with macro placement, pins, pin order and
+outline kept (r18). The top holds no banned instance. Its memory and result
+stages are placed up to 94.5%, so its ECO moves standard cells to make room
+and keeps the eight slices, pins, pin order and outline. On the top of the
+RTL before the mend the ECO changed 5,591 of 123,393 instances (4.53%) and
+met setup and hold at sign-off (+1.4 ps at SS, +3.2 ps at FF, r16). On the
+top of the mended RTL its repair rounds diverged and were stopped (r18), so
+that database does not exist yet. The pins and
 outline are those of the frozen blocks, so the chip's floorplan does not
 change.
 
@@ -356,28 +356,29 @@ The engine is handed over with the open items below. Each stands in
 =============================================  ===========================================================
 key in ``signoff/pending``                     item
 =============================================  ===========================================================
+``sge_top:slack``,                             the top of the mended RTL misses setup by 12.4 ps and hold
+``sge_top:electrical``,                        by 14.0 ps at the selection port stages, and three pins
+``sge_top_flow_slack``                         miss the slew limit, since hold cells find no free site
+                                               near the port stages' registers
+``sge_top_eco_database``,                      no ECO database of the top of the mended RTL, since the
+``sge_top_eco:*``                              ECO's repair rounds diverged
 ``sge_top:clocks``, ``sge_top:sdc``,           the sign-off's timing audit, measured at about 6 hours at
 ``sge_top:constrained``,                       the top; the clock report and the early run stand in
 ``sge_top:exceptions``
 ``sge_top:drc``                                markers inside the register files' own abstracts
 ``sge_top:ir``, ``sge_top_eco:ir``,            the top's drop with the slices' current, 5.58% on VDD
-``sge_top_drop``                               against 2.0% in the top's own analysis, more at sign-off,
-                                               whose solver gives a slice's current to its pins at their
-                                               points nearest its centre (section 7)
+``sge_top_drop``                               against 2.0% in the top's own analysis before the mend,
+                                               more at sign-off, whose solver gives a slice's current to
+                                               its pins at their points nearest its centre (section 7)
 ``sge_top:record``, ``sge_top:levels``         no whole sign-off run of the top has finished
-``sge_top_flow_slack``                         the flow's own timer reads the top 4.6 ps short of setup
-                                               at the selection ports' stages, where sign-off passes
 ``sge_top_placed_utilization``                 memory strips over the utilization ceiling after the
                                                input delay cells and hold repair
-``sge_top_flat_setup_worst_func_SS``           flat timing of the ECO levels, 8.3 ps short at the top's
-                                               own output ports against the flat reference; every path
-                                               between the top and the slices meets
-``sge_top_eco:*``                              the timing audit and the register-file DRC rule as at the
-                                               frozen top, and no whole run (``record``, ``levels``)
+``sge_top_flat_setup_worst_func_SS``           flat timing, not run again on the mended RTL's levels;
+                                               before the mend 8.3 ps short at the top's own output
+                                               ports against the flat reference
 =============================================  ===========================================================
 
-The slice and its ECO database are signed off. Every check of the top's
-ECO database but the timing audit, ``record`` and ``levels`` has been run
-and passes but the register-file DRC rule and the drop (r16, r17): setup
-+1.4 ps at SS, hold +3.1 ps at FF. These margins are thin. The top's share
-of the drop is not met (section 7).
+The slice and its ECO database are signed off. The top of the mended RTL
+is laid out but misses setup and hold at its selection port stages, and
+its ECO database does not exist yet. The top's share of the drop is not
+met (section 7).

@@ -50,6 +50,11 @@ r16     fc5aacb  both   ECO flat timing, SS    -8.32     -63.9        +23.8     
 r17     106b99a  slice  ECO whole sign-off     +14.1     0            +10.9     none      0      79,867
 r17     1a12ec9  slice  ECO whole sign-off     +14.1     0            +10.9     none      0      79,867
 r17     63d9705  top    ECO, slack and drop    +1.4      0            +3.1      none      none   46,862
+r18     2b4a14c  slice  routed, GDS            +5.7      0            +8.3      none      0      81,154
+r18     9d7c5c4  slice  whole sign-off         +16.4     0            +6.2      none      0      81,154
+r18     9d7c5c4  top    routed, two rounds     -39.0     -264.2       -33.2     none      0      47,877
+r18     1bc2319  top    routed, before mend    -4.6      see r18      +4.5      none      0      46,862
+r18     0964845  top    routed, slack check    -12.4     -22.7        -14.0     none      0      47,877
 ======  =======  =====  =====================  ========  ===========  ========  ========  =====  ======
 
 The records are:
@@ -71,6 +76,7 @@ The records are:
 - r15_top_runs_and_eco.rst: the flat port reference, the top's sign-off runs and audit rate, the top's ECO attempts, a test for a mutant survivor
 - r16_top_eco_closure.rst: the top's ECO closed at the sign-off's slack; the top's drop with the slices' power open
 - r17_top_drop.rst: where the sign-off feeds a slice's current, the top's own drop analysis, bump pads as feed areas, what the grid could reach
+- r18_mended_rtl.rst: three RTL faults and scan chain 0's shift hop mended, both levels laid out again, the top's misses at its port stages and the ECO that diverged
 
 RTL freeze
 ==========
@@ -80,4 +86,5 @@ last two changes (power-up-safe link assertions, one register stage on the
 APB reset). The slice rebuilt from it gives the same netlist and the same
 routed DEF as commit 408331a. The outlines at the freeze are those of r07
 (slice, 91.584 x 265.680 um, 62.1% at start) and r09 (top, 862.920 x
-286.740 um).
+286.740 um). Since then the RTL changed at 2b4a14c and c0859d1 for three
+faults that tests show (r18), and the top's die became 287.010 um tall.
