@@ -303,9 +303,9 @@ instance. Each level's ECO has a sign-off configuration of its own with the
 same limits (``signoff/sge_slice_eco.toml`` and
 ``signoff/sge_top_eco.toml``).
 
-At the slice of the mended RTL, 39 banned instances were replaced and 991
-instances changed or were added, with macro placement, pins, pin order and
-outline kept (r18). The top holds no banned instance. Its memory and result
+At the slice of the mended RTL, 39 banned instances were replaced and
+1.02% of the instances changed, with macro placement, pins, pin order and
+outline kept, and its whole sign-off run passed (r18). The top holds no banned instance. Its memory and result
 stages are placed up to 94.5%, so its ECO moves standard cells to make room
 and keeps the eight slices, pins, pin order and outline. On the top of the
 RTL before the mend the ECO changed 5,591 of 123,393 instances (4.53%) and

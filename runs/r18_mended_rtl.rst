@@ -128,9 +128,20 @@ SIGNOFF PASS (run f):
   figures: setup_slack_ns=0.016357 hold_slack_ns=0.006248 ir_drop_pct=0.772 power_mw=143.28
            mutants_percent=93.3 control_mutants_percent=85.0 drc_violations=0 synth_cells=81154
 
-Its figures were recorded again in run l. The ECO slice's first whole run
-was stopped by the out-of-memory killer while four layout sessions ran
-beside it, and was started again (run g).
+Its figures were recorded again in run l, which gave the same figures. The
+ECO slice's whole run was made three times: the first was stopped by the
+out-of-memory killer while four layout sessions ran beside it, and in the
+second the simulator's build of the power check's activity bench was killed
+the same way while the top's DRC ran beside it, so power and ir failed to
+run. The third ran with only the slice's own run beside it (run g):
+
+::
+
+  SIGNOFF PASS sge_slice_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  figures: setup_slack_ns=0.009598 hold_slack_ns=0.009064 ir_drop_pct=0.778 power_mw=143.95
+           eco_changed_cells_pct=1.0211 drc_violations=0 synth_cells=81154
+
+Runs f, l and g were recorded with ``--record`` into ``runs/signoff.csv``.
 
 5 Top
 =====
@@ -243,7 +254,9 @@ not exist.
   three pins miss the slew limit (``sge_top:slack``,
   ``sge_top:electrical``).
 - No ECO top of the mended RTL (``sge_top_eco_database``).
-- The top's drop, DRC and flat timing were not run on the new layout.
+- The top's drop, DRC and flat timing were not run on the new layout. A
+  DRC run of the top (``--only drc``, ``-j 6``) was stopped after 20
+  minutes, since its memory took the ECO slice's run down.
 - The flat timing rows of ``signoff/pending`` still excuse a miss of any
   size at their corner and mode, as the slack check's rows did before
   e0aac93.
