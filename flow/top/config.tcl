@@ -272,6 +272,13 @@ set repair_floor        [expr {$target_util - $util_tolerance / 2}]
 # on their long nets.
 set util_band_fences    {mem_* res_*}
 set repair_floor_aid    0.45
+# The west strip also takes each input port's delay cell and the hold
+# cells of the inputs and scan hops, which the repair reserve leaves out.
+# In r18 they took its cells from 1,436 to 2,012 um2, the rows along the
+# ports ended 96% full, and hold cells were legalized 50 to 80 um from
+# their registers. The strip starts at this utilization, so that those
+# rows end near the target.
+set west_start_util     0.30
 # Nets wider than this do not pull a cell into a region.
 set adopt_fanout        16
 # Width of the link and slice stage band in each channel (um), on its east

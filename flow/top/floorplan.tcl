@@ -254,7 +254,8 @@ set die_height   [grid_up [expr {$row_y + $slice_height + $slice_halo + $res_hei
 
 # The west strip is the west fence and one channel, which holds the first
 # slice's link and stage bands.
-set west_width   [grid_up [expr {[fence_area west] / $die_height}] $site_width]
+set west_area    [expr {max([fence_area west], [group_area west] / $west_start_util)}]
+set west_width   [grid_up [expr {$west_area / $die_height}] $site_width]
 set row_x        [grid_up [expr {$west_width + $channel}] $slice_grid_x]
 set row_end      [expr {$row_x + ($slice_count - 1) * $slice_pitch + $slice_width}]
 set keepout_side [grid_up [expr {$die_height * $keepout_share}] $kit_row_height]
