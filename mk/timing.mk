@@ -203,6 +203,8 @@ timing-selftest:
 	run 0 summary_met       $$summary --run func_FF=$(SELFTEST_DIR)/met_FF --pending $(TIMING_CASES)/pending_other && \
 	run 1 summary_missed    $$summary --run func_FF=$(SELFTEST_DIR)/missed_FF --pending $(TIMING_CASES)/pending_other && \
 	run 0 summary_listed    $$summary --run func_FF=$(SELFTEST_DIR)/missed_FF --pending $(TIMING_CASES)/pending_listed && \
+	run 1 summary_short     $$summary --run func_FF=$(SELFTEST_DIR)/missed_FF --pending $(TIMING_CASES)/pending_short && \
+	run 1 summary_bare      $$summary --run func_FF=$(SELFTEST_DIR)/missed_FF --pending $(TIMING_CASES)/pending_bare && \
 	run 1 summary_absent    $$summary --run func_FF=$(SELFTEST_DIR)/absent_FF --pending $(TIMING_CASES)/pending_listed && \
 	run 1 summary_cut       $(TIMING_SUMMARY) flat --run func_SS=$(SELFTEST_DIR)/cut_SS \
 	    --run func_FF=$(SELFTEST_DIR)/met_FF --pending $(TIMING_CASES)/pending_listed && \

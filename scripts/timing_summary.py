@@ -115,6 +115,10 @@ def read_run(name, folder):
     return run
 
 
+# The first figure of a pending row's reason, the miss that it stands for
+ROW_FIGURE = re.compile(r"(-\d+(?:\.\d+)?) ps\b")
+
+
 # Own keys have no colon, and may hold '*'.
 def pending_keys(path):
     keys = []
@@ -207,11 +211,20 @@ def flat(args):
                     continue
                 item = f"{LEVEL}_flat_{key}_{run['mode']}_{run['corner']}"
                 rows = [row for pattern, row in pending if fnmatch.fnmatchcase(item, pattern)]
-                if rows:
-                    lines.append(f"open: {item} {run[key]:.2f} ps, listed: {rows[0]}")
-                else:
+                if not rows:
                     failed = True
                     lines.append(f"FAIL: {item} {run[key]:.2f} ps, not listed in {args.pending}")
+                    continue
+                # A row excuses a miss only down to the first figure that it gives.
+                bound = ROW_FIGURE.search(rows[0].split(None, 1)[1] if " " in rows[0] else "")
+                if not bound:
+                    failed = True
+                    lines.append(f"FAIL: {item} {run[key]:.2f} ps, listed without a figure: {rows[0]}")
+                elif run[key] < float(bound.group(1)) - 0.005:
+                    failed = True
+                    lines.append(f"FAIL: {item} {run[key]:.2f} ps, beyond the listed {bound.group(1)} ps: {rows[0]}")
+                else:
+                    lines.append(f"open: {item} {run[key]:.2f} ps, listed: {rows[0]}")
     for problem in problems:
         lines.append(f"FAIL: {problem}")
     lines.append("flat timing: " + ("FAIL" if failed else "pass"))
