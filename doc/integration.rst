@@ -89,7 +89,7 @@ any level lacks a view, a corner or a mode.
 3 Outline, pins and keep-out
 ============================
 
-The outline is 862.920 x 286.740 um, and the LEF gives the exact pin
+The outline is 867.240 x 287.010 um, and the LEF gives the exact pin
 positions. The ports are grouped by edge as listed below.
 
 ==========================================================  =====  ============================================
@@ -97,7 +97,7 @@ ports                                                       edge   position
 ==========================================================  =====  ============================================
 ``mem<i>_*``                                                south  under slice ``<i>``, slice 0 at the west end
 ``res<i>_*``                                                north  over slice ``<i>``, slice 0 at the west end
-``clk``                                                     south  x = 354.24 um, on M5
+``clk``                                                     south  x = 358.572 um, on M5
 ``sel<i>_*``, ``job_*``, ``apb_*``                          west   along the west strip
 ``rst_n``, ``apb_pclk``, ``apb_presetn``                    west   along the west strip
 ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``       west   along the west strip
@@ -119,7 +119,7 @@ wiring crosses it.
 4 Clocks
 ========
 
-The clock ``clk`` enters on the south edge at x = 354.24 um, on M5. That
+The clock ``clk`` enters on the south edge at x = 358.572 um, on M5. That
 point is the root of an H-tree in the south strip, with branches of equal
 length to one tap for each column (Tamarack-SGE specification, section
 4.3). The clock conditions are listed below.

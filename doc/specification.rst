@@ -526,7 +526,7 @@ part. The first tree of the top waited for the slice's insertion delay of
 814 ps at SS and every port lost about 80 ps. The tree is therefore built to
 the budget below.
 
-The clock port ``clk`` is on the south edge at x = 354.24 um, the midpoint
+The clock port ``clk`` is on the south edge at x = 358.572 um, the midpoint
 of the eight column taps (the centre of slice 3), because that point is
 equally far from every tap. A buffered H-tree runs from it in the south
 strip, with junctions at the centres of the halves and of the pairs of
@@ -648,7 +648,7 @@ die's regions, from west to east, are listed below.
 =====================  =================================  ===================================================
 region                 size                               contents
 =====================  =================================  ===================================================
-west strip             25 um wide                         APB, crossing, job distributor, link port stages,
+west strip             about 20 um wide                   APB, crossing, job distributor, link port stages,
                                                           reset root, their pins
 slice row              8 slices of about 86 x 248 um      one slice per column
 channels               6 um (12 um at most)               trunk buffers, link repeaters, link and slice
@@ -659,9 +659,10 @@ east column            one quarter of the die's height    keep-out at the north 
 =====================  =================================  ===================================================
 
 The strips are sized so that the register slices under and over each slice
-fill them to about 62%. They were first 12 and 13 um high, which left them
-near 40% and 48% under the grown slice. The die comes to about 822 x 267 um,
-a ratio of about 3.1.
+fill them to about 62%. The west strip starts at 30%, because the delay and
+hold cells of its 1,200 input ports and of the scan hops between its port
+stages join it after placement and add about 40% to its cells. The die
+comes to 867.2 x 287.0 um, a ratio of about 3.0.
 
 The keep-out is a square one quarter of the die's height on a side, about
 67 um, and the east column takes its width. The column costs about 8% of the
