@@ -55,6 +55,11 @@ r18     9d7c5c4  slice  whole sign-off         +16.4     0            +6.2      
 r18     9d7c5c4  top    routed, two rounds     -39.0     -264.2       -33.2     none      0      47,877
 r18     1bc2319  top    routed, before mend    -4.6      see r18      +4.5      none      0      46,862
 r18     0964845  top    routed, slack check    -12.4     -22.7        -14.0     none      0      47,877
+r19     752ac81  top    routed, slack check    +3.9      0            +6.5      none      0      47,877
+r19     752ac81  top    ECO, slack check       +4.2      0            +6.0      none      0      47,877
+r19     752ac81  both   flat timing, func SS   +3.84     0            +6.19     none      none   none
+r19     752ac81  both   ECO flat timing, SS    -1.56     -1.56        -2.95     none      none   none
+r19     752ac81  top    all but audit and DRC  +3.9      0            +6.5      none      0      47,877
 ======  =======  =====  =====================  ========  ===========  ========  ========  =====  ======
 
 The records are:
@@ -77,6 +82,7 @@ The records are:
 - r16_top_eco_closure.rst: the top's ECO closed at the sign-off's slack; the top's drop with the slices' power open
 - r17_top_drop.rst: where the sign-off feeds a slice's current, the top's own drop analysis, bump pads as feed areas, what the grid could reach
 - r18_mended_rtl.rst: three RTL faults and scan chain 0's shift hop mended, both levels laid out again, the top's misses at its port stages and the ECO that diverged
+- r19_west_strip.rst: the west strip sized for its port and hold cells, the top and its ECO met at sign-off, flat timing, drop and hand-off on the new layouts
 
 RTL freeze
 ==========
@@ -87,4 +93,5 @@ APB reset). The slice rebuilt from it gives the same netlist and the same
 routed DEF as commit 408331a. The outlines at the freeze are those of r07
 (slice, 91.584 x 265.680 um, 62.1% at start) and r09 (top, 862.920 x
 286.740 um). Since then the RTL changed at 2b4a14c and c0859d1 for three
-faults that tests show (r18), and the top's die became 287.010 um tall.
+faults that tests show (r18), and the top's die became 287.010 um tall
+(r18) and 867.240 um wide (r19).
