@@ -86,7 +86,7 @@ count-changes:
 # frozen floorplans, which the ECO keeps, and takes the ECO levels' own
 # names in the pending list, so that no frozen level's row excuses them.
 .PHONY: scan-shift-slice-eco scan-shift-top-eco cell-mix-slice-eco cell-mix-top-eco \
-        check-floorplan-slice-eco check-floorplan-top-eco
+        check-floorplan-slice-eco check-floorplan-top-eco pin-spacing-slice-eco pin-spacing-top-eco
 
 ECO_SLICE_NETLIST := $(ECO_SLICE_DIR)/6_final.v
 ECO_TOP_NETLIST   := $(ECO_TOP_DIR)/6_final.v
@@ -111,6 +111,12 @@ check-floorplan-top-eco: $(ECO_TOP_DIR)/6_final.def $(ECO_SLICE_DIR)/$(SLICE).le
 	$(CHECK) --lef $(ECO_SLICE_DIR)/$(SLICE).lef --def $< --floorplan $(TOP_DIR)/floorplan.def \
 	    --config flow/top/config.tcl --limits signoff/sge_top.limits.toml --pending signoff/pending \
 	    --level $(TOP)_eco
+
+pin-spacing-slice-eco: $(ECO_SLICE_DIR)/6_final.gds
+	$(CHECK_PIN_SPACING) $< --top $(SLICE)
+
+pin-spacing-top-eco: $(ECO_TOP_DIR)/6_final.gds
+	$(CHECK_PIN_SPACING) $< --top $(TOP)
 
 # ============================================================================
 # Checks on their own cases

@@ -64,7 +64,8 @@ SIGNOFF_OWN_CHECKS := slack-routed-slice slack-routed-top route-drc-slice route-
                       scan-shift-slice scan-shift-top scan-shift-slice-eco scan-shift-top-eco \
                       cell-mix-slice cell-mix-top cell-mix-slice-eco cell-mix-top-eco \
                       check-floorplan-slice check-floorplan-top check-floorplan-slice-eco \
-                      check-floorplan-top-eco
+                      check-floorplan-top-eco pin-spacing-slice pin-spacing-top pin-spacing-slice-eco \
+                      pin-spacing-top-eco
 SIGNOFF_MIX         = SLICE_MIX_NETLIST=$(SLICE_DIR)/6_final.v TOP_MIX_NETLIST=$(TOP_DIR)/6_final.v
 SIGNOFF_FLAT_STAGES := signoff eco
 
