@@ -42,6 +42,9 @@ l     views for integration (``make handoff``)        ECO slice of r18, ECO top 
 m     ``--only drc`` of the top, ``-j 5``             top of run a, commit 0a96c00
 n     ``--only bench,gatesim`` of the ECO top,        ECO top of run c, commit 0a96c00
       ``-j 2``
+o     ``--only coverage,mutants,goals,bench`` of the  ECO top of run c, commit 0a96c00
+      ECO top, ``-j 3``
+p     ``--only drc`` of the ECO top, ``-j 5``         ECO top of run c, commit 0a96c00
 ====  ==============================================  ==================================================
 
 2 The west strip
@@ -147,9 +150,10 @@ for byte and the same figures.
 ===============
 
 Runs g and h left out the timing audit (about 6 hours at the top, r15) and
-DRC, which run m took on its own, and run h left the bench's checks to
-run n. Run h's ``goals`` item failed only because the gather rate comes
-from the bench, which it did not run. Run g read the feed points of the narrow
+DRC, which runs m and p took on their own, and run h left the bench's checks to
+runs n and o. The ``goals`` items of runs h and o each failed only on the
+figures that the other run measured: the gather rate comes from the bench,
+and the die area and changed cells from the layout. Run g read the feed points of the narrow
 die, so its ``ir`` item was taken again in run i. The results are listed
 below.
 
@@ -158,9 +162,9 @@ check                  top (runs b, g, i)          ECO top (runs d, h)
 =====================  ==========================  ==========================
 design, size,          pass                        pass
 structure, crossings
-bench, coverage,       pass, mutants 29/30 and     bench and gatesim pass
-mutants, gatesim       18/20, lines and branches   (run n), coverage and
-                       100%                        mutants not run
+bench, coverage,       pass, mutants 29/30 and     pass (runs n and o),
+mutants, gatesim       18/20, lines and branches   mutants 29/30 and 18/20,
+                       100%                        lines and branches 100%
 equiv, rtl             pass                        pass
 frozen                 not applicable              pass
 placement, macros,     pass                        pass
@@ -170,9 +174,9 @@ ir                     11.05% VDD, 9.49% VSS        11.10% VDD, 9.54% VSS
 corners, parasitics,   pass                        pass
 slack, electrical
 goals                  pass, 248,907 um2,          die area and changed cells
-                       gather rate 0.649           pass; gather rate 0.649 in
-                                                   run n
-drc                    414 M4.S.2 markers, all     not run
+                       gather rate 0.649           pass (run h), gather rate
+                                                   0.649 (run o)
+drc                    414 M4.S.2 markers, all     the same 414 (run p)
                        inside the register files'
                        outlines (run m)
 =====================  ==========================  ==========================
@@ -210,6 +214,8 @@ floorplan, pins, layers, keep-out   pass at the top and the ECO top; the memory
                                     and 94.2% (ECO top), listed
 scan shift                          every chain of the top and the ECO top shifts
 scan hop                            pass
+register files' pin-edge spacing    pass at the slice, the ECO slice, the top and
+                                    the ECO top
 ==================================  ================================================
 
 The top's own drop analysis on the ECO top (run k) read 5.35% on VDD at a
@@ -222,13 +228,14 @@ both levels from the ECO databases and its manifest check passed (run l).
 
 - The top's drop is missed at both top configurations (``sge_top:ir``,
   ``sge_top_eco:ir``, ``sge_top_drop``), as analysed in r17.
-- DRC of the top found only M4.S.2, 414 markers, every one inside a
-  register file's outline, where the deck judges the kit's abstract as
-  metal (run m, 505 of the die's 2,523 windows, 59 minutes at ``-j 5``).
-  The rows stay tool items. ``scripts/check_macro_pin_spacing.py``, the
-  project's check that no shape outside a bank takes part in such a
-  spacing, passes on the top's and the ECO top's GDS. DRC was not run on
-  the ECO top.
+- DRC of the top and of the ECO top found only M4.S.2, 414 markers each,
+  every one inside a register file's outline, where the deck judges the
+  kit's abstract as metal (runs m and p, 505 of the die's 2,523 windows,
+  about an hour each at ``-j 5``). The rows stay tool items.
+  ``scripts/check_macro_pin_spacing.py``, the project's check that no
+  shape outside a bank takes part in such a spacing, passes on the GDS of
+  the slice, the ECO slice, the top and the ECO top, and ``make signoff``
+  now runs it on all four (8447381).
 - The timing audit of both top configurations, about 6 hours each (r15),
   so ``record`` and ``levels`` stay open at the top. Release 1.0 is not
   declared.
