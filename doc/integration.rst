@@ -361,7 +361,8 @@ key in ``signoff/pending``                     item
                                                sign-off, whose solver gives a slice's current to its
                                                pins at their points nearest its centre (section 7)
 ``sge_top:record``, ``sge_top:levels``,        no whole sign-off run of either top has finished
-``sge_top_eco:record``, ``sge_top_eco:levels``
+``sge_top_eco:record``,
+``sge_top_eco:levels``
 ``sge_top_placed_utilization``,                memory strips up to 92.6% (94.2% at the ECO top) against
 ``sge_top_eco_placed_utilization``             the 80% ceiling after the input delay cells and hold
                                                repair

@@ -33,11 +33,13 @@ g     every check of the top but the timing audit,    top of run a, commit 752ac
       ``record``, ``-j 3``
 h     every check of the ECO top but the timing       ECO top of run c, commit 0a96c00
       audit, ``drc``, the bench's checks,
-      ``levels``, ``record`` and ``faults``, ``-j 3``
+      ``levels``, ``record`` and ``faults``,
+      ``-j 3``
 i     ``--only power,ir`` of the top with the feed    top of run a, commit 0a96c00
       points of its wider grid, ``-j 2``
 j     the project's own checks on the new layouts     runs a and c
-k     the top's own drop analysis (``make drop-top``) ECO top of run c, power of run h
+k     the top's own drop analysis                     ECO top of run c, power of run h
+      (``make drop-top``)
 l     views for integration (``make handoff``)        ECO slice of r18, ECO top of run c
 m     ``--only drc`` of the top, ``-j 5``             top of run a, commit 0a96c00
 n     ``--only bench,gatesim`` of the ECO top,        ECO top of run c, commit 0a96c00
@@ -73,7 +75,7 @@ below.
 band (um)        r18 run e, 9.2 um       r19 run a, 13.8 um
 ===============  ======================  ======================
 20 to 40         96.0%                   87.0%
-40 to 80         96.1 to 96.4%           80.3 to 80.7%
+40 to 80         95.9 to 96.4%           80.3 to 80.7%
 100 to 160       95.4 to 96.3%           79.1 to 84.6%
 200 to 220       82.2%                   31.5%
 ===============  ======================  ======================
@@ -89,23 +91,31 @@ round 1, estimated       +5.9      +16.6    +134.5    +10.0    0
 round 1, extracted       +3.3      +14.8    +133.7    +0.2     0
 =======================  ========  =======  ========  =======  ========
 
-The closing round changed or added 9,987 cells, where it needed the same
-in r18 and ended at -10.1 and -11.3 ps. The sign-off then passed the top's
-slack and electrical checks (run b):
+The closing round changed or added 9,987 cells (r18's single round ended
+at -10.1 and -11.3 ps). The sign-off's run b read:
 
 ::
 
   PASS  parasitics   3 of 3 items passed, 386 s
-  PASS  electrical   13 of 14 items passed
-          worst slew load_slew8200/A 0.2917 ns (at most 0.32)
-  PASS  slack        45 of 46 items passed
-          setup/func/SS: 0.00394 ns, mem4_tdata[370] to u_mem_slice_4.entry_1_q[370]$_DFF_P_/D
-          hold/func/FF:  0.006463 ns, u_link_pipe_6.u_port_stage.launch_q[13]$_DFF_P_/QN to
-                         u_link_pipe_1.u_port_stage.launch_q[2]$_DFF_P_/SI
+  FAIL  electrical   13 of 14 items passed, 386 s
+          fail pending/*: nothing fails under the pending row sge_top:electrical: remove the row
+  FAIL  slack        45 of 46 items passed, 389 s
+          fail pending/*: nothing fails under the pending row sge_top:slack: remove the row
+  figures: period_ns=0.714 setup_slack_ns=0.00394 hold_slack_ns=0.006463
 
-The one item of each that failed was the pending row of r18's miss, which
-the sign-off asks to remove once nothing fails under it. Both rows and the
-flow's two rows are gone.
+Every timing and electrical item passed, and the one failure of each check
+was r18's pending row, which the sign-off asks to remove once nothing fails
+under it. The worst ends were these:
+
+::
+
+  setup/func/SS  0.00394 ns, mem4_tdata[370] to u_mem_slice_4.entry_1_q[370]$_DFF_P_/D
+  hold/func/FF   0.006463 ns, u_link_pipe_6.u_port_stage.launch_q[13]$_DFF_P_/QN to
+                 u_link_pipe_1.u_port_stage.launch_q[2]$_DFF_P_/SI
+  slew/func/SS   0 pins over; worst load_slew8200/A 0.2917 ns (at most 0.32)
+
+Both rows and the flow's two rows are gone (9972803), and run g, with the
+rows still in place, read the same figures.
 
 3 The top's kit-update ECO
 ==========================
@@ -125,19 +135,22 @@ mending pass, sign-off rc      -1.6      +15.7    +121.9    -3.4     97
 routed, flow rc                +1.0      +24.5    +118.4    +9.7     0
 =============================  ========  =======  ========  =======  ========
 
-The mending pass changed 5 cells for setup and found no hold end at a
-register input, since the 97 ends under 0 on its extraction are the top's
-output ports. The sign-off passed the ECO top (run d):
+The mending pass changed 5 cells for setup. It mends hold only at
+register inputs, and listed none, so the 97 hold ends under 0 on its
+extraction are output ports. The sign-off passed the ECO top (run d):
 
 ::
 
   PASS  frozen       3 of 3 items passed, 162 s
-  PASS  electrical   13 of 13 items passed
-          worst slew load_slew8200/A 0.3195 ns (at most 0.32)
-  PASS  slack        45 of 45 items passed
-          setup/func/SS: 0.004239 ns, mem4_tdata[480] to u_mem_slice_4.entry_0_q[480]$_DFF_P_/D
-          hold/func/FF:  0.006043 ns, u_link_pipe_6.u_port_stage.launch_q[18]$_DFF_P_/QN to
-                         u_link_pipe_1.u_port_stage.launch_q[18]$_DFF_P_/SI
+  PASS  parasitics   3 of 3 items passed, 589 s
+  PASS  electrical   13 of 13 items passed, 590 s
+  PASS  slack        45 of 45 items passed, 593 s
+  figures: period_ns=0.714 setup_slack_ns=0.004239 hold_slack_ns=0.006043
+
+  setup/func/SS  0.004239 ns, mem4_tdata[480] to u_mem_slice_4.entry_0_q[480]$_DFF_P_/D
+  hold/func/FF   0.006043 ns, u_link_pipe_6.u_port_stage.launch_q[18]$_DFF_P_/QN to
+                 u_link_pipe_1.u_port_stage.launch_q[18]$_DFF_P_/SI
+  slew/func/SS   0 pins over; worst load_slew8200/A 0.3195 ns (at most 0.32)
 
 Run h found 6.16% of the top's cells changed against the 8% limit. The
 feed points of the sign-off configurations follow the M9 straps, which
@@ -150,15 +163,15 @@ for byte and the same figures.
 ===============
 
 Runs g and h left out the timing audit (about 6 hours at the top, r15) and
-DRC, which runs m and p took on their own, and run h left the bench's checks to
-runs n and o. The ``goals`` items of runs h and o each failed only on the
-figures that the other run measured: the gather rate comes from the bench,
-and the die area and changed cells from the layout. Run g read the feed points of the narrow
-die, so its ``ir`` item was taken again in run i. The results are listed
-below.
+DRC, which runs m and p took on their own, and run h left the bench's
+checks to runs n and o. The ``goals`` items of runs h and o each failed
+only on the figures that the other run measured: the gather rate comes from
+the bench, and the die area and changed cells from the layout. Run g read
+the feed points of the narrow die, so its ``ir`` item was taken again in
+run i. The results are listed below.
 
 =====================  ==========================  ==========================
-check                  top (runs b, g, i)          ECO top (runs d, h)
+check                  top (runs b, g, i, m)       ECO top (runs d, h, n, o, p)
 =====================  ==========================  ==========================
 design, size,          pass                        pass
 structure, crossings
@@ -170,7 +183,7 @@ frozen                 not applicable              pass
 placement, macros,     pass                        pass
 grid, routing, lvs
 power                  1,191.8 mW                  1,198.4 mW
-ir                     11.05% VDD, 9.49% VSS        11.10% VDD, 9.54% VSS
+ir                     11.05% VDD, 9.49% VSS       11.10% VDD, 9.54% VSS
 corners, parasitics,   pass                        pass
 slack, electrical
 goals                  pass, 248,907 um2,          die area and changed cells
