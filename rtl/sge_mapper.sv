@@ -33,6 +33,9 @@ module sge_mapper
   input  logic       [HEADERS-1:0][12:0]        header_start,
   input  logic       [12:0]                     lines_done,
 
+  // a BSS part granted late, from the scheduler's grant register
+  input  logic                                  grant_late,
+
   // mapped gathers to the queue
   output logic       [7:0]                      out_valid,
   output sge_grant_t [7:0]                      out_gather,
@@ -72,11 +75,13 @@ module sge_mapper
   logic [7:0][9:0]              sel_index;
   logic [1:0]                   beat_count;
   logic                         link_open;
+  logic [3:0]                   backlog_hold;
 
   logic                         beat_accept;
   logic                         beat_pop;
   logic [1:0]                   beat_count_next;
   logic                         link_open_next;
+  logic                         backlog;
   logic [7:0]                   passed;
 
   assign beat_accept = sel_valid & sel_ready;
@@ -101,15 +106,27 @@ module sge_mapper
     end
   end
 
+  // The link sends BSS beats at the rate at which they are granted, so a
+  // queue anywhere in the slice, even of one part, would stay for the rest
+  // of the job. On a late grant ready falls for one cycle, and the link
+  // answers with one more cycle of gap. Grants in the next BACKLOG_HOLD
+  // cycles belong to beats that left the port before that gap, so they
+  // raise no second drop.
+  localparam int BACKLOG_HOLD = 12;
+
+  assign backlog = (job_format == FORMAT_BSS) & grant_late & (backlog_hold == 4'd0);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      beat_count <= '0;
-      link_open  <= 1'b0;
-      sel_ready  <= 1'b0;
+      beat_count   <= '0;
+      link_open    <= 1'b0;
+      sel_ready    <= 1'b0;
+      backlog_hold <= '0;
     end else begin
-      beat_count <= beat_count_next;
-      link_open  <= link_open_next;
-      sel_ready  <= link_open_next & (beat_count_next != 2'd2);
+      beat_count   <= beat_count_next;
+      link_open    <= link_open_next;
+      sel_ready    <= link_open_next & (beat_count_next != 2'd2) & ~backlog;
+      backlog_hold <= backlog ? 4'(BACKLOG_HOLD) : backlog_hold - {3'b000, backlog_hold != 4'd0};
     end
   end
 

@@ -211,6 +211,22 @@ module sge_slice
   // Mapper, queue and scheduler
   // ==========================================================================
 
+  // A slice that keeps up grants the last part of a BSS value six cycles
+  // after the mapper took its beat. Any later grant means a queue.
+  localparam int GRANT_AGE = 6;
+
+  logic grant_late;
+
+  always_comb begin
+    grant_late = 1'b0;
+    for (int l = 0; l < LANES; l++) begin
+      if (grant[l].valid && grant[l].bss && !grant[l].job_end
+          && (6'(now - grant[l].stamp) > 6'(GRANT_AGE))) begin
+        grant_late = 1'b1;
+      end
+    end
+  end
+
   sge_mapper u_mapper (
     .clk           (clk),
     .rst_n         (rst_n),
@@ -233,6 +249,7 @@ module sge_slice
     .header_width  (header_width),
     .header_start  (header_start),
     .lines_done    (lines_done),
+    .grant_late    (grant_late),
     .out_valid     (mapped_valid),
     .out_gather    (mapped_gather),
     .out_mask_a    (mapped_mask_a),
