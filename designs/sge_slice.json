@@ -49,7 +49,7 @@
     "plusargs": [
       "+test=workload",
       "+test=line_rate,sparse_tail",
-      "+test=latency,word_edge,due_arrival,bss_recovery",
+      "+test=latency,word_edge,due_arrival,bss_recovery,bss_short_delay",
       "+test=bss,lane_clash",
       "+test=header_stall,held_results",
       "+test=grant_rule,slow_lines",

@@ -23,6 +23,7 @@ module sge_tb;
   localparam int     LINK_DEPTH     = 5;    // beats a selection link pipeline holds ahead of its slice
   localparam int     APB_TIMEOUT    = 40;
   localparam int     RECOVERY       = 32;   // cycles after the last delayed value before the bound holds again
+  localparam int     DELAY_SEED     = 20251; // seed of the random beats with short delays
   localparam real    APB_PERIOD_NS  = 10.0;
   localparam longint NEVER          = 64'h7fff_ffff_ffff_ffff;
 
@@ -2316,6 +2317,351 @@ module sge_tb;
              LATENCY_LIMIT, RECOVERY);
   endtask
 
+  // Grant cycles of BSS groups alone in the queue, with every line held.
+  // With banks at 0 only the lanes limit a grant.
+  function automatic int group_grants(input job_t job, input position_t positions[$], input int unsigned sizes[$],
+                                      input bit banks);
+    position_t       group[$];
+    longint unsigned word_a[$];
+    longint unsigned word_b[$];
+    int              lane[$];
+    longint unsigned group_a[$];
+    longint unsigned group_b[$];
+    int              group_lane[$];
+    int              start;
+    int              first;
+    int              size;
+    int              grants;
+    bit              blocked;
+
+    // the parts of every group in queue order
+    start = 0;
+    foreach (sizes[g]) begin
+      group = positions[start : start + sizes[g] - 1];
+      bss_parts(job, group, group_a, group_b, group_lane);
+      word_a = {word_a, group_a};
+      word_b = {word_b, group_b};
+      lane   = {lane, group_lane};
+      start += sizes[g];
+    end
+
+    // longest grantable prefix, cycle by cycle
+    first  = 0;
+    grants = 0;
+    while (first < word_a.size()) begin
+      size    = 1;
+      blocked = 1'b0;
+      while (!blocked && size < LANES && first + size < word_a.size()) begin
+        if (banks)
+          blocked = slot_blocked(word_a, word_b, lane, first, first + size, 1'b1);
+        else
+          for (int j = first; j < first + size; j++)
+            blocked |= lane[j] == lane[first + size];
+        if (!blocked)
+          size++;
+      end
+      first += size;
+      grants++;
+    end
+    return grants;
+  endfunction
+
+  // Values flagged as delayed met a bank conflict and are excused, as is
+  // every value accepted less than RECOVERY cycles after an older delayed
+  // value reached its result beat. All others must meet the bound.
+  function automatic void check_after_delays(input int slice, input bit delayed[$], input string what,
+                                             inout int checked_total, inout int worst_total);
+    longint settled;
+    longint newest;
+    longint group_accept;
+    longint accept;
+    longint result;
+    longint worst_accept;
+    int     delayed_count;
+    int     excused;
+    int     leading;
+    int     count;
+    int     late;
+    int     worst;
+    int     late_by[int];
+    string  spread;
+
+    if (logged_accept[slice].size() != delayed.size()) begin
+      fail($sformatf("slice %0d, %s: %0d values logged, %0d staged", slice, what,
+                     logged_accept[slice].size(), delayed.size()));
+      return;
+    end
+
+    // walk the values in acceptance order
+    settled       = 0;
+    newest        = 0;
+    group_accept  = -1;
+    delayed_count = 0;
+    excused       = 0;
+    leading       = 0;
+    count         = 0;
+    late          = 0;
+    worst         = 0;
+    worst_accept  = 0;
+    foreach (delayed[k]) begin
+      accept = logged_accept[slice][k];
+      result = accept + logged_latency[slice][k];
+      if (accept != group_accept) begin
+        settled      = newest;
+        group_accept = accept;
+      end
+      if (delayed[k]) begin
+        delayed_count++;
+        if (result > newest)
+          newest = result;
+      end else if (settled > 0 && accept < settled + RECOVERY) begin
+        excused++;
+      end else begin
+        count++;
+        if (settled == 0)
+          leading++;
+        if (logged_latency[slice][k] > LATENCY_LIMIT) begin
+          late++;
+          late_by[logged_latency[slice][k]]++;
+        end
+        if (logged_latency[slice][k] > worst) begin
+          worst        = logged_latency[slice][k];
+          worst_accept = accept;
+        end
+      end
+    end
+
+    $display("slice %0d, %s: %0d delayed values, the last at its result beat in cycle %0d, %0d excused, %0d checked (%0d before any delay), worst latency %0d cycles",
+             slice, what, delayed_count, newest, excused, count, leading, worst);
+    checked_total += count;
+    if (worst > worst_total)
+      worst_total = worst;
+    if (delayed_count == 0)
+      fail($sformatf("slice %0d, %s: no value was delayed", slice, what));
+    if (count - leading < 64)
+      fail($sformatf("slice %0d, %s: only %0d values checked after a delay", slice, what, count - leading));
+    if (late > 0) begin
+      spread = "";
+      foreach (late_by[latency])
+        spread = {spread, $sformatf(" %0d at %0d cycles", late_by[latency], latency)};
+      fail($sformatf("slice %0d, %s: %0d of %0d checked values took more than %0d cycles (%s), the worst %0d cycles (accepted in cycle %0d)",
+                     slice, what, late, count, LATENCY_LIMIT, spread.substr(1, spread.len() - 1), worst, worst_accept));
+    end
+  endfunction
+
+  // Random BSS beats of ascending rows with random keep. After a run of 28
+  // to 44 beats the slots jump by about 64 rows once or twice, and the beat
+  // is kept where the model finds a bank conflict that costs one or two
+  // grant cycles, each in turn where it can. Other beats are kept only if
+  // they cost no grant cycle to a bank, alone or behind the beat before.
+  // The window test of bss_conflict is not used for these, because it also
+  // flags first and second halves that the lanes keep apart.
+  function automatic int short_delay_bss(input int slice, input int rows, output bit delayed[$],
+                                         output int one_cycle, output int two_cycle);
+    job_t        job;
+    position_t   slots[8];
+    position_t   present[$];
+    position_t   previous[$];
+    position_t   both[$];
+    int unsigned sizes[$];
+    int unsigned both_sizes[$];
+    logic [7:0]  keep;
+    int          row;
+    int          run;
+    int          want;
+    int          extra;
+    int          extra_before;
+    int          first_jumped;
+    int          jump;
+    bit          found;
+
+    job = make_job(FORMAT_BSS, 0, rows);
+    stage_bss(job);
+    delayed      = {};
+    one_cycle    = 0;
+    two_cycle    = 0;
+    previous     = {};
+    extra_before = 0;
+    row          = $urandom_range(3);
+    run          = $urandom_range(20, 10);
+    want         = 1;
+    while (row + 160 < rows) begin
+      found = 1'b0;
+      for (int attempt = 0; attempt < 400 && !found; attempt++) begin
+
+        // slots and keep
+        slots[0] = 16'(row + $urandom_range(2));
+        for (int k = 1; k < 8; k++)
+          slots[k] = slots[k - 1] + 16'($urandom_range(2, 1));
+        if (run == 0)
+          for (int j = 0; j < want; j++) begin
+            first_jumped = $urandom_range(7, 1);
+            jump         = $urandom_range(72, 56);
+            for (int k = first_jumped; k < 8; k++)
+              slots[k] += 16'(jump);
+          end
+        keep    = 8'($urandom_range(255, 1));
+        present = {};
+        for (int k = 0; k < 8; k++)
+          if (keep[k])
+            present.push_back(slots[k]);
+
+        // grant cycles lost to banks, in the model
+        sizes = {present.size()};
+        extra = group_grants(job, present, sizes, 1'b1) - group_grants(job, present, sizes, 1'b0);
+        if (run == 0) begin
+          found = bss_conflict(job, present, sizes) && extra >= 1 && extra <= 2 &&
+                  (extra == want || attempt >= 200);
+        end else begin
+          found = extra == 0;
+          if (found && previous.size() > 0) begin
+            both       = {previous, present};
+            both_sizes = {previous.size(), present.size()};
+            found      = group_grants(job, both, both_sizes, 1'b1) - group_grants(job, both, both_sizes, 1'b0) == extra_before;
+          end
+        end
+      end
+      if (!found) begin
+        fail($sformatf("slice %0d: no %s beat found from row %0d", slice, run == 0 ? "conflicting" : "conflict-free", row));
+        break;
+      end
+
+      stage_beat_slots(slots, keep, 0);
+      foreach (present[k])
+        delayed.push_back(run == 0);
+      if (run == 0) begin
+        if (extra == 1)
+          one_cycle++;
+        else
+          two_cycle++;
+        want = 3 - want;
+        run  = $urandom_range(44, 28);
+      end else begin
+        run--;
+      end
+      previous     = present;
+      extra_before = extra;
+      row          = present[present.size() - 1] + 1;
+    end
+    return submit(slice, job, 1'b1);
+  endfunction
+
+  // Slice 1 takes a BSS job of N 2000 whose lines arrive one a cycle from
+  // the cycle after acceptance. Beats of eight consecutive rows follow from
+  // 20 cycles after the last line, back to back, but for beat 20, which
+  // holds rows 160 and 224. Their stream 0 bytes lie in bank 4 at lines 2
+  // and 3, so that beat takes one more grant cycle. Slices 2 to 7 take
+  // random beats with short bank conflicts, their lines held first.
+  task automatic test_bss_short_delay();
+    job_t        job;
+    position_t   present[$];
+    position_t   pair[$];
+    int unsigned sizes[$];
+    int          short_job;
+    longint      accepted_at;
+    bit          delayed[SLICES][$];
+    int          random_rows[SLICES - 2] = '{2000, 1960, 1880, 1944, 2032, 1896};
+    int          one_cycle;
+    int          two_cycle;
+    int          one_total;
+    int          two_total;
+    int          checked;
+    int          worst;
+    int          last;
+
+    set_traffic(0, 0, 100, 0, 0);
+    latency_log = 8'b1111_1110;
+    for (int s = 1; s < SLICES; s++) begin
+      logged_accept[s]  = {};
+      logged_latency[s] = {};
+    end
+
+    // slice 1: beats 0 to 19
+    job = make_job(FORMAT_BSS, 0, 2000);
+    stage_bss(job);
+    for (int row = 0; row < 160; row++)
+      stage_positions.push_back(16'(row));
+    present = stage_positions;
+    sizes   = {};
+    for (int beat = 0; beat < 20; beat++)
+      sizes.push_back(8);
+    if (bss_conflict(job, present, sizes))
+      fail("beats 0 to 19 have a bank conflict in the model");
+    stage_pack(0);
+
+    // beat 20
+    pair  = {160, 224};
+    sizes = {2};
+    if (!bss_conflict(job, pair, sizes))
+      fail("rows 160 and 224 meet no bank conflict in the model");
+    if (group_grants(job, pair, sizes, 1'b1) != group_grants(job, pair, sizes, 1'b0) + 1)
+      fail($sformatf("rows 160 and 224 take %0d grant cycles in the model, %0d without banks",
+                     group_grants(job, pair, sizes, 1'b1), group_grants(job, pair, sizes, 1'b0)));
+    stage_beat(pair, 0);
+
+    // beats 21 to 91
+    for (int row = 232; row < 800; row++)
+      stage_positions.push_back(16'(row));
+    present = stage_positions;
+    sizes   = {};
+    for (int beat = 21; beat < 92; beat++)
+      sizes.push_back(8);
+    if (bss_conflict(job, present, sizes))
+      fail("beats 21 to 91 have a bank conflict in the model");
+    stage_pack(0);
+
+    short_job = submit(1, job, 1'b0);
+    job_after_accept[short_job] = 1'b1;
+    job_open[short_job]         = NEVER;
+    delayed[1] = {};
+    for (int k = 0; k < 160 + 2 + 568; k++)
+      delayed[1].push_back(k == 160 || k == 161);
+
+    // slices 2 to 7, the same beats at every run seed
+    void'($urandom(DELAY_SEED));
+    one_total = 0;
+    two_total = 0;
+    for (int s = 2; s < SLICES; s++) begin
+      void'(short_delay_bss(s, random_rows[s - 2], delayed[s], one_cycle, two_cycle));
+      $display("slice %0d: BSS rows %0d, %0d values, %0d beats with a one-cycle and %0d with a two-cycle bank conflict",
+               s, random_rows[s - 2], delayed[s].size(), one_cycle, two_cycle);
+      one_total += one_cycle;
+      two_total += two_cycle;
+    end
+    if (one_total == 0 || two_total == 0)
+      fail($sformatf("%0d one-cycle and %0d two-cycle conflicts staged, both kinds expected", one_total, two_total));
+
+    // first beat of slice 1 accepted 20 cycles after its last line
+    accepted_at = 0;
+    for (int k = 0; k < 2000 && job_open[short_job] == NEVER; k++) begin
+      @(negedge clk);
+      if (accepted_at == 0 && job_accepted[short_job])
+        accepted_at = cycle;
+      if (job_lines_done[short_job] > 0)
+        job_open[short_job] = job_lines_done[short_job] + 19;
+    end
+    if (job_open[short_job] == NEVER)
+      fail("slice 1 did not take the lines of its job");
+    drain(20000);
+
+    // slice 1 figures
+    if (logged_accept[1].size() == delayed[1].size()) begin
+      last = logged_accept[1].size() - 1;
+      $display("slice 1: job accepted in cycle %0d, last line in cycle %0d, beats accepted from cycle %0d to %0d",
+               accepted_at, job_lines_done[short_job], logged_accept[1][0], logged_accept[1][last]);
+      $display("slice 1: row 160 took %0d cycles and row 224 %0d, reaching its result beat in cycle %0d",
+               logged_latency[1][160], logged_latency[1][161], logged_accept[1][161] + logged_latency[1][161]);
+    end
+
+    checked = 0;
+    worst   = 0;
+    check_after_delays(1, delayed[1], "BSS, rows 160 and 224 on bank 4 at lines 2 and 3", checked, worst);
+    for (int s = 2; s < SLICES; s++)
+      check_after_delays(s, delayed[s], "BSS, random beats with short conflicts", checked, worst);
+    $display("CHECK bss_short_delay: %0d values checked before any bank conflict or from %0d cycles after one (one on slice 1, %0d of one and %0d of two cycles on slices 2 to 7), worst %0d cycles, limit %0d",
+             checked, RECOVERY, one_total, two_total, worst, LATENCY_LIMIT);
+  endtask
+
   function automatic string cycle_text(input longint at);
     return at > 0 ? $sformatf("cycle %0d", at) : "none";
   endfunction
@@ -2498,6 +2844,7 @@ module sge_tb;
       "held_results":   test_held_results();
       "register_writes":test_register_writes();
       "bss_recovery":   test_bss_recovery();
+      "bss_short_delay": test_bss_short_delay();
       "last_block":     test_last_block();
       "last_block_sweep": test_last_block_sweep();
       "job_handover":   test_job_handover();
