@@ -184,9 +184,12 @@ specification. They are listed below.
      - high
      - The throttle in the port stage of the link pipeline
        (``sge_link_pipe``) holds ``sel<i>_ready`` low for one cycle after
-       each accepted BSS beat, and for one more while the slice holds its
-       ready low, so that a queue left by a delay drains.
-     - ``+test=latency``, ``+test=bss_recovery``
+       each accepted BSS beat, and for one more after the slice held its
+       ready low, which the mapper also does for one cycle when a BSS
+       part is granted later than a slice that keeps up grants it, so
+       that a queue left by any delay drains.
+     - ``+test=latency``, ``+test=bss_recovery``,
+       ``+test=bss_short_delay``
    * - S5
      - Top port budgets ignore the port registers' insertion delay
      - Port budgets taken from the clock port leave each port path shorter

@@ -327,7 +327,8 @@ engine. Each is defined in the Tamarack-SGE interface, in the section given.
 * Positions must ascend within a job. A position out of order or out of
   range gives no value and sets an error flag (section 4.1).
 * During a BSS job, ``sel<i>_ready`` is 0 in the cycle after each accepted
-  beat, and a cycle longer while the slice works off a queue (section 2.3).
+  beat, and a cycle longer while the slice works off a queue, including the
+  single beat left by a bank conflict (section 2.3).
 * The memory stream and the selection link must be fed independently of
   each other and of the result stream. A slice holds ``mem<i>_tready`` low
   once its 128 lines or 16 headers are still needed, and only further

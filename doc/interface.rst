@@ -93,10 +93,13 @@ ignored. A beat may have any ``keep`` pattern, including none, so a job with
 no selected row is sent as one beat with ``keep`` zero and ``last`` set.
 
 During a BSS job, ``sel<i>_ready`` is 0 in the cycle after each accepted
-beat, and for one more cycle after a beat while the slice has held back
-beats in the last few cycles. A BSS beat of eight values needs two grant
-cycles, so beats at full rate would queue up and miss the latency bound one
-cycle more with each beat, and a queue left by a delay must drain.
+beat. It is 0 for a second cycle after a beat whenever the slice has fallen
+behind, that is, when it has held back beats or has granted a value later
+than a slice that keeps up, as after a bank conflict. Such a second cycle
+comes at most once in 13 cycles for a late grant. A BSS beat of eight
+values needs two grant cycles, so beats at full rate would queue up and
+miss the latency bound one cycle more with each beat, and a queue left by
+any delay, even of one beat, must drain.
 
 2.4 Result streams
 ------------------

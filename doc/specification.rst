@@ -429,13 +429,24 @@ distributor gives each link the format of its slice's current job. FOR jobs
 are not throttled.
 
 Beats admitted every other cycle arrive exactly as fast as the slice grants
-them, so a queue built while lines are not yet held or ``res<i>_tready`` is
-low would stay for the rest of the job. The slice stage therefore sends the
-port stage a flag, one flop at each end, in each cycle after the slice held
-its ``sel_ready`` low. On a flag the throttle keeps ``sel<i>_ready`` low for
-a second cycle after the next accepted beat, and the queue drains by one
-cycle with each such beat. A slice that keeps up sends no flag, and beats
-go in every other cycle again.
+them, so any queue in the slice would stay for the rest of the job.
+A long queue builds while lines are not yet held or ``res<i>_tready`` is
+low, and fills the mapper's two-entry input buffer, whose ``sel_ready``
+then falls. A bank conflict of one or two grant cycles leaves a queue of
+one beat, or of a few parts in the gather queue, which fills nothing. The
+slice therefore also watches the age of each BSS part at its grant
+register, counted from the cycle in which the mapper took its beat. A slice
+that keeps up grants the last part of a value at an age of 6 cycles. When a
+part is granted older than that, the mapper drops its ``sel_ready`` for one
+cycle. Grants in the next 12 cycles belong to beats that left the port
+before the throttle could answer, so they raise no second drop.
+
+The slice stage sends the port stage a flag, one flop at each end, in each
+cycle after the slice held its ``sel_ready`` low, for either reason. On a
+flag the throttle keeps ``sel<i>_ready`` low for a second cycle after the
+next accepted beat, and the queue drains by one cycle with each such beat.
+A slice that keeps up sends no flag, and beats go in every other cycle
+again.
 
 4 Clocks, modes and resets
 ==========================
