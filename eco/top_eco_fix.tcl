@@ -7,8 +7,9 @@ set_thread_count $route_threads
 
 set first_db    $::env(ECO_FIX_DB)
 set signoff_rc  $::env(ECO_FIX_SPEF)
-set kit_update  $::env(ECO_KIT_DIR)
 set out_dir     $::env(ECO_OUT_DIR)
+# The frozen top is mended at the kit's own rules, without ECO_KIT_DIR
+set kit_update  [expr {[info exists ::env(ECO_KIT_DIR)] ? $::env(ECO_KIT_DIR) : ""}]
 set report_dir  $out_dir/reports
 file mkdir $report_dir
 
@@ -25,11 +26,17 @@ file mkdir $report_dir
 #   - a register input that misses setup takes a smaller delay cell in
 #     place of one on its path, last first, while hold through that cell
 #     keeps its target at SS and FF,
+#   - an end that still misses setup takes a stronger buffer or inverter
+#     of the same family in place of one on its path, last first, while
+#     hold through that cell keeps its target,
 #   - a register input that misses hold takes the smallest delay cell at
 #     its pin that meets hold while setup keeps its target.
+# Output ports are mended for setup like register inputs.
 # Each trial is undone unless it meets its target. A buffer or delay cell
 # changes no logic, so the netlist stays equivalent.
-set fix_setup_target   3.0
+# Routing the mended nets again cost up to 3.8 ps of setup at the closed
+# top (r20), so setup is mended to 6 ps to keep that loss above zero.
+set fix_setup_target   6.0
 set fix_hold_target    3.0
 set fix_gate_shift_max 10.0
 set fix_gate_strength  4.0
@@ -40,8 +47,15 @@ set fix_delay_cells {HB4xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L
 read_db $first_db
 apply_tool_settings
 read_corner_views {SS FF}
-source $kit_update/set_layer_rc.tcl
-source $kit_update/dont_use.tcl
+if {$kit_update ne ""} {
+    source $kit_update/set_layer_rc.tcl
+    source $kit_update/dont_use.tcl
+    set rc_rules $kit_update/rcx_patterns.rules
+} else {
+    source $kit_dir/setRC.tcl
+    set eco_dont_use {}
+    set rc_rules $kit_dir/rcx_patterns.rules
+}
 set_dont_use [get_lib_cells -quiet [concat $kit_dont_use $eco_dont_use]]
 foreach corner {SS FF} { read_spef -corner $corner $signoff_rc }
 set ::clock_tree_built 1
@@ -127,6 +141,41 @@ proc path_delay_cells {path} {
     return [lreverse $cells]
 }
 
+# The buffers and inverters along a path's data, last first
+proc path_repeaters {path} {
+    set block [ord::get_db_block]
+    set cells {}
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output"} continue
+        set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+        if {$inst eq "NULL" || [$inst isDoNotTouch]} continue
+        if {[regexp {^(BUF|INV)x} [[$inst getMaster] getName]]} { lappend cells $inst }
+    }
+    return [lreverse $cells]
+}
+
+# Stronger cells of a buffer's or inverter's family and flavour, weakest
+# first, leaving out the cells that repair may not use
+proc stronger_twins {master} {
+    global kit_dont_use eco_dont_use
+    if {![regexp {^(BUF|INV)x(\d+)(?:p(\d+))?(f?)_(.*)$} $master -> kind whole part - flavour]} { return {} }
+    set drive [expr {$part eq "" ? double($whole) : double("$whole.$part")}]
+    set found {}
+    foreach cell [get_lib_cells -quiet ${kind}x*_$flavour] {
+        set name [get_name $cell]
+        if {![regexp {^(BUF|INV)x(\d+)(?:p(\d+))?f?_} $name -> - other_whole other_part]} continue
+        set other [expr {$other_part eq "" ? double($other_whole) : double("$other_whole.$other_part")}]
+        if {$other <= $drive} continue
+        set barred 0
+        foreach pattern [concat $kit_dont_use $eco_dont_use] {
+            if {[string match $pattern $name]} { set barred 1 }
+        }
+        if {!$barred} { lappend found [list $other $name] }
+    }
+    return [lmap item [lsort -real -index 0 $found] { lindex $item 1 }]
+}
+
 # ============================================================================
 # Routed state
 # ============================================================================
@@ -141,7 +190,7 @@ foreach inst [$block getInsts] {
 
 set timing_rows [list [format "%-28s %9s %9s %9s %9s %9s %9s" stage "SS setup" "SS hold" "FF setup" "FF hold" \
     "SS fails" "FF fails"]]
-lappend timing_rows [timing_row "ECO top, sign-off rc"]
+lappend timing_rows [timing_row "start, sign-off rc"]
 set fix_rows {}
 
 # ============================================================================
@@ -279,7 +328,7 @@ set setup_paths [find_timing_paths -path_delay max -corner SS -slack_max $fix_se
 foreach path $setup_paths {
     set end    [get_property $path endpoint]
     set before [get_property $path slack]
-    if {[get_property $end direction] ne "input"} continue
+    if {[get_property $end direction] ni {input output}} continue
     set setup $before
     set changes {}
     foreach inst [path_delay_cells $path] {
@@ -299,6 +348,29 @@ foreach path $setup_paths {
         replace_cell $cell [lindex [get_lib_cells $kept] 0]
         set setup [path_slack max SS -to $end]
         lappend changes "[$inst getName]:$kept"
+    }
+    if {$setup < $fix_setup_target} {
+        set path [lindex [find_timing_paths -path_delay max -corner SS -to $end -group_path_count 1] 0]
+        foreach inst [path_repeaters $path] {
+            if {$setup >= $fix_setup_target} break
+            set cell   [get_cells [timing_name [$inst getName]]]
+            set output [get_pins [timing_name [$inst getName]]/Y]
+            set was    [[$inst getMaster] getName]
+            set kept   $was
+            foreach candidate [stronger_twins $was] {
+                replace_cell $cell [lindex [get_lib_cells $candidate] 0]
+                set got [path_slack max SS -to $end]
+                if {[hold_slack -through $output] < $fix_hold_target} break
+                if {$got > $setup + 0.05} {
+                    set kept  $candidate
+                    set setup $got
+                    if {$setup >= $fix_setup_target} break
+                }
+            }
+            replace_cell $cell [lindex [get_lib_cells $kept] 0]
+            set setup [path_slack max SS -to $end]
+            if {$kept ne $was} { lappend changes "[$inst getName]:$kept" }
+        }
     }
     lappend fix_rows [format "setup %-52s %8.1f  %8.1f  %s" [get_full_name $end] $before $setup [join $changes " "]]
 }
@@ -428,7 +500,7 @@ close $channel
 foreach {- layer kohm} [regexp -all -inline {set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $rc_text] {
     [[ord::get_db_tech] findLayer $layer] setResistance [expr {1000.0 * $kohm}]
 }
-extract_parasitics -ext_model_file $kit_update/rcx_patterns.rules
+extract_parasitics -ext_model_file $rc_rules
 write_spef $out_dir/6_final.spef
 foreach corner {SS FF} { read_spef -corner $corner $out_dir/6_final.spef }
 read_sdc $sdc_file
@@ -451,3 +523,6 @@ puts [join $timing_rows \n]
 report_checks -path_delay max -group_path_count $report_endpoints -format end  > $report_dir/6_fix_ends.rpt
 report_checks -path_delay min -group_path_count $report_endpoints -format end >> $report_dir/6_fix_ends.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/6_fix_checks.rpt
+report_worst_slack -max -digits 3  > $report_dir/6_fix_worst.rpt
+report_worst_slack -min -digits 3 >> $report_dir/6_fix_worst.rpt
+report_tns -digits 3              >> $report_dir/6_fix_worst.rpt

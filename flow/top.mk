@@ -104,11 +104,34 @@ $(TOP_DIR)/5_route.odb $(TOP_DIR)/5_route.def $(TOP_DIR)/5_route.v $(TOP_DIR)/5_
 
 # The last violations are repaired on the routed database with its
 # extracted wires, and routed again where cells changed.
+TOP_CLOSE_DIR := $(BUILD)/$(TOP)_close
+
 $(TOP_DIR)/close.md5: $(TOP_DIR)/5_route.odb FORCE
 	$(call stamp,$< $(TOP_DIR)/5_route.spef $(TOP_SDC) $(SLICE_LIB_SS) $(SLICE_LIB_FF) $(TOP_FLOW) flow/top/close.tcl flow/top/gate_enables.tcl)
 
-$(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.spef &: $(TOP_DIR)/close.md5
-	$(TOP_ENV) $(PNR) flow/top/close.tcl 2>&1 | tee $(TOP_DIR)/logs/6_close.log
+$(TOP_CLOSE_DIR)/6_final.odb $(TOP_CLOSE_DIR)/6_final.def $(TOP_CLOSE_DIR)/6_final.v \
+$(TOP_CLOSE_DIR)/6_final.spef &: $(TOP_DIR)/close.md5
+	$(TOP_ENV) CLOSE_DIR=$(abspath $(TOP_CLOSE_DIR)) $(PNR) flow/top/close.tcl 2>&1 | tee $(TOP_DIR)/logs/6_close.log
+
+# The ends that still miss on the sign-off's extraction of the closed top
+# are mended one by one, as at the ECO top, and their nets routed again.
+TOP_CLOSE_RC := $(TOP_CLOSE_DIR)/signoff/parasitics/SS.spef
+
+$(TOP_CLOSE_DIR)/rc.md5: $(TOP_CLOSE_DIR)/6_final.def FORCE
+	$(call stamp,$< signoff/sge_top.toml)
+
+$(TOP_CLOSE_RC): $(TOP_CLOSE_DIR)/rc.md5
+	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/sge_top.toml -D build=$(TOP_CLOSE_DIR) --only parasitics \
+	    --out $(TOP_CLOSE_DIR)/signoff > $(TOP_DIR)/logs/6_signoff_rc.log 2>&1 \
+	    || { tail -n 20 $(TOP_DIR)/logs/6_signoff_rc.log; exit 1; }
+	test -s $@
+
+$(TOP_DIR)/mend.md5: $(TOP_CLOSE_DIR)/6_final.odb $(TOP_CLOSE_RC) FORCE
+	$(call stamp,$(TOP_CLOSE_DIR)/6_final.odb $(TOP_CLOSE_RC) $(TOP_SDC) $(TOP_FLOW) eco/top_eco_fix.tcl)
+
+$(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.spef &: $(TOP_DIR)/mend.md5
+	$(TOP_ENV) ECO_FIX_DB=$(abspath $(TOP_CLOSE_DIR)/6_final.odb) ECO_FIX_SPEF=$(abspath $(TOP_CLOSE_RC)) \
+	    ECO_OUT_DIR=$(abspath $(TOP_DIR)) $(PNR) eco/top_eco_fix.tcl 2>&1 | tee $(TOP_DIR)/logs/6_mend.log
 
 # The slice's own layout takes the place of its abstract.
 $(TOP_DIR)/gds.md5: $(TOP_DIR)/6_final.def $(SLICE_GDS) FORCE

@@ -42,7 +42,7 @@ slack-routed-slice:
 	$(CHECK_SLACK) --level $(SLICE) --report $(SLICE_DIR)/reports/6_final_timing.rpt --checks setup,hold
 
 slack-routed-top:
-	$(CHECK_SLACK) --level $(TOP) --report $(TOP_DIR)/final_timing.rpt --checks setup,hold
+	$(CHECK_SLACK) --level $(TOP) --report $(TOP_DIR)/reports/6_fix_worst.rpt --checks setup,hold
 
 # Each case is a level, a report, a pending list, the checks and the exit
 # that it must give.
@@ -79,7 +79,7 @@ route-drc-slice:
 	$(CHECK_ROUTE) --level $(SLICE) --report $(SLICE_DIR)/reports/5_route_drc.rpt
 
 route-drc-top:
-	$(CHECK_ROUTE) --level $(TOP) --report $(TOP_DIR)/route_drc.rpt
+	$(CHECK_ROUTE) --level $(TOP) --report $(TOP_DIR)/reports/6_fix_route_drc.rpt
 
 # Each case is a report, a pending list and the exit that it must give.
 check-route-selftest:

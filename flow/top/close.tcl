@@ -58,6 +58,9 @@ set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
 set report_dir $build_dir/reports
+# The mending stage takes the result from CLOSE_DIR and writes 6_final
+set close_dir [expr {[info exists ::env(CLOSE_DIR)] ? $::env(CLOSE_DIR) : $build_dir}]
+file mkdir $close_dir
 file mkdir $report_dir
 
 # ============================================================================
@@ -299,20 +302,20 @@ for {set round 1} {$round <= $close_rounds} {incr round} {
     check_placement -verbose
 
     detailed_route \
-        -output_drc           $build_dir/route_drc.rpt \
+        -output_drc           $close_dir/route_drc.rpt \
         -bottom_routing_layer $route_bottom \
         -top_routing_layer    $route_top \
         -verbose              1
 
     # The database and DEF are written before extraction, which drops the
     # router's patches.
-    write_db      $build_dir/6_final.odb
-    write_def     $build_dir/6_final.def
-    write_verilog $build_dir/6_final.v
+    write_db      $close_dir/6_final.odb
+    write_def     $close_dir/6_final.def
+    write_verilog $close_dir/6_final.v
 
     extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-    write_spef $build_dir/6_final.spef
-    foreach corner {SS FF} { read_spef -corner $corner $build_dir/6_final.spef }
+    write_spef $close_dir/6_final.spef
+    foreach corner {SS FF} { read_spef -corner $corner $close_dir/6_final.spef }
     read_sdc $sdc_file
     set_propagated_clock [all_clocks]
     lappend timing_rows [timing_row "round $round, extracted"]
@@ -329,14 +332,14 @@ close $report
 puts [join $timing_rows \n]
 
 report_design_area
-report_worst_slack -max -digits 3  > $build_dir/final_timing.rpt
-report_worst_slack -min -digits 3 >> $build_dir/final_timing.rpt
-report_tns -digits 3              >> $build_dir/final_timing.rpt
-report_checks -path_delay max -group_path_count $report_endpoints -format end  > $build_dir/final_endpoints.rpt
-report_checks -path_delay min -group_path_count $report_endpoints -format end >> $build_dir/final_endpoints.rpt
+report_worst_slack -max -digits 3  > $close_dir/final_timing.rpt
+report_worst_slack -min -digits 3 >> $close_dir/final_timing.rpt
+report_tns -digits 3              >> $close_dir/final_timing.rpt
+report_checks -path_delay max -group_path_count $report_endpoints -format end  > $close_dir/final_endpoints.rpt
+report_checks -path_delay min -group_path_count $report_endpoints -format end >> $close_dir/final_endpoints.rpt
 report_checks -path_delay max -sort_by_slack -group_path_count $report_paths \
-    -format full_clock_expanded -fields {fanout cap slew} > $build_dir/final_paths.rpt
+    -format full_clock_expanded -fields {fanout cap slew} > $close_dir/final_paths.rpt
 report_checks -path_delay min -sort_by_slack -group_path_count $report_paths \
-    -format full_clock_expanded -fields {fanout cap slew} > $build_dir/final_hold_paths.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/final_checks.rpt
-report_clock_skew > $build_dir/final_skew.rpt
+    -format full_clock_expanded -fields {fanout cap slew} > $close_dir/final_hold_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $close_dir/final_checks.rpt
+report_clock_skew > $close_dir/final_skew.rpt
