@@ -140,17 +140,15 @@ therefore clock its registers on the other side of each core interface at
 the same time as those port registers, which means that its clock must
 reach the ``clk`` entry point earlier than its own interface registers by
 the latency of the top's port registers, at each corner. The latency of
-the ECO database of the RTL before the mend, on the sign-off's extraction
-(``make clock-report-top TIMING_STAGE=eco``, r16), is listed below. It was
-not measured again on the layout of the mended RTL, which has no ECO
-database yet (section 9).
+the handed-off ECO database, on the sign-off's extraction (``make
+clock-report-top TIMING_STAGE=eco``, r20), is listed below.
 
 ======  ===============================  ===============================
 corner  port registers, mean latency     port registers, off their mean
 ======  ===============================  ===============================
-SS      497.2 ps                         26.4 ps
-TT      409.7 ps                         23.5 ps
-FF      363.9 ps                         21.5 ps
+SS      502.9 ps                         41.4 ps
+TT      413.5 ps                         29.9 ps
+FF      367.0 ps                         25.1 ps
 ======  ===============================  ===============================
 
 The top's Liberty views carry this latency as the clock arcs of every
@@ -183,11 +181,12 @@ streams) has the same share as its data.
 
 The top meets these shares against the register that the sign-off finds
 nearest the mean clock arrival. A register on another branch of the tree,
-as close to the mean, gives a path less common-path credit: taken as the
-reference by the layout tool's timer, it left the result ports of the ECO
-top before the mend up to 8.3 ps short at SS (r17, run l). A chip whose own registers share none of
-the top's tree should allow the result ports that much less than their
-share until the top is closed against such a reference.
+as close to the mean, gives a path less common-path credit. Flat timing of
+the handed-off ECO levels takes such a register at each corner
+(``u_mem_slice_7.entry_1_q[68]`` at FF), and against it the result ports
+keep 0.46 ps of hold at FF (``res3_tdata[51]``) and the port paths at least
+4.75 ps of setup at SS (r20). A chip whose own registers share none of the
+top's tree should allow the result ports no more hold than that margin.
 
 6 Resets
 ========
@@ -301,47 +300,14 @@ instance. Each level's ECO has a sign-off configuration of its own with the
 same limits (``signoff/sge_slice_eco.toml`` and
 ``signoff/sge_top_eco.toml``).
 
-At the slice of the mended RTL, 39 banned instances were replaced and
-1.02% of the instances changed, with macro placement, pins, pin order and
-outline kept, and its whole sign-off run passed (r18). The top holds no
-banned instance. Its ECO repairs the top at the new capacitance, changed
-6.16% of its instances, and kept the eight slices, pins, pin order and
-outline. It meets setup and hold at sign-off (+4.2 ps at SS, +6.0 ps at
-FF, r19). The pins and outline are those of the frozen blocks, so the
-chip's floorplan does not change.
-
-10 Protocol at the boundary
-===========================
-
-The points below are those that most often matter to the logic around the
-engine. Each is defined in the Tamarack-SGE interface, in the section given.
-
-* A job's lines and positions may be offered from the cycle after the job
-  was accepted on the job interface. The memory stream and the selection
-  link of a slice accept nothing until the job has passed to the slice, so
-  the job must not be held back until they are taken. The job register
-  holds one job, and a job for a busy slice holds back every job behind it
-  (section 2.5).
-* The memory stream must carry exactly the job's lines. ``mem<i>_tlast`` is
-  checked and not used (section 4.2).
-* Positions must ascend within a job. A position out of order or out of
-  range gives no value and sets an error flag (section 4.1).
-* During a BSS job, ``sel<i>_ready`` is 0 in the cycle after each accepted
-  beat, and a cycle longer while the slice works off a queue, including the
-  single beat left by a bank conflict (section 2.3).
-* The memory stream and the selection link must be fed independently of
-  each other and of the result stream. A slice holds ``mem<i>_tready`` low
-  once its 128 lines or 16 headers are still needed, and only further
-  positions release them (section 4.2).
-* Result beats hold 0 to 16 values, and how many depends on timing. The
-  sequence of values and ``tlast`` are fixed (section 2.4).
-* The 15-cycle latency holds with ``res<i>_tready`` high and the lines
-  already held. Result back-pressure stops the gathers and then the
-  selection link, and loses nothing (sections 4.4 and 4.5).
-* A job ends, and ``job_done`` pulses, once its last line has been taken and
-  its ``tlast`` beat has left ``res<i>`` (section 2.5).
-* A core-side register access takes at most 12 ``apb_pclk`` cycles, its
-  setup cycle and the cycle with ``apb_pready`` included (section 5).
+At the slice of r20, 44 banned instances were replaced and 1.39% of the
+instances changed, with macro placement, pins, pin order and outline kept.
+The top holds no banned instance. Its ECO repairs the top at the new
+capacitance and kept the eight slices, pins, pin order and outline. On the
+top of r20 it reaches +6.0 ps of setup on the sign-off's extraction, but
+neither ECO database of r20 has finished a sign-off run yet (section 11).
+The pins and outline are those of the frozen blocks, so the chip's
+floorplan does not change.
 
 11 Open items
 =============
@@ -364,17 +330,15 @@ key in ``signoff/pending``                     item
 ``sge_top:record``, ``sge_top:levels``,        no whole sign-off run of either top has finished
 ``sge_top_eco:record``,
 ``sge_top_eco:levels``
-``sge_top_placed_utilization``,                memory strips up to 92.6% (94.2% at the ECO top) against
+``sge_top_placed_utilization``,                memory strips up to 94.9% (97.0% at the ECO top) against
 ``sge_top_eco_placed_utilization``             the 80% ceiling after the input delay cells and hold
                                                repair
-``sge_top_flat_setup_worst_func_SS``,          flat timing of the ECO levels, 1.56 ps of setup and
-``sge_top_flat_hold_worst_func_FF``,           2.95 ps of hold short at the top's own result ports
-``sge_top_flat_hold_worst_shift_FF``           against the flat reference register, where the sign-off
-                                               passes them
+``sge_top_flow_slack``                         the flow's own extraction of the top, 0.10 ps short of
+                                               setup at one port stage flop, which the sign-off passes
 =============================================  ===========================================================
 
-The slice and its ECO database are signed off. The top and its ECO
-database meet setup and hold at sign-off, and every check of the top but
-the timing audit passes except the drop and DRC's markers inside the
-register files' abstracts. The top's share of the drop is not met
-(section 7).
+The slice is signed off. The top meets setup and hold at sign-off, and
+every check of the top but the timing audit passes except the drop and
+DRC's markers inside the register files' abstracts. The top's share of the
+drop is not met (section 7). The ECO slice and the ECO top of r20 have not
+yet finished their sign-off runs.

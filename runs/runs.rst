@@ -83,6 +83,7 @@ The records are:
 - r17_top_drop.rst: where the sign-off feeds a slice's current, the top's own drop analysis, bump pads as feed areas, what the grid could reach
 - r18_mended_rtl.rst: three RTL faults and scan chain 0's shift hop mended, both levels laid out again, the top's misses at its port stages and the ECO that diverged
 - r19_west_strip.rst: the west strip sized for its port and hold cells, the top and its ECO met at sign-off, flat timing, drop and hand-off on the new layouts
+- r20_short_delay.rst: a BSS queue of one beat after a short delay mended, both levels laid out again, a mending stage on the closed top
 
 RTL freeze
 ==========
