@@ -304,8 +304,9 @@ At the slice of r20, 44 banned instances were replaced and 1.39% of the
 instances changed, with macro placement, pins, pin order and outline kept.
 The top holds no banned instance. Its ECO repairs the top at the new
 capacitance and kept the eight slices, pins, pin order and outline. On the
-top of r20 it reaches +6.0 ps of setup on the sign-off's extraction, but
-neither ECO database of r20 has finished a sign-off run yet (section 11).
+top of r20 it changed 4.34% of the top's instances and meets setup and
+hold at sign-off (+4.7 ps at SS, +5.3 ps at FF). The ECO slice's whole
+sign-off run passed.
 The pins and outline are those of the frozen blocks, so the chip's
 floorplan does not change.
 
@@ -340,5 +341,5 @@ key in ``signoff/pending``                     item
 The slice is signed off. The top meets setup and hold at sign-off, and
 every check of the top but the timing audit passes except the drop and
 DRC's markers inside the register files' abstracts. The top's share of the
-drop is not met (section 7). The ECO slice and the ECO top of r20 have not
-yet finished their sign-off runs.
+drop is not met (section 7). The ECO slice is signed off, and the ECO top
+meets setup and hold at sign-off.

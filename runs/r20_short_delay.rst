@@ -206,10 +206,11 @@ by a scratch comparison of their boxes with the placements in the two DEFs.
 Three runs were stopped when the machine ran out of memory: the ECO
 slice's first whole run (at ``equiv``), the ECO top's first run m (after
 ``frozen``), and its second, which was stopped by hand to save the slice's
-run. The ECO slice's whole run was started again, and with the ECO top's
-run m it had not ended when the session ended, nor had the project's CI
-run on commit 4354259. The ECO top of r20 is therefore not signed off, its
-drop and DRC were not measured, and ``sge_top_eco:*`` keep r19's figures.
+run. The ECO slice's whole run, started again, ended in SIGNOFF PASS with
+28 checks passed: setup +13.2 ps, hold +8.9 ps, drop 0.84%, 1.39% of
+instances changed. Run m on the ECO top passed 16 checks, with setup
++4.71 ps and hold +5.31 ps and 4.34% of the top's cells changed, and failed
+only ``goals`` for the bench's gather rate, which it did not measure.
 
 7 Flat timing and hand-off
 ==========================
