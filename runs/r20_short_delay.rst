@@ -210,7 +210,9 @@ run. The ECO slice's whole run, started again, ended in SIGNOFF PASS with
 28 checks passed: setup +13.2 ps, hold +8.9 ps, drop 0.84%, 1.39% of
 instances changed. Run m on the ECO top passed 16 checks, with setup
 +4.71 ps and hold +5.31 ps and 4.34% of the top's cells changed, and failed
-only ``goals`` for the bench's gather rate, which it did not measure.
+only ``goals`` for the bench's gather rate, which it did not measure. Its
+drop, read after the ECO slice's run, is 11.18% on VDD and 9.60% on VSS at
+1,206.9 mW.
 
 7 Flat timing and hand-off
 ==========================
