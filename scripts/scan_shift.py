@@ -846,7 +846,10 @@ def command_break(options):
         replacement = ".SE(1'b0)"
     start, end = statement_span(offsets, victim)
     pin = "SI" if options.kind == "si" else "SE"
-    statement, count = re.subn(rf"\.{pin}\s*\((?:[^()\\]|\\\S+\s)*\)", replacement, text[start:end])
+    # Net names may be escaped identifiers, so the replacement is taken as
+    # literal text, not as a template with backslash escapes.
+    statement, count = re.subn(rf"\.{pin}\s*\((?:[^()\\]|\\\S+\s)*\)", lambda match: replacement,
+                               text[start:end])
     if count != 1:
         raise NetlistError(f"{victim.name}: its {pin} pin was not found once")
     Path(options.out).parent.mkdir(parents=True, exist_ok=True)
