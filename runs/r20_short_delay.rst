@@ -212,7 +212,15 @@ instances changed. Run m on the ECO top passed 16 checks, with setup
 +4.71 ps and hold +5.31 ps and 4.34% of the top's cells changed, and failed
 only ``goals`` for the bench's gather rate, which it did not measure. Its
 drop, read after the ECO slice's run, is 11.18% on VDD and 9.60% on VSS at
-1,206.9 mW.
+1,206.9 mW. A run of the bench's checks on the ECO top passed bench,
+coverage, gate-level simulation and mutants (29 of 30, 18 of 20 in
+control), and its ``goals`` item failed only on the layout's figures. The
+ECO top's DRC run had not ended with the session.
+
+CI from a clean clone passed 20 of 21 steps at 4354259. The slice's scan
+shift step failed in its self-test: Python 3.13 read an escaped net name
+(``\u_...``) in the check's replacement text as a bad escape. The check now
+takes that text literally (e4b0511), and the step passed in the same clone.
 
 7 Flat timing and hand-off
 ==========================
