@@ -215,7 +215,8 @@ drop, read after the ECO slice's run, is 11.18% on VDD and 9.60% on VSS at
 1,206.9 mW. A run of the bench's checks on the ECO top passed bench,
 coverage, gate-level simulation and mutants (29 of 30, 18 of 20 in
 control), and its ``goals`` item failed only on the layout's figures. The
-ECO top's DRC run had not ended with the session.
+ECO top's DRC (``-j 4``) found the same 498 M4.S.2 markers, all inside the
+register files' outlines.
 
 CI from a clean clone passed 20 of 21 steps at 4354259. The slice's scan
 shift step failed in its self-test: Python 3.13 read an escaped net name
