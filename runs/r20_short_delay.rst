@@ -50,6 +50,12 @@ o     flat timing of both level pairs (``make         runs h, i, j and k
       flat-timing``, stages ``signoff`` and ``eco``)
 p     the project's own checks, the ECO top's clock   runs b, c and h
       report and ``make handoff``
+q     the top's own drop analysis (``make drop-top``  runs h, i, j, n and the ECO top's
+      on both tops, each with its own sign-off power  ``--only power,ir`` run, commit 4a68533
+      run)
+r     the SLVT share of the routed frozen slice and   runs b and h, commit 4a68533
+      top (``make cell-mix-slice cell-mix-top`` with
+      the routed netlists named)
 ====  ==============================================  ==================================================
 
 2 The queue behind a short delay
@@ -255,4 +261,28 @@ listed), the floorplan, pin, layer and keep-out checks of all four levels
 cells, the change count of the ECO slice (1.39%), scan shift of all four
 levels, the scan hop, the register files' pin-edge spacing on all four
 GDS, equivalence and the four-state reset check passed (run p). The top's
-own drop analysis was not run again.
+own drop analysis was run later (run q, section 9).
+
+9 Later figures on the same layouts
+===================================
+
+Runs q and r measured the layouts of run h again, for the README and the
+integration notes, without any change to them. The top's own drop analysis
+draws each slice's current where the slice's own whole run draws it, with
+the top's cells at the top's sign-off power run:
+
+=========  ============  ============  ============  ============  ================
+top        VDD, pin      VDD, cell     VSS, pin      VSS, cell     power, top cells
+=========  ============  ============  ============  ============  ================
+top        5.37%         4.88%         4.91%         4.77%         47.06 mW
+ECO top    5.38%         4.91%         4.93%         4.81%         48.11 mW
+=========  ============  ============  ============  ============  ================
+
+The ECO top of r19 read 5.35% and 4.98% on VDD. The worst pin is the same
+slice pin, ``pin_load_2055`` at (122.224, 181.522) um on VDD, and the
+worst cells are clock buffers near the middle of the die.
+
+The SLVT share of the routed netlists is 16.3% at the slice and 3.2% at
+the top, against 16.2% and 3.3% at the ECO slice and ECO top (run p) and
+18.5% and 13.4% in the synthesized netlists (run p). The routed slice holds
+the 44 banned AOI cells that its ECO replaces; the routed top holds none.

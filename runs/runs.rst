@@ -94,5 +94,6 @@ APB reset). The slice rebuilt from it gives the same netlist and the same
 routed DEF as commit 408331a. The outlines at the freeze are those of r07
 (slice, 91.584 x 265.680 um, 62.1% at start) and r09 (top, 862.920 x
 286.740 um). Since then the RTL changed at 2b4a14c and c0859d1 for three
-faults that tests show (r18), and the top's die became 287.010 um tall
-(r18) and 867.240 um wide (r19).
+faults that tests show (r18) and at 576f7ef for a BSS queue left by a short
+delay (r20), and the top's die became 287.010 um tall (r18) and 867.240 um
+wide (r19).
