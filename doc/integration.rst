@@ -234,19 +234,24 @@ top    2.0%   14 mV
 Any drop between the chip's supply and the feed points is outside that
 limit and is the chip's own.
 
-The drop measured on the ECO databases is listed below (slice r18, top
-r19). The top's share is not met. The sign-off's figure is higher than the
-top's own analysis, because its solver gives each slice's current to the
-slice's pins at their points nearest its centre, where the top's own
-analysis (``make drop-top``) draws it where the slice's own run draws it.
+The drop of the handed-off ECO databases of r20 is listed below. The
+top's share is not met. The sign-off's figure is higher than the top's own
+analysis, because its solver gives each slice's current to the slice's pins
+at their points nearest its centre, where the top's own analysis (``make
+drop-top``) draws it where the slice's own run draws it.
 
-=========  =================================================  ========  ========
-level      analysis                                           VDD       VSS
-=========  =================================================  ========  ========
-slice      sign-off, its own workload                         0.78%     0.53%
-top        own analysis, each slice's current at its pins     5.35%     4.90%
-top        sign-off, each slice at its own run's power        11.10%    9.54%
-=========  =================================================  ========  ========
+=========  =======================================  ========  ========  =====================================
+level      analysis                                 VDD       VSS       run
+=========  =======================================  ========  ========  =====================================
+ECO slice  sign-off, its own workload               0.84%     0.82%     r20, the ECO slice's whole run
+ECO top    own analysis, each ECO slice's current   5.38%     4.93%     r20, ``make drop-top`` with the ECO
+           at its pins                                                  top's sign-off power
+ECO top    sign-off, each ECO slice at its own      11.18%    9.60%     r20, ``--only power,ir`` after the
+           run's power                                                  ECO slice's whole run
+=========  =======================================  ========  ========  =====================================
+
+The top's own analysis reads its worst drop at a slice pin; at a cell of
+the top it reads 4.91% on VDD and 4.81% on VSS.
 
 At 1.2 W over 0.249 mm2 the M8 and M9 mesh between the bumps carries most
 of the top's drop. The top's own analysis reaches its 2.0% at the slice
@@ -259,7 +264,7 @@ figures above until the top's grid is redrawn.
 
 The top has 16 scan chains, on ``scan_in[15:0]`` and ``scan_out[15:0]``,
 shifted at 100 MHz with ``scan_en`` and ``test_mode`` at 1. Each slice has
-twelve chains of at most 1,200 flops (1,146 to 1,149 in r07). Top chain
+twelve chains of at most 1,200 flops (1,139 to 1,150 in r20). Top chain
 ``j`` passes through chains ``6 (j mod 2)`` to ``6 (j mod 2) + 5`` of slice
 ``j div 2``, between two halves of its share of the top's own flops, so all
 96 slice chains are stitched. The APB-domain flops head chain 0 behind a
@@ -310,6 +315,39 @@ sign-off run passed.
 The pins and outline are those of the frozen blocks, so the chip's
 floorplan does not change.
 
+10 Protocol at the boundary
+===========================
+
+The points below are those that most often matter to the logic around the
+engine. Each is defined in the Tamarack-SGE interface, in the section given.
+
+* A job's lines and positions may be offered from the cycle after the job
+  was accepted on the job interface. The memory stream and the selection
+  link of a slice accept nothing until the job has passed to the slice, so
+  the job must not be held back until they are taken. The job register
+  holds one job, and a job for a busy slice holds back every job behind it
+  (section 2.5).
+* The memory stream must carry exactly the job's lines. ``mem<i>_tlast`` is
+  checked and not used (section 4.2).
+* Positions must ascend within a job. A position out of order or out of
+  range gives no value and sets an error flag (section 4.1).
+* During a BSS job, ``sel<i>_ready`` is 0 in the cycle after each accepted
+  beat, and a cycle longer while the slice works off a queue, including the
+  single beat left by a bank conflict (section 2.3).
+* The memory stream and the selection link must be fed independently of
+  each other and of the result stream. A slice holds ``mem<i>_tready`` low
+  once its 128 lines or 16 headers are still needed, and only further
+  positions release them (section 4.2).
+* Result beats hold 0 to 16 values, and how many depends on timing. The
+  sequence of values and ``tlast`` are fixed (section 2.4).
+* The 15-cycle latency holds with ``res<i>_tready`` high and the lines
+  already held. Result back-pressure stops the gathers and then the
+  selection link, and loses nothing (sections 4.4 and 4.5).
+* A job ends, and ``job_done`` pulses, once its last line has been taken and
+  its ``tlast`` beat has left ``res<i>`` (section 2.5).
+* A core-side register access takes at most 12 ``apb_pclk`` cycles, its
+  setup cycle and the cycle with ``apb_pready`` included (section 5).
+
 11 Open items
 =============
 
@@ -324,7 +362,7 @@ key in ``signoff/pending``                     item
 ``sge_top:exceptions``, and the same of
 ``sge_top_eco``
 ``sge_top:drc``, ``sge_top_eco:drc``           markers inside the register files' own abstracts
-``sge_top:ir``, ``sge_top_eco:ir``,            the top's drop with the slices' current, 5.35% on VDD
+``sge_top:ir``, ``sge_top_eco:ir``,            the top's drop with the slices' current, 5.38% on VDD
 ``sge_top_drop``                               against 2.0% in the top's own analysis, about 11% at
                                                sign-off, whose solver gives a slice's current to its
                                                pins at their points nearest its centre (section 7)
