@@ -21,7 +21,7 @@ PNR             = PNR_SETTINGS=$(PNR_SETTINGS) $(PNR_TOOL) -exit
 # ----------------------------------------------------------------------------
 # Lint and simulation (gatesyn lint, Poppy)
 # ----------------------------------------------------------------------------
-LINT            = gatesyn lint --rules chip
+LINT            = gatesyn lint --rules chip --empty-blackboxes --gate $(LINT_GATE)
 LINT_OURS       = $(foreach file,$(LINT_MODELS),--ours $(file))
 SIM             = poppy sim
 SIM_SEED       ?= 1
