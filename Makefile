@@ -191,14 +191,29 @@ cell-mix-selftest:
 # Lint and simulation
 # ============================================================================
 LINT_TOPS   ?= sge_top sge_slice
-LINT_MODELS ?= $(wildcard tb/models/*.sv)
+LINT_MODELS ?= macros/fakeregfile_128x64.sv $(BUILD)/lint/icg_ports.v
+LINT_CASES  := tests/cases/lint
+# The clock gate cell, whose inputs lint holds connected
+LINT_GATE   ?= ICGx2_ASAP7_75t_L
 SIM_LIST    ?= tb/sge_tb.f
 SIM_TOP     ?= sge_tb
 
-.PHONY: lint sim
+.PHONY: lint lint-selftest sim
 
-lint:
+lint: $(BUILD)/lint/icg_ports.v
 	$(LINT) $(foreach top,$(LINT_TOPS),--top $(top)) $(LINT_OURS) $(RTL)
+
+# Each bad case, named MODULE--FAULT.sv, stands in for rtl/MODULE.sv and
+# must be refused.
+lint-selftest: $(BUILD)/lint/icg_ports.v
+	@for case in $(LINT_CASES)/*--*.sv; do \
+	    module=$$(basename $$case .sv); module=$${module%%--*}; \
+	    [ -f rtl/$$module.sv ] || { echo "$$case: no rtl/$$module.sv to stand in for"; exit 1; }; \
+	    rtl=$$(echo " $(RTL) " | sed "s# rtl/$$module.sv # $$case #"); \
+	    if $(LINT) $(foreach top,$(LINT_TOPS),--top $(top)) $(LINT_OURS) $$rtl > $(BUILD)/lint/selftest.log 2>&1; \
+	    then echo "$$case: passed, but must fail"; exit 1; \
+	    else echo "$$case: fails as it must ($$(grep -m1 ERROR $(BUILD)/lint/selftest.log))"; fi; \
+	done
 
 # The twelve runs of the sign-off's bench, several tests to a run
 SIM_TESTS   ?= workload line_rate,sparse_tail latency,word_edge,due_arrival,bss_recovery,bss_short_delay bss,lane_clash \
@@ -218,6 +233,15 @@ $(BUILD)/sim/icg_lvt.v: $(KIT_SEQ_V)
 	  awk '/^primitive altos_latch \(/{if(!d)p=1} p{print} /^endprimitive/{if(p){p=0;d=1}}' $<; \
 	  sed -n '/^module ICGx2_ASAP7_75t_R /,/^endmodule/p' $<; } \
 	    | sed 's/ICGx2_ASAP7_75t_R/ICGx2_ASAP7_75t_L/' > $@
+
+# Lint needs only the clock gate's ports: a run-time copy of the kit
+# model's declarations, renamed like the simulation model above.
+$(BUILD)/lint/icg_ports.v: $(KIT_SEQ_V)
+	@mkdir -p $(@D)
+	sed -n '/^module ICGx2_ASAP7_75t_R /,/^endmodule/p' $< \
+	    | awk 'NR == 1 || /^[ \t]*(input|output)[ \t]/ { print } END { print "endmodule" }' \
+	    | sed 's/ICGx2_ASAP7_75t_R/ICGx2_ASAP7_75t_L/' > $@
+	@grep -q 'input' $@ && grep -q 'output' $@ || { echo "$@: no ports read from $<"; rm -f $@; exit 1; }
 
 sim: $(BUILD)/sim/icg_lvt.v
 	@for test in $(SIM_TESTS); do \

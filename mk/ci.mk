@@ -11,7 +11,7 @@ SIGNOFF_RUN    = $(SIGNOFF) run -j 4
 CI_SLICE_DEF  ?= $(BUILD)/sge_slice/3_place.def
 CI_TOP_DEF    ?= $(BUILD)/sge_top/placed.def
 
-CI_STEPS      := tools selftests reset-x \
+CI_STEPS      := tools lint selftests reset-x \
                  signoff-slice signoff-top \
                  place-slice place-top \
                  route-slice route-top \
@@ -90,6 +90,10 @@ ci-selftests:
 	    scan-hop-selftest \
 	    > $(CI_DIR)/selftests.log 2>&1
 	@touch $(CI_DIR)/selftests.pass
+
+ci-lint:
+	$(MAKE) --no-print-directory lint lint-selftest > $(CI_DIR)/lint.log 2>&1
+	@touch $(CI_DIR)/lint.pass
 
 ci-reset-x:
 	$(MAKE) --no-print-directory reset-x-selftest > $(CI_DIR)/reset-x.log 2>&1
