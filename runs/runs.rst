@@ -84,6 +84,7 @@ The records are:
 - r18_mended_rtl.rst: three RTL faults and scan chain 0's shift hop mended, both levels laid out again, the top's misses at its port stages and the ECO that diverged
 - r19_west_strip.rst: the west strip sized for its port and hold cells, the top and its ECO met at sign-off, flat timing, drop and hand-off on the new layouts
 - r20_short_delay.rst: a BSS queue of one beat after a short delay mended, both levels laid out again, a mending stage on the closed top
+- r21_top_whole_run.rst: the top's whole sign-off run with its timing audit, port skew at the west strip, the ECO top's audit
 
 RTL freeze
 ==========
