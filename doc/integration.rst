@@ -151,6 +151,15 @@ TT      413.5 ps                         29.9 ps
 FF      367.0 ps                         25.1 ps
 ======  ===============================  ===============================
 
+The sign-off holds every register on a port path within 5% of the period
+(35.7 ps) of that mean at each corner. At SS the top misses it: the port
+stages of the selection links, the job distributor and the CDC in the west
+strip arrive up to 42.3 ps after the mean on the top of r21's whole run,
+about 30 ps after the other port registers. The top's own timing counts
+each register's arrival, so the port budgets of section 5 are met all the
+same. TT (31.7 ps) and FF (26.6 ps) pass. This is open as
+``sge_top:clocks`` (section 11).
+
 The top's Liberty views carry this latency as the clock arcs of every
 port. The APB ports count from
 the mean arrival at the top's APB registers in the same way, with 4 ns of
@@ -357,17 +366,18 @@ The engine is handed over with the open items below. Each stands in
 =============================================  ===========================================================
 key in ``signoff/pending``                     item
 =============================================  ===========================================================
-``sge_top:clocks``, ``sge_top:sdc``,           the sign-off's timing audit, measured at about 6 hours at
-``sge_top:constrained``,                       the top; the clock report and the early run stand in
-``sge_top:exceptions``, and the same of
-``sge_top_eco``
+``sge_top:clocks``                             the west strip's port registers up to 42.3 ps from the
+                                               port registers' mean clock arrival at SS, against
+                                               35.7 ps (section 4)
+``sge_top_eco:clocks``, ``sge_top_eco:sdc``,   the ECO top's timing audit, about 2 hours, has not ended
+``sge_top_eco:constrained``,                   a run; the frozen top's passed ``sdc``, ``constrained``
+``sge_top_eco:exceptions``                     and ``exceptions`` and missed ``clocks`` as above
 ``sge_top:drc``, ``sge_top_eco:drc``           markers inside the register files' own abstracts
 ``sge_top:ir``, ``sge_top_eco:ir``,            the top's drop with the slices' current, 5.38% on VDD
 ``sge_top_drop``                               against 2.0% in the top's own analysis, about 11% at
                                                sign-off, whose solver gives a slice's current to its
                                                pins at their points nearest its centre (section 7)
-``sge_top:record``, ``sge_top:levels``,        no whole sign-off run of either top has finished
-``sge_top_eco:record``,
+``sge_top_eco:record``,                        no whole sign-off run of the ECO top has been made
 ``sge_top_eco:levels``
 ``sge_top_placed_utilization``,                memory strips up to 94.9% (97.0% at the ECO top) against
 ``sge_top_eco_placed_utilization``             the 80% ceiling after the input delay cells and hold
@@ -376,8 +386,8 @@ key in ``signoff/pending``                     item
                                                setup at one port stage flop, which the sign-off passes
 =============================================  ===========================================================
 
-The slice is signed off. The top meets setup and hold at sign-off, and
-every check of the top but the timing audit passes except the drop and
-DRC's markers inside the register files' abstracts. The top's share of the
-drop is not met (section 7). The ECO slice is signed off, and the ECO top
+The slice is signed off. The top's whole sign-off run passes every check
+but three: the drop, whose top share is not met (section 7), the port
+registers' clock spread at SS (section 4), and DRC's markers inside the
+register files' abstracts. The ECO slice is signed off, and the ECO top
 meets setup and hold at sign-off.
