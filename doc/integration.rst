@@ -154,8 +154,9 @@ FF      367.0 ps                         25.1 ps
 The sign-off holds every register on a port path within 5% of the period
 (35.7 ps) of that mean at each corner. At SS the top misses it: the port
 stages of the selection links, the job distributor and the CDC in the west
-strip arrive up to 42.3 ps after the mean on the top of r21's whole run,
-about 30 ps after the other port registers. The top's own timing counts
+strip arrive up to 42.3 ps after the mean on the top of r21's whole run
+(41.3 ps on the handed-off ECO top, r21), about 30 ps after the other port
+registers. The top's own timing counts
 each register's arrival, so the port budgets of section 5 are met all the
 same. TT (31.7 ps) and FF (26.6 ps) pass. This is open as
 ``sge_top:clocks`` (section 11).
@@ -369,9 +370,7 @@ key in ``signoff/pending``                     item
 ``sge_top:clocks``                             the west strip's port registers up to 42.3 ps from the
                                                port registers' mean clock arrival at SS, against
                                                35.7 ps (section 4)
-``sge_top_eco:clocks``, ``sge_top_eco:sdc``,   the ECO top's timing audit, about 2 hours, has not ended
-``sge_top_eco:constrained``,                   a run; the frozen top's passed ``sdc``, ``constrained``
-``sge_top_eco:exceptions``                     and ``exceptions`` and missed ``clocks`` as above
+``sge_top_eco:clocks``                         the same at the ECO top, 41.3 ps at SS against 35.7 ps
 ``sge_top:drc``, ``sge_top_eco:drc``           markers inside the register files' own abstracts
 ``sge_top:ir``, ``sge_top_eco:ir``,            the top's drop with the slices' current, 5.38% on VDD
 ``sge_top_drop``                               against 2.0% in the top's own analysis, about 11% at
@@ -389,5 +388,6 @@ key in ``signoff/pending``                     item
 The slice is signed off. The top's whole sign-off run passes every check
 but three: the drop, whose top share is not met (section 7), the port
 registers' clock spread at SS (section 4), and DRC's markers inside the
-register files' abstracts. The ECO slice is signed off, and the ECO top
-meets setup and hold at sign-off.
+register files' abstracts. The ECO slice is signed off. The ECO top meets
+setup and hold at sign-off and, in its checks run in parts, misses the same
+three.

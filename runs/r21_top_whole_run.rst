@@ -124,5 +124,23 @@ this miss in place of the tool reason.
 Run c, at ``-j 2``, ran the audit of ``func`` alone, so run d started the
 same checks at ``-j 4`` beside it.
 
-Neither run had ended when this record was written; the ECO top's four
-audit rows stay open.
+Run d ended after 6,985 s; run c, which had traced the second pass of
+``func`` and started ``shift``, was then stopped:
+
+::
+
+  PASS  exceptions   3 of 3 items passed, 6974 s
+  OPEN  clocks       15 of 16 items passed, 6975 s
+          fail port_skew/func/SS/clk: 0.041256 ns (at most 0.0357),
+          u_link_pipe_1.u_port_stage.launch_q[20]$_DFF_P_/CLK at 0.5445, mean 0.5032;
+          214 of 19928 port registers over
+  PASS  constrained  19 of 19 items passed, 6976 s
+  PASS  sdc          21 of 21 items passed, 6985 s
+
+The ECO top's port registers miss on the same west strip branch, by up to
+5.6 ps, with fewer of them over (214) since its mean lies 18 ps later than
+the frozen top's. The rows of ``sdc``, ``constrained`` and ``exceptions``
+are taken out for the ECO top too, and ``sge_top_eco:clocks`` gives the
+miss. Its exceptions note names the two reset multicycle paths of the
+``func`` constraints as needing the project's proof or assertion, which
+the assertion in ``sge_top`` that the constraints cite gives.
