@@ -217,7 +217,7 @@ lint-selftest: $(BUILD)/lint/icg_ports.v
 
 # The twelve runs of the sign-off's bench, several tests to a run
 SIM_TESTS   ?= workload line_rate,sparse_tail latency,word_edge,due_arrival,bss_recovery,bss_short_delay bss,lane_clash \
-               header_stall,held_results grant_rule,slow_lines \
+               header_stall,held_results,held_tlast grant_rule,slow_lines \
                window_edge,job_chain,last_block,last_block_sweep \
                core_reset,reset_access apb_reset backpressure,spill errors \
                registers,register_writes,job_handover

@@ -62,7 +62,7 @@
       "+test=line_rate,sparse_tail",
       "+test=latency,word_edge,due_arrival,bss_recovery,bss_short_delay",
       "+test=bss,lane_clash",
-      "+test=header_stall,held_results",
+      "+test=header_stall,held_results,held_tlast",
       "+test=grant_rule,slow_lines",
       "+test=window_edge,job_chain,last_block,last_block_sweep",
       "+test=core_reset,reset_access",

@@ -302,6 +302,7 @@ module sge_tb;
   int     mem_period;
   logic [SLICES-1:0] check_latency;
   logic [SLICES-1:0] sel_hold;
+  logic [SLICES-1:0] res_hold;
   logic [SLICES-1:0] latency_log;
   bit                job_hold;
 
@@ -323,6 +324,7 @@ module sge_tb;
   longint  job_line_open    [MAX_JOBS];
   longint  job_lines_done   [MAX_JOBS];
   longint  job_ended        [MAX_JOBS];
+  longint  job_tlast_at     [MAX_JOBS];
   int      job_total;
   int      job_issue_q      [$];
 
@@ -543,6 +545,7 @@ module sge_tb;
     job_line_open[id]    = 0;
     job_lines_done[id]   = 0;
     job_ended[id]        = 0;
+    job_tlast_at[id]     = 0;
     flags_expected[slice] |= errors;
     job_issue_q.push_back(id);
 
@@ -862,6 +865,7 @@ module sge_tb;
               if (job_got[s] != job_values[id])
                 fail($sformatf("slice %0d job %0d: tlast after %0d of %0d values", s, id, job_got[s], job_values[id]));
               void'(result_job_q[s].pop_front());
+              job_tlast_at[id] = cycle;
               for (int k = job_got[s]; k < job_values[id]; k++) begin
                 void'(expect_q[s].pop_front());
                 void'(accept_q[s].pop_front());
@@ -883,7 +887,7 @@ module sge_tb;
         stall_left[s]--;
       else if (stall_start_percent > 0 && $urandom_range(99) < stall_start_percent)
         stall_left[s] = $urandom_range(stall_max, 1);
-      res_tready[s] <= stall_left[s] == 0 && $urandom_range(99) < ready_percent;
+      res_tready[s] <= !res_hold[s] && stall_left[s] == 0 && $urandom_range(99) < ready_percent;
 
       // job completion
       if (done_before[s] && job_busy[s] && !in_reset)
@@ -897,7 +901,9 @@ module sge_tb;
         done_before[s] = 1'b1;
         if (!job_busy[s])
           fail($sformatf("slice %0d: job_done without job_busy", s));
-        if (done_count[s] > tlast_count[s] + 1)
+        // The stage passes job_done on only after the tlast beat has left
+        // res<i>, so job_done never counts ahead of the tlast beats taken.
+        if (done_count[s] > tlast_count[s])
           fail($sformatf("slice %0d: job_done of a job whose tlast beat is not yet sent", s));
         id = oldest_job(s);
         if (id >= 0) begin
@@ -2676,6 +2682,8 @@ module sge_tb;
       fail($sformatf("job %0d on slice %0d never ended", id, job_slice_of[id]));
     else if (job_ended[id] <= job_lines_done[id])
       fail($sformatf("job %0d: job_done in cycle %0d, its last line in cycle %0d", id, job_ended[id], job_lines_done[id]));
+    else if (job_ended[id] <= job_tlast_at[id])
+      fail($sformatf("job %0d: job_done in cycle %0d, its tlast beat taken in cycle %0d", id, job_ended[id], job_tlast_at[id]));
   endfunction
 
   // Chunks whose last block holds fewer than BLOCK / 128 rows. The second
@@ -2819,6 +2827,85 @@ module sge_tb;
     $display("CHECK job_handover: job accepted in the cycle of job_done, its first beat and line held while job_busy is 0, both jobs complete");
   endtask
 
+  // Every slice's job ends with its tlast beat held at res<i>. The jobs on
+  // even slices select nothing, so their only result beat is the tlast beat
+  // with keep zero; those on odd slices select three values. The result
+  // streams are held (res_hold): a beat without tlast is let through with
+  // tready high for one cycle, and the tlast beat is held until the slice has
+  // taken every line of the job, so that it has ended the job, and then for
+  // HELD_TLAST cycles more. The stage must hold job_done low and job_busy
+  // high all that time, and may pass job_done on only after the beat has
+  // been taken (check_job_end).
+  localparam int HELD_TLAST = 64;
+
+  task automatic test_held_tlast();
+    job_t        job;
+    position_t   beat[$];
+    int unsigned widths[$];
+    int          id[SLICES];
+    bit          offered[SLICES];
+    bit          let_go[SLICES];
+    int          passed[SLICES];
+    bit          waiting;
+
+    set_traffic(0, 0, 100, 0, 0);
+    res_hold = '1;
+    for (int s = 0; s < SLICES; s++) begin
+      job    = make_job(FORMAT_FOR, 0, 256);
+      widths = {4};
+      stage_for(job, widths);
+      beat = {};
+      if (s % 2 == 1)
+        beat = {16'd3, 16'd130, 16'd255};
+      stage_beat(beat, 0);
+      id[s]      = submit(s, job, 1'b0);
+      offered[s] = 1'b0;
+      let_go[s]  = 1'b0;
+      passed[s]  = 0;
+    end
+
+    // tready follows res_hold one cycle later, so a beat is let through by
+    // clearing res_hold at one falling edge and setting it at the next.
+    waiting = 1'b1;
+    for (int k = 0; k < 2000 && waiting; k++) begin
+      @(negedge clk);
+      waiting = 1'b0;
+      for (int s = 0; s < SLICES; s++) begin
+        res_hold[s] = 1'b1;
+        if (res_tvalid[s] === 1'b1 && res_tlast[s] === 1'b1) begin
+          offered[s] = 1'b1;
+        end else if (res_tvalid[s] === 1'b1 && !let_go[s]) begin
+          res_hold[s] = 1'b0;
+          passed[s]++;
+        end
+        let_go[s] = !res_hold[s];
+        waiting |= !offered[s] || job_lines_in[id[s]] < job_lines[id[s]];
+      end
+    end
+    for (int s = 0; s < SLICES; s++)
+      if (!offered[s] || job_lines_in[id[s]] < job_lines[id[s]])
+        fail($sformatf("slice %0d: tlast beat offered %0d, %0d of %0d lines taken, with the results held",
+                       s, offered[s], job_lines_in[id[s]], job_lines[id[s]]));
+
+    for (int k = 0; k < HELD_TLAST; k++) begin
+      @(negedge clk);
+      for (int s = 0; s < SLICES; s++)
+        if (job_done[s] !== 1'b0 || job_busy[s] !== 1'b1 || res_tvalid[s] !== 1'b1 || res_tlast[s] !== 1'b1)
+          fail($sformatf("slice %0d, %0d cycles into the hold: job_done %b, job_busy %b, res_tvalid %b, res_tlast %b",
+                         s, k, job_done[s], job_busy[s], res_tvalid[s], res_tlast[s]));
+    end
+
+    res_hold = '0;
+    drain(2000);
+    for (int s = 0; s < SLICES; s++) begin
+      check_job_end(id[s]);
+      $display("slice %0d: %0d beats let through, tlast beat with %0d values in all taken in cycle %0d, job_done in cycle %0d",
+               s, passed[s], job_values[id[s]], job_tlast_at[id[s]], job_ended[id[s]]);
+    end
+    $display("CHECK held_tlast: job_done held while the tlast beat waited %0d cycles at res<i>, passed on after it was taken",
+             HELD_TLAST);
+  endtask
+
   task automatic run_test(input string name);
     case (name)
       "workload":       test_workload();
@@ -2848,6 +2935,7 @@ module sge_tb;
       "last_block":     test_last_block();
       "last_block_sweep": test_last_block_sweep();
       "job_handover":   test_job_handover();
+      "held_tlast":     test_held_tlast();
       default:          fail($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -2868,6 +2956,7 @@ module sge_tb;
     apb_checks      = 1'b0;
     check_latency   = '0;
     sel_hold        = '0;
+    res_hold        = '0;
     latency_log     = '0;
     job_hold        = 1'b0;
     mem_period      = 0;
@@ -2893,6 +2982,7 @@ module sge_tb;
       job_line_open[id]    = 0;
       job_lines_done[id]   = 0;
       job_ended[id]        = 0;
+      job_tlast_at[id]     = 0;
     end
     flush_core();
     for (int s = 0; s < SLICES; s++) begin
@@ -2958,6 +3048,7 @@ module sge_tb;
           start = k + 1;
           check_latency = '0;
           sel_hold      = '0;
+          res_hold      = '0;
           latency_log   = '0;
           job_hold      = 1'b0;
           mem_period    = 0;
