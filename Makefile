@@ -276,6 +276,7 @@ clean-slice:
 include mk/checks.mk
 include mk/timing.mk
 include mk/reset_x.mk
+include mk/bench_mutants.mk
 include mk/signoff.mk
 include mk/scan.mk
 include mk/eco.mk

@@ -11,7 +11,7 @@ SIGNOFF_RUN    = $(SIGNOFF) run -j 4
 CI_SLICE_DEF  ?= $(BUILD)/sge_slice/3_place.def
 CI_TOP_DEF    ?= $(BUILD)/sge_top/placed.def
 
-CI_STEPS      := tools lint selftests reset-x \
+CI_STEPS      := tools lint selftests reset-x bench-mutants \
                  signoff-slice signoff-top \
                  place-slice place-top \
                  route-slice route-top \
@@ -98,6 +98,12 @@ ci-lint:
 ci-reset-x:
 	$(MAKE) --no-print-directory reset-x-selftest > $(CI_DIR)/reset-x.log 2>&1
 	@touch $(CI_DIR)/reset-x.pass
+
+# The one-line faults that the bench must catch. The step follows reset-x,
+# which builds the clock gate model that both read.
+ci-bench-mutants: ci-reset-x
+	$(MAKE) --no-print-directory bench-mutants bench-mutants-selftest > $(CI_DIR)/bench-mutants.log 2>&1
+	@touch $(CI_DIR)/bench-mutants.pass
 
 # ============================================================================
 # Flow at full size
