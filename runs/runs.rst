@@ -60,6 +60,7 @@ r19     752ac81  top    ECO, slack check       +4.2      0            +6.0      
 r19     752ac81  both   flat timing, func SS   +3.84     0            +6.19     none      none   none
 r19     752ac81  both   ECO flat timing, SS    -1.56     -1.56        -2.95     none      none   none
 r19     752ac81  top    all but audit and DRC  +3.9      0            +6.5      none      0      47,877
+r22     e536a8f  both   bench, mutant check    none      none         none      none      none   none
 ======  =======  =====  =====================  ========  ===========  ========  ========  =====  ======
 
 The records are:
@@ -85,6 +86,7 @@ The records are:
 - r19_west_strip.rst: the west strip sized for its port and hold cells, the top and its ECO met at sign-off, flat timing, drop and hand-off on the new layouts
 - r20_short_delay.rst: a BSS queue of one beat after a short delay mended, both levels laid out again, a mending stage on the closed top
 - r21_top_whole_run.rst: the top's whole sign-off run with its timing audit, port skew at the west strip, the ECO top's audit
+- r22_held_tlast.rst: the bench fails a job_done that comes before its tlast beat is taken, the test held_tlast, a CI step for one-line faults
 
 RTL freeze
 ==========
